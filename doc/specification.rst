@@ -1,0 +1,428 @@
+Baryte-Concentrator specification
+=================================
+
+Baryte is the strip-address concentrator of the muon trigger front end.
+Sixteen front-end chips of 64 strips each report their first strip to fire on
+two pins per chip at the 40.08 MHz crossing rate. Baryte suppresses noisy
+strips, merges the sixteen streams in time order and returns at most two strip
+addresses per crossing on a 13-bit double data rate frame, at a fixed latency.
+It is one die in IHP SG13G2 with 72 pads, eight two-port SRAMs and about
+31,000 placed standard cells, clocked at 120.24 MHz.
+
+The ports, the register ring and the outcome of every request that can meet
+another on one resource are given in the interface document
+(``doc/interface.rst``). This document gives the design behind them.
+
+Time base
+---------
+
+A crossing is one period of ``xing_clk`` (24.9501 ns). Eight crossings make a
+word period, and sixteen word periods make the 128-crossing span of the 7-bit
+crossing tag. ``core_clk`` runs at exactly three times the crossing rate from
+the same source in the system, with a free phase, so a word period is 24 core
+cycles. Timing analysis treats the two clocks as asynchronous. The frame
+schedule relies on the frequency lock and counts every word that arrives
+outside its expected window.
+
+Tags are compared modulo 128 in a window of 64. Tag ``a`` is older than tag
+``b`` when bit 6 of ``(a - b) mod 128`` is set. Equal tags are neither older
+nor younger. The period of a tag is its bits 6:3.
+
+Word format
+-----------
+
+Each front-end chip sends one 16-bit word per word period, most significant
+bit first, one bit per pin per crossing. Pin 1 of lane ``k`` is
+``lane_d[2k+1]`` and carries bits 15 to 8, pin 0 is ``lane_d[2k]`` and
+carries bits 7 to 0. In the first crossing of a word the pins carry bits 15
+and 7, in the last crossing bits 8 and 0.
+
+.. list-table:: Word fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:14
+     - type
+     - 01 hit, 10 time marker, 00 and 11 illegal
+   * - 13:8
+     - channel
+     - strip within the chip, 0 to 63 (zero in a time marker)
+   * - 7:1
+     - tag
+     - crossing tag
+   * - 0
+     - parity
+     - odd parity: the 16 bits together have an odd number of ones
+
+The chips frame their words on their own crossing count, on crossings that
+are a multiple of eight, and all chips are reset together, so every live lane
+completes a word on the same crossing. A hit word sent in word period ``k``
+reports the first strip to fire in period ``k-1`` and carries the crossing of
+that firing as its tag, so its tag period is ``k-1``. A chip with no hit sends
+a time marker tagged with the first crossing of period ``k`` (tag bits 2:0
+zero). Either type tells us that the lane has no unreported hit older than
+period ``k``. We call ``8k`` the lane's horizon. The word period of a word is
+therefore ``tag[6:3] + 1`` for a hit and ``tag[6:3]`` for a marker, modulo 16.
+
+A word is good when its parity is odd and its type is legal, and a marker is
+good only when its tag bits 2:0 are zero.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+   * - input unit, one per lane
+     - ``baryte_input``
+     - ``xing_clk``, then ``core_clk``
+   * - rate monitor, one per group of four lanes
+     - ``baryte_rate_monitor``
+     - ``core_clk``
+   * - lane queue, one per group
+     - ``baryte_lane_queue``
+     - ``core_clk``
+   * - head buffers and watchdog, one per lane
+     - ``baryte_lane_head``
+     - ``core_clk``
+   * - merge
+     - ``baryte_merge``
+     - ``core_clk``
+   * - packer and frame output
+     - ``baryte_packer``
+     - ``core_clk``
+   * - register ring
+     - ``baryte_ring``
+     - ``ring_clk``
+   * - BIST engine
+     - ``baryte_bist``
+     - ``core_clk``
+
+Group ``g`` (0 to 3) holds lanes ``4g`` to ``4g+3``. Within a group a lane
+is known by its low two bits, and a strip by ``{lane[1:0], channel}``, which
+is its rate table address. The full strip address of a hit is
+``{lane[3:0], channel[5:0]}``.
+
+``baryte_core`` holds the units, the clock and reset logic and the scan
+output multiplexer. ``baryte_chip`` is the die: 72 pads around
+``baryte_core``. SRAMs sit behind ``baryte_sram_rate`` and
+``baryte_sram_queue``, clock gates behind ``baryte_clock_gate``
+(``sg13g2_slgcp_1``, test enable on ``test_mode``), and synchronizers behind
+``baryte_sync`` (two flip-flops) and ``baryte_reset_sync`` (asynchronous
+assertion, two-flop release).
+
+Input unit
+~~~~~~~~~~
+
+Both pins of a lane are sampled by ``xing_clk`` in flip-flops beside the pads
+and shifted into two 8-bit shift registers. A 3-bit bit counter marks the
+crossing in which a word completes. The unit never assumes where a word
+starts. Its alignment state machine has two states.
+
+Search
+   At each word completion the candidate word is checked. A good word whose
+   word period is one more than the previous good word's adds one to the run
+   of good words. The first good word after a restart starts a run of one. A
+   bad word, or a good word that does not step by one period, empties the
+   run and slips the word boundary by one crossing (the bit counter holds for
+   one crossing), so the next candidate is read at the next bit phase. When
+   the run reaches eight words the lane locks, and its period count is set
+   from that eighth word.
+
+Locked
+   Every completed word is checked against the period count, which steps by
+   one each word. A good word whose word period equals the count is accepted.
+   A word with bad parity or an illegal type is a parity error, and a good
+   word with the wrong period (or a marker with nonzero tag bits 2:0) is a
+   tag error. A run of bad words as long as the ring's ``align_drop`` field
+   (0 is taken as 1) drops the lock and restarts the search at the next bit
+   phase. A good word empties the run.
+
+Eight words are needed because random hit traffic can pass three parity and
+stepping checks at a wrong bit phase about once in 2,000 tries. With eight
+the chance is about 2^-36 a try. Lock takes at most about 24 word periods
+after a reset, and usually 9 to 12.
+
+Every word that a locked lane completes, the eighth search word included, is
+a word event. It updates a held word register and flips a toggle flag on the
+crossing edge after the word's last bit is sampled. The held word carries the
+status (hit, marker, parity error, tag error), channel, tag and period count,
+and stays stable for eight crossings. A bad word's period is the lane's
+period count, so a bad word still moves the horizon.
+
+The toggle is synchronized into ``core_clk`` by a two-flop synchronizer. A
+flip-flop holding the last synchronized value marks a change as the word
+event, and the held word is captured into ``core_clk`` in that cycle (a
+qualified crossing). The held word and the toggle are reset by ``rst_n``
+alone, so a crossing-domain soft reset never flips the toggle. The
+synchronizer stages have no reset, and the last-value flip-flop follows the
+synchronizer output for as long as the core domain is in reset. A core reset
+therefore creates no false event either, and the first event after it comes
+from a toggle change seen after the reset ended.
+
+Per lane, the core side counts parity errors and tag errors, each 8 bits and
+saturating.
+
+Rate monitor
+~~~~~~~~~~~~
+
+Each group's ``RM_IHPSG13_2P_256x32_c2_bm_bist`` holds one word per strip.
+
+.. list-table:: Rate table word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - current count, saturating
+   * - 27:14
+     - previous count
+   * - 28
+     - mask
+   * - 31:29
+     - zero
+
+The four lanes of a group share port A, which reads the strip of a hit. A
+word event waits in a one-entry register per lane and the lowest waiting lane
+goes first, so a group's four hits of one period are read in four consecutive
+cycles. Port B writes the entry back three cycles after the read, with the
+count incremented. A comparator on the pipeline forwards every write, the
+sweep's included, to a later read of the same strip, up to and including the
+cycle of the write, because the macro has no conflict handling. A hit whose
+strip is masked is dropped and counted. Every word event, with or without a
+hit, leaves the rate monitor in the order of its read.
+
+The rate window is a ring field in crossings, at least 128 (smaller values
+are taken as 128). At the end of each window a sweep walks all 256 entries.
+It reads an entry through port A in a cycle with no hit read, and writes it
+back three cycles later through port B, with the previous count set to the
+current one, the current count cleared, and the mask set where the current
+count exceeded ``rate_threshold``. A window end that comes during a sweep is
+ignored. At full rate a group's hits take 4 of every 24 port A cycles, so a
+sweep takes about 310 cycles and ends inside the shortest window of 384
+cycles.
+
+After any core reset the rate monitor clears all 256 entries through port B
+alone, one a cycle, so the clear takes 256 cycles. Function thus uses only
+port A reads and port B writes, which are the port operations that BIST
+tests. While the clear runs, hits are dropped and counted, and their word
+events pass on without a hit.
+
+Lane queue
+~~~~~~~~~~
+
+Each group's ``RM_IHPSG13_2P_512x32_c2_bm_bist`` holds four FIFOs of 128
+entries, one per lane, with address bits 8:7 selecting the lane. An entry
+holds the channel (bits 5:0) and tag (bits 12:6) of a hit. Port B writes
+surviving hits and port A reads entries to refill the head buffers, one read
+a cycle, lanes in turn. A read's data reaches the head buffer two cycles
+later. A hit goes straight to its head buffer only when its lane's queue is
+empty, no refill of that lane is in flight, and the head buffer has a free
+entry. Otherwise it is written to the queue, and a hit that finds the queue
+full is dropped and counted. A refill reads only an entry written in an
+earlier cycle, so the ports never address one word in one cycle.
+
+Every word event reaches its lane in order with the hits. It records its
+period as the lane's latest period. The lane's horizon is ``8 * latest
+period`` and is valid only while the lane's queue is empty and no refill is
+in flight, so the merge never passes a hit that is still in the queue.
+
+Head buffers and watchdog
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds ``HEAD_DEPTH`` entries (channel and tag) in flip-flops, a
+first-in first-out buffer whose oldest entry is the lane's head. The planned
+depth is 2. Depths 1 to 4 are accepted and give the same throughput.
+
+The watchdog counter is reloaded with the ring's ``watchdog_reload`` (27 by
+default) by every word event at the input unit's synchronizer output, where
+events come 24 core cycles apart within one cycle, and decremented every
+core cycle. At zero the lane is dead, and it is dead after a reset until its
+first event. A lane that loses lock stops making events, so it is dead
+within three cycles of its missed event, and its horizon no longer holds the
+merge back. Its next word event revives it. The counter follows the
+reference document's watchdog counter (Control Flow Monitoring for a
+Time-Triggered Communication Controller, section 3.2.2): a unit that misses
+its expected activity in time is taken out of the schedule.
+
+Merge
+~~~~~
+
+Each cycle the merge pops the head with the oldest tag, the lowest lane first
+on a tie, provided that every live lane without a head has a valid horizon
+past that tag (horizon minus tag, modulo 128, is between 1 and 63). A live
+lane with a head never blocks the pop, since its head is no older. A dead
+lane never blocks, and its head still takes part. The first design compares
+all 120 pairs of registered heads in parallel, and compares every horizon with
+every head in parallel, so that the pop, the one-hot head update and the
+output register complete in one cycle and the next cycle sees the new heads.
+The popped hit (lane, channel, tag) is registered on its way to the packer.
+
+Packer
+~~~~~~
+
+Hits tagged in period ``k`` go out in frame group ``k``, eight consecutive
+frames with two slots each. The group schedule is a free-running count in
+``core_clk``, eight frames (24 cycles) to a group. It is set once after each
+core reset from the first word event of any lane: if that event, of word
+period ``m``, is captured in cycle ``t``, group ``m-1`` starts with the first
+``frame_clk`` rising edge at or after cycle ``t + group_offset``.
+``group_offset`` is a ring field, 13 by default. From then on the schedule
+runs without correction, and every later event whose period differs from the
+one the schedule expects at its arrival (the schedule's window is the 24
+cycles centred on the expected arrival) is counted as a window error.
+
+Group ``k``'s sixteen slots take period ``k``'s hits in merge order: frame 0
+slot 0, frame 0 slot 1, frame 1 slot 0, and so on. A lone hit therefore
+leaves in the group's first slot. A hit that arrives while its group is being
+sent takes the next slot that has not yet been launched. A hit whose group is
+neither the group being sent nor the next one is late, and a hit that finds
+no free slot left in its group is excess. Both are dropped and counted.
+
+.. list-table:: Frame slot (13 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 12
+     - valid
+   * - 11:8
+     - lane
+   * - 7:2
+     - channel
+   * - 1
+     - group start: set in both slots of a group's first frame, valid or not
+   * - 0
+     - even parity of bits 12:1
+
+An empty slot is all zeros but for the group start bit and its parity.
+
+``frame_clk`` is ``core_clk`` divided by three with a 50% duty cycle: it
+rises on a ``core_clk`` rising edge and falls on the falling edge one and a
+half core cycles later, so its falling edge comes from a negative-edge stage.
+A frame's slot 0 is launched on the ``core_clk`` rising edge one cycle before
+the ``frame_clk`` rising edge, and slot 1 on the ``core_clk`` falling edge one
+cycle before the ``frame_clk`` falling edge. The receiver samples slot 0 on
+the rising and slot 1 on the falling edge of ``frame_clk``. The divider runs
+from the release of the core reset, so its phase against the word boundary
+is one of three.
+
+Register ring
+~~~~~~~~~~~~~
+
+``ring_din`` shifts through one chain of all ring registers to ``ring_dout``
+on ``ring_clk``. A ``ring_load`` pulse copies the chain's configuration
+fields to their shadow registers, leaves those fields in the chain as they
+are, loads the chain's status fields with the counter snapshot taken at the
+previous ``ring_load``, and requests a new snapshot. Fresh counters therefore
+need two loads, and a repeated load changes no configuration.
+
+Configuration crosses to the core and crossing domains as shadow registers
+with a synchronized update toggle. The domain-side copies are reset by
+``rst_n`` alone, follow the shadows while their domain is in soft reset and
+load them on each update, so a load that also ends a soft reset loses
+nothing. The soft reset fields themselves reach their domains through
+synchronizers. Counters cross the other way as a snapshot under a request
+and acknowledge handshake. The core side's snapshot logic is reset by
+``rst_n`` alone, so it answers during a core soft reset, with the counters at
+zero. Every counter saturates and is cleared by its domain's reset only.
+
+BIST
+~~~~
+
+One engine drives all eight macros' BIST ports at once with March C-:
+``up(w0)``, ``up(r0,w1)``, ``up(r1,w0)``, ``down(r0,w1)``, ``down(r1,w0)``,
+``up(r0)``, over addresses 0 to 511. Port A does each element's reads and
+port B its writes one cycle later, and one idle cycle separates the elements,
+so port B's last write of an element ends before port A's first read of the
+next, and the two ports never address one word in one cycle. A broadcast bus
+(9-bit address, a 2-bit data pattern, read, write and compare strobes) feeds
+a local fan-out in each SRAM wrapper that expands the pattern to the 32 data
+and mask pins, compares the captured port A data and keeps a sticky fail
+flag. Beside each 256x32 macro the fan-out gates the enables and the compare
+with address bit 8, so the upper half of the sweep does not revisit its
+words. The data pattern is repeated over the word (``00`` all zeros, ``11``
+all ones). A run takes about 3,100 cycles.
+
+``bist_mode`` is synchronized into ``core_clk``. While it is high the
+functional core logic is held in reset. On entry the engine holds ``MEN`` and
+``BIST_MEN`` low, raises ``BIST_EN`` from a register, waits one cycle and
+starts. After the run it holds the enables low with ``BIST_EN`` high until
+``bist_mode`` falls. On exit it lowers ``BIST_EN`` with the enables low and
+releases the core reset only after ``BIST_EN`` has been low for one cycle, so
+the rate tables are cleared again. The results (done, and a fail flag per
+macro) are reset by ``rst_n`` alone and kept until the next run. Every
+macro's ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - pad, north
+     - 8.3167 ns
+     - everything after the input synchronizers
+   * - ``xing_clk``
+     - pad, north
+     - 24.9501 ns
+     - lane sampling and word assembly
+   * - ``ring_clk``
+     - pad, north
+     - 100 ns
+     - register ring
+   * - ``frame_clk``
+     - ``core_clk`` divided by three, on its pad
+     - 24.9501 ns
+     - frame output
+
+``rst_n`` is asserted asynchronously and released through a
+``baryte_reset_sync`` in each domain. The core domain's reset is also
+asserted by the ring's ``core_soft_reset`` and by BIST, and the crossing
+domain's by ``xing_soft_reset``. These reach their domains through
+synchronizers. In ``test_mode`` every domain reset is taken straight from
+``rst_n``, so that scan controls it.
+
+What each reset does alone is given in the interface document.
+
+Modes
+   ``func``: ``bist_mode``, ``test_mode`` and ``scan_en`` are 0. ``bist``:
+   ``bist_mode`` is 1, the BIST engine owns every macro's BIST port at
+   ``core_clk`` speed. ``shift``: ``test_mode`` and ``scan_en`` are 1 and
+   every scan clock runs at 20 MHz. Scan flip-flops replace every flip-flop
+   but the synchronizer first stages, and eight chains are stitched by
+   placement within each clock domain, so no lockup latch is needed. Chains
+   take ``scan_in[7:0]`` on ``lane_d[7:0]`` and give ``scan_out[7:0]`` on
+   ``frame_d[7:0]`` while ``test_mode`` is 1.
+
+Pipeline and latency
+--------------------
+
+We count core cycles from the ``xing_clk`` edge E that samples the last bit
+of period ``k``'s words. The held word and toggle change at the next crossing
+edge, E+3, and the word event is captured at E+5 to E+7, depending on the
+fixed phase of the two clocks and on when the synchronizer resolves. The four
+hits of a group are read from port A in the four cycles up to E+10. With the
+registered DOUT, the decision and the queue stage, the fourth hit reaches
+its head at E+14. The merge can pop the period's oldest hit at E+15, when
+every head or horizon is in, and the popped hit is registered at the end of
+that cycle. Slot 0 of the group's first frame must be launched one cycle
+before the group starts, so the group can start at E+18 at the earliest, with
+one cycle of margin for the synchronizer.
+
+With the first event at E+5 and the default ``group_offset`` of 13 the group
+starts at E+18 to E+20, depending on the frame phase. A lone hit then leaves
+at most 21 core cycles after E, plus the output pad, which is about 7.2
+crossings after its last pin bit against the bound of 8. At full rate the
+sixteen pops of a period take E+15 to E+30, while slot ``i`` is launched at
+about ``start - 1 + 1.5 i``, so every slot is filled in time.
