@@ -3,8 +3,8 @@ Baryte-Concentrator interface
 
 This document gives what is seen at the pins and in the register ring of
 ``baryte_chip``, enough to verify the design from. Word and frame formats,
-the time base and the units are described in the specification
-(``doc/specification.rst``).
+the time base and the units are described in the Baryte-Concentrator
+specification.
 
 Ports
 -----
@@ -111,8 +111,11 @@ Every signal port has its own pad: ``sg13g2_IOPadIn`` on inputs and
 Lanes are sampled by ``xing_clk`` with 12 ns of input delay and 2 ns of hold
 at the pin. Frame slots are launched one ``core_clk`` cycle before their
 ``frame_clk`` edge, which gives the receiver 4.5 ns of setup on each edge
-with 10 pF on every output. The ring pins have 40 ns of input and output
-delay against ``ring_clk``.
+with 10 pF on every output. Each slot stays on the pins until one core
+cycle before the next edge, so the receiver has about half a core cycle
+(4.2 ns) of hold on each edge, less the pads' rise and fall difference
+(slot 1, launched on the falling edge, keeps about 3.1 to 3.6 ns). The ring
+pins have 40 ns of input and output delay against ``ring_clk``.
 
 Register ring
 -------------
@@ -132,9 +135,15 @@ A rising edge with ``ring_load`` high is a load instead of a shift:
 - a new snapshot of the counters is requested.
 
 The new snapshot is ready four ``ring_clk`` cycles after the load that
-requested it. A load before then gets the older snapshot again. Reading fresh
-counters therefore takes two loads at least four cycles apart, with a read
-after the second.
+requested it, and ``ring_clk`` must keep running until then. A load while a
+snapshot is still pending leaves the status fields as they are and requests
+nothing. Reading fresh counters therefore takes two loads at least four
+cycles apart, with a read after the second.
+
+A load copies whatever the chain's configuration fields hold. Between two
+loads the chain is either not shifted at all, or shifted by a whole 450-bit
+pass that puts the wanted configuration back in place. Reading the chain
+with ``ring_din`` looped back from ``ring_dout`` does that.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -10,8 +10,8 @@ It is one die in IHP SG13G2 with 72 pads, eight two-port SRAMs and about
 31,000 placed standard cells, clocked at 120.24 MHz.
 
 The ports, the register ring and the outcome of every request that can meet
-another on one resource are given in the interface document
-(``doc/interface.rst``). This document gives the design behind them.
+another on one resource are given in the Baryte-Concentrator interface
+document. This document gives the design behind them.
 
 Time base
 ---------
@@ -160,10 +160,11 @@ flip-flop holding the last synchronized value marks a change as the word
 event, and the held word is captured into ``core_clk`` in that cycle (a
 qualified crossing). The held word and the toggle are reset by ``rst_n``
 alone, so a crossing-domain soft reset never flips the toggle. The
-synchronizer stages have no reset, and the last-value flip-flop follows the
-synchronizer output for as long as the core domain is in reset. A core reset
-therefore creates no false event either, and the first event after it comes
-from a toggle change seen after the reset ended.
+synchronizer stages and the last-value flip-flop are reset by ``rst_n``
+alone, and the last-value flip-flop follows the synchronizer output in every
+cycle, so only a toggle change makes an event. A core reset therefore creates
+no false event either, and the first event after it comes from a toggle
+change seen after the reset ended.
 
 Per lane, the core side counts parity errors and tag errors, each 8 bits and
 saturating.
@@ -194,7 +195,9 @@ cycles. Port B writes the entry back three cycles after the read, with the
 count incremented. A comparator on the pipeline forwards every write, the
 sweep's included, to a later read of the same strip, up to and including the
 cycle of the write, because the macro has no conflict handling. A hit whose
-strip is masked is dropped and counted. Every word event, with or without a
+strip is masked is dropped and counted. Every hit
+counts towards its strip's rate, masked or not, so a noisy strip stays
+masked. Every word event, with or without a
 hit, leaves the rate monitor in the order of its read.
 
 The rate window is a ring field in crossings, at least 128 (smaller values
@@ -426,3 +429,265 @@ at most 21 core cycles after E, plus the output pad, which is about 7.2
 crossings after its last pin bit against the bound of 8. At full rate the
 sixteen pops of a period take E+15 to E+30, while slot ``i`` is launched at
 about ``start - 1 + 1.5 i``, so every slot is filled in time.
+
+Floorplan
+---------
+
+The core is a square of about 1,673 um, fixed at RTL freeze from 56%
+utilization, inside a ring of 18 pads on each side. The eight macros form
+four quadrant pairs around a central cross of logic, one pair per group:
+group 0 (lanes 0 to 3) in the north-west, group 1 (lanes 4 to 7) in the
+south-west, group 2 (lanes 8 to 11) in the south-east and group 3 (lanes 12
+to 15) in the north-east.
+
+In each quadrant the 512x32 queue macro lies along the north or south core
+edge and the 256x32 rate macro lies inward of it. The two face each other
+with their pin edges across a shared channel of about 200 um, where the
+group's rate monitor and queue controller are placed. The macros sit flush
+with the west and east core edges. The vertical spine between the west and
+east pairs and the horizontal band between the north and south pairs take
+what is left of the core. The head buffers, merge and packer are placed in
+the band, with the packer and the frame output stage at its east end beside
+the frame pads.
+
+The crossing-domain flip-flops of each lane (pin sampling, shift registers,
+alignment and held word) are placed next to that lane's pads. Lanes 12 and
+13 enter on the south side but belong to the north-east group, so their held
+words cross the east half of the core. That route only has to meet a bound
+of one core cycle, because a held word is stable for eight crossings when
+its event takes it.
+
+Every macro has a 20 um halo covered by a placement blockage. Soft blockages
+keep the mouths of the channels open for the routes between the channels and
+the band. Macro orientation and pin sides are checked by script on the
+placed design.
+
+Power
+   A core ring on TopMetal1 and TopMetal2 takes current from the five VDD
+   and five VSS pads. Straps follow the kit's preferred directions, with
+   TopMetal2 horizontal, TopMetal1 vertical and Metal5 horizontal, and
+   Metal1 rails run along the rows. Over each SRAM the horizontal Metal5
+   straps cross the macro's vertical Metal4 supply pins (``VDD!``,
+   ``VDDARRAY!`` and ``VSS!``), connect to them and join the TopMetal1 straps
+   above. Decap is at least 8% of the standard-cell area with some in every
+   100 um square of rows, and spare cell groups (2% of instances, inputs
+   tied) lie within 150 um of any logic.
+
+Routing
+   Signals are routed on Metal1 to Metal5. TopMetal1 and TopMetal2 carry
+   only the supply.
+
+Sizes and margins
+-----------------
+
+Figures that rest on the cell-area estimate or on the SRAM models are
+marked as estimates. The SRAM timing below is taken from the kit's Liberty
+at the slow corner. The kit's simulation model of the macros is an ideal
+behavioral model without timing, and its Liberty gives no leakage.
+
+Time base and queues
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - word period
+     - 8 crossings of 3 core cycles
+     - 24 core cycles, 199.6 ns
+   * - watchdog margin
+     - events 23 to 25 cycles apart at the synchronizer output, reload 27
+     - 2 cycles, and a stopped lane is dead 3 cycles after its missed event
+   * - false lock
+     - eight good stepping words at a wrong bit phase
+     - about 2^-36 a try
+   * - lock time
+     - up to eight bit phases, then eight good words
+     - at most about 24 word periods (4.8 us), usually 9 to 12
+   * - rate table sweep
+     - 256 port A reads in the 20 of every 24 cycles that full-rate hits
+       leave free, plus 3 cycles of write-back
+     - about 310 cycles, against 384 cycles for the shortest window of 128
+       crossings
+   * - rate table clear
+     - 256 entries through port B, one a cycle
+     - 256 cycles (2.1 us), under 11 word periods of dropped hits
+   * - queue
+     - 128 entries filled at one hit per word period
+     - 128 word periods (25.5 us), against a stall of at most one watchdog
+       reload (27 cycles by default, 255 at most)
+   * - head buffer
+     - one hit per lane per word period, refill in flight for 2 cycles
+     - depth 1 carries full rate, depth 2 planned (see below)
+   * - register ring
+     - 48 configuration bits and 402 status bits
+     - 450 bits, 45 us a pass at 10 MHz
+   * - BIST run
+     - six March elements over 512 addresses, an idle cycle between them
+     - about 3,100 core cycles (26 us)
+
+A lane gets at most one hit per word period, and at full rate a group's four
+hits reach their heads in four consecutive cycles, so a single head entry
+carries the full rate. With one entry, though, a lane whose queue is backed
+up has no head and no valid horizon for at least the two cycles of each
+refill, and it holds the merge back that long after every pop. The second entry keeps
+the lane's next hit in flip-flops while the refill runs. Each entry is 13
+bits (tag and channel) and a valid flag, so depth 2 costs 448 flip-flops
+over 16 lanes.
+
+Latency
+~~~~~~~
+
+The Pipeline and latency section counts from the ``xing_clk`` edge E that
+samples a word's last bit, and takes the first word event after reset at
+E+5. Over every phase of the two clocks and every synchronizer outcome, the
+first event comes at E+5 to E+7, so the budget works out as follows with the
+default ``group_offset`` of 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycle
+   * - held word and toggle change
+     - E+3
+   * - word event captured
+     - E+5 to E+7
+   * - fourth hit of a group read from port A
+     - E+10 at the latest
+   * - that hit in its head buffer
+     - E+14
+   * - first pop of the period, registered
+     - E+15
+   * - frame group start (first ``frame_clk`` rising edge at or after the
+       first event plus 13)
+     - E+18 to E+22
+   * - lone hit sampled by the receiver
+     - at most E+22 plus the output pad, about 7.5 crossings
+
+The bound of eight crossings thus holds with about half a crossing to spare
+in the worst case. At full rate the sixteen pops of a period come at E+15 to
+E+30, one a cycle, and slot ``i`` is launched at the group start less one
+plus ``1.5 i`` cycles, so every pop is ahead of its slot.
+
+Core and die
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - rate macros
+     - 4 x 702.83 x 136.97 um2
+     - 0.385 mm2
+   * - queue macros
+     - 4 x 685.49 x 219.77 um2
+     - 0.603 mm2
+   * - standard cells after scan
+     - about 31,000 placed cells (estimate)
+     - about 0.58 mm2
+   * - core area
+     - (0.58 + 0.988) / 0.56
+     - 2.80 mm2
+   * - core side
+     - square root of the core area
+     - 1,673 um
+   * - spine
+     - 1,673 - 2 x 702.83 between the rate macros (302 um between the
+       queue macros)
+     - 267 um
+   * - band
+     - 1,673 - 2 x (219.77 + 200 + 136.97)
+     - 560 um
+   * - core edge to die edge
+     - I/O cell 180 + bond pad 70 + seal ring 70 + margin 20 um
+     - 340 um
+   * - die side
+     - 1,673 + 2 x 340
+     - 2,353 um
+   * - pad row
+     - 18 pads of 80 um between two 180 um corners, plus bond pad and seal
+       ring at both ends
+     - 2,080 um needed against the 2,353 um die side
+
+The I/O row between the corner cells is as long as the core side, so each
+side's 18 pads fill 1,440 um of its 1,673 um, and the die is core-limited.
+A core under about 1,600 um would bring the spine under 200 um, and the
+macro pairs would have to be rearranged before freeze.
+
+Supply
+~~~~~~
+
+The static IR drop limit is 2% per rail at 1.25 times the heavier of the
+full-rate and BIST loads. Static drop is linear in current, so the limit at
+the simulated load is 2% / 1.25 = 1.6%, which is 19.2 mV on the 1.2 V
+supply, for VDD and for VSS each. The design is one flat level, so this
+level takes the whole budget. The SRAMs' share of the current comes from
+their Liberty's internal power, so the IR figure is an estimate where the
+macros dominate, as in the BIST load.
+
+Frame output
+~~~~~~~~~~~~
+
+Slot 0 is launched on the ``core_clk`` rising edge one cycle before the
+``frame_clk`` rising edge, and slot 1 on the falling edge one cycle before
+the ``frame_clk`` falling edge. The next slot follows half a cycle after
+each ``frame_clk`` edge. Data and ``frame_clk`` leave through the same
+``sg13g2_IOPadOut30mA`` pads, which take about 3.9 ns to fall and 4.1 to
+4.4 ns to rise at 10 pF at the slow corner, so the pad delay cancels but for
+the difference between a rising and a falling output, at most about 0.5 ns.
+The ``core_clk`` input pad delays a falling edge 0.55 to 1.06 ns more than a
+rising one, depending on the clock's transition at the pin. That delays
+``frame_clk``'s falling edge against the next slot 0, which starts on a
+rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the pins
+     - slot 0
+     - slot 1
+   * - launch to sampling edge
+     - 8.3 ns
+     - 8.3 ns
+   * - setup the receiver needs
+     - 4.5 ns
+     - 4.5 ns
+   * - hold
+     - about 4.2 ns, more with the asymmetry
+     - about 3.1 to 3.6 ns
+
+After the 0.75 ns setup uncertainty of ``frame_clk`` and the pads' rise and
+fall difference, about 2.5 ns of setup remain on each edge for clock skew
+between the launch flip-flops and the divider.
+
+SRAM paths
+~~~~~~~~~~
+
+The macros' clock-to-output time at the slow corner is 5.3 ns for the 256x32
+and 6.6 ns for the 512x32, so every ``DOUT`` bit is captured by a flip-flop
+placed beside the pin, with no logic in between. The macros' input hold is
+about 1 ns at the slow corner, so their clock pins are tapped about 0.7 ns
+ahead of the flip-flops around them. The early clock shortens the hold that
+the driving paths must add to about 0.3 ns and gives the read paths 0.7 ns
+more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - left for wire and setup
+   * - queue read
+     - 8.32 - 6.6 + 0.7 - 0.25 (uncertainty)
+     - about 2.2 ns
+   * - rate read
+     - 8.32 - 5.3 + 0.7 - 0.25
+     - about 3.5 ns
+   * - flip-flop to macro input
+     - 8.32 - 0.7 - 0.25, with the address setup below zero
+     - about 7.4 ns

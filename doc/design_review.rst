@@ -1,0 +1,231 @@
+Design review
+=============
+
+The plan of record was reviewed before design work by engineers who had no
+part in it and who had only the requirements and the plan. They worked
+concrete cases through it (area and pads against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans and the
+design's own hazards) and reported only faults they could show with a
+failing case. Findings DR1 to DR18 come from that review, and R1 to R6 are
+further cases worked through the specification in the same way. Every
+finding is covered by a bench run (``+test=NAME``) or a flow run. A run
+marked planned does not exist yet, and results are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A crossing soft reset released on crossing 8m+3 made every lane count
+       its word boundary from the release. Lanes framed bits of two words
+       together, about half of those passed parity as false hits, and tags
+       were off by 21 crossings until the next ``rst_n``.
+     - serious
+     - Each lane finds its boundary and period count from the data and
+       searches again after any crossing-domain reset.
+     - resets run, crossing soft resets released at crossing phases 1 and
+       6 and ``rst_n`` in mid-traffic, every slot compared with the model
+   * - DR2
+     - At full rate the first pop of a period reached the slot register at
+       E+17, when slot 0 had to be launched. Slot 0 left empty and the
+       sixteenth hit became excess, 1.875 hits per crossing.
+     - serious
+     - The budget counts the wait for port A, the slot register is slot 0's
+       launch register, and the default ``group_offset`` starts the group
+       at E+18 or later.
+     - workload run at each of the three ``frame_clk`` phases, at least 2.0
+       hits per crossing, and latency run
+   * - DR3
+     - A watchdog reloaded at the lane head saw arrivals 19 to 29 cycles
+       apart. A live lane died for a few cycles and the merge popped a
+       younger hit ahead of an older one.
+     - serious
+     - The watchdog is reloaded by word events at the synchronizer output,
+       23 to 25 cycles apart, with 27.
+     - workload run, every slot compared with the model and ``lane_dead``
+       read at the end
+   * - DR4
+     - A masked hit, or one dropped at a full queue, never reached its head.
+       The lane's horizon stayed a period behind, the merge waited for the
+       watchdog, and another lane's hit was lost as excess.
+     - serious
+     - Every word event reaches its lane in order with the hits and moves
+       the horizon.
+     - masked run, masked strips at full rate with no loss on other lanes,
+       and a full-queue case (planned)
+   * - DR5
+     - With one head entry, lane 5's horizon passed tag 8n+1 while its hit
+       with that tag was still being read from the queue, and the merge
+       popped lane 9's 8n+6 first.
+     - serious
+     - The horizon is valid only while the lane's queue and refill are
+       empty.
+     - burst run at ``HEAD_DEPTH`` 2, and at depths 1, 3 and 4 (planned)
+   * - DR6
+     - An older-than matrix updated one lane a cycle compared four heads
+       arriving together with stale empty heads, and put lane 0 (tag +5)
+       ahead of lane 4 (tag +2).
+     - serious
+     - The merge compares all 120 pairs of registered heads every cycle. A
+       matrix version would have to update every changed lane and compare
+       new heads with each other.
+     - burst run, hits of one period with tags in reverse lane order
+   * - DR7
+     - A group start taken afresh from each period's synchronized event
+       slipped a frame when the synchronizer resolved early, late and early
+       in turn, and two groups shared a frame.
+     - serious
+     - The schedule runs free in ``core_clk`` from the first event after a
+       core reset, and words outside their window are counted.
+     - workload run at a fixed clock phase, and phase run with the
+       crossing clock fixed, wandering and drifting
+   * - DR8
+     - The clear after a core reset lost the ports to hits and took about
+       307 cycles. A hit just after the reset read a stale mask, and after
+       power-up the macro's unknown data reached ``frame_d``.
+     - serious
+     - The rate monitor stays in reset until the clear has written all 256
+       entries. Hits meanwhile are dropped and counted.
+     - resets run, each reset alone in mid-traffic with hits arriving as
+       it ends, and the four-state simulation script (planned)
+   * - DR9
+     - ``bist_mode``, an asynchronous pin, switched ``BIST_EN`` with
+       functional accesses live, against the macro's rule of no access in
+       the cycle before or after. After BIST the rate tables held March
+       data.
+     - serious
+     - ``bist_mode`` is synchronized, the core is held in reset, the engine
+       switches ``BIST_EN`` with the enables low, and exit clears the
+       tables.
+     - bist run, entry and exit in mid-traffic, once cut short, with the
+       wrapper assertion that no functional access meets ``BIST_EN``
+   * - DR10
+     - A 9-bit sweep visited each 256x32 word twice, so the second pass of
+       (r0,w1) read 1 where 0 was expected and every good rate macro
+       failed. Both ports also addressed one word in one cycle.
+     - serious
+     - The 256x32 enables and compare are gated by address bit 8, and port
+       B writes one cycle after port A reads.
+     - bist run on the RTL and the final netlist, all eight macros pass,
+       with the wrapper assertions
+   * - DR11
+     - Two 702.83 um rate macros and a 280 um spine need 1,685.7 um in a
+       1,673 um core.
+     - serious
+     - The macros sit flush with the west and east edges, and the spine
+       (267 um) and band (560 um) are derived from the frozen outline.
+     - floorplan stage (spine and band derived and checked), and floorplan
+       check script on the placed database
+   * - DR12
+     - With TopMetal1 horizontal and TopMetal2 vertical, the horizontal
+       Metal5 straps over the SRAMs met no TopMetal1 strap and the macro
+       supplies were left open.
+     - serious
+     - The grid follows the kit's directions, TopMetal1 vertical and
+       TopMetal2 horizontal.
+     - grid check on VDD and VSS in the power grid stage, which follows the
+       floorplan in CI
+   * - DR13
+     - The die was sized as the core plus the I/O cells, about 2,120 um,
+       without the bond pads and the seal ring.
+     - minor
+     - 340 um from core edge to die edge, a die near 2,353 um, derived in
+       the specification's Sizes and margins.
+     - floorplan check script, core side and core-to-die offset on each
+       edge
+   * - DR14
+     - Some 2,000 macro input pins need about 0.7 ns more delay for the
+       macros' 1 ns input hold, and the area budget held none of it.
+     - minor
+     - The macros' clock pins are tapped about 0.7 ns early, and the
+       remaining hold cells are budgeted in the channels.
+     - hold at both corners after the clock tree (planned)
+   * - DR15
+     - A snapshot requested by a ``ring_load`` cannot be in the chain at
+       that same load, so a single load reads old counters.
+     - minor
+     - A load puts the previous load's snapshot in the chain. Fresh
+       counters take two loads, as the interface document states.
+     - ring run, snapshot freshness
+   * - DR16
+     - A rate window of 64 crossings (192 cycles) ends before a 256-entry
+       sweep is done.
+     - minor
+     - The window is at least 128 crossings (384 cycles against a sweep of
+       about 310), and a window end during a sweep is ignored.
+     - masked run, window of 128 crossings under full-rate hits
+   * - DR17
+     - A ``ring_load`` that ended a soft reset and changed the configuration
+       could deliver the update while the domain copies were still held in
+       reset, and the new values were lost.
+     - minor
+     - The domain copies are reset by ``rst_n`` alone and follow the
+       shadows while their domain is in soft reset.
+     - ring run, one load that ends a core soft reset and moves the
+       schedule
+   * - DR18
+     - The ``core_clk`` pad delays a falling edge 0.55 to 1.06 ns more than
+       a rising one, which cuts slot 1's hold from 4.2 ns to 3.1 to 3.6 ns,
+       and the output pad rises in 4.1 to 4.4 ns at 10 pF, not 3.9 ns.
+     - minor
+     - Hold is given per edge, and the clock pad's transition is set in the
+       constraints.
+     - frame output timing at both corners (planned)
+   * - R1
+     - A core reset cleared the synchronizer and last-value flops of a lane
+       whose toggle stood at 1. At the release the two differed, a false
+       word event set the frame schedule about 23 cycles late, and it
+       stayed so until the next core reset.
+     - serious
+     - The last-value flop follows the synchronizer output during a core
+       reset, and no soft reset touches the toggle. The first event after a
+       core reset or BIST exit is a real toggle change.
+     - resets run, core soft reset in mid-traffic with every slot after it
+       compared with the model, and bist run exit. A case that releases the
+       reset with the toggles at 1 is planned.
+   * - R2
+     - Under random hit traffic, three words at a wrong bit phase pass
+       parity and step by one period about once in 2,000 tries. The lane
+       locked at that phase and set the schedule about nine periods wrong.
+     - serious
+     - A lane locks after eight good stepping words and makes no event
+       before, about 2^-36 a try.
+     - errors run, a pattern that locks a three-word search off the word
+       boundary
+   * - R3
+     - A new hit went straight to the head while an older hit of the same
+       lane was on its way from the queue, and either overtook it or left
+       no room for the refill.
+     - serious
+     - A hit bypasses the queue only when the queue is empty, no refill is
+       in flight and the head has a free entry.
+     - burst run with ``watchdog_reload`` 100 and one chip stopped for 30
+       word periods
+   * - R4
+     - Had a load filled the chain's configuration fields with the old
+       shadow values, a second load without a shift would restore the old
+       configuration.
+     - minor
+     - None needed. After a load the configuration fields keep the values
+       just copied, so a repeated load changes nothing.
+     - ring run, a soft reset released by two loads without a shift
+   * - R5
+     - BIST writes only through port B. A clear through both ports would
+       rely on port A writes that BIST never tests, so a die with a faulty
+       port A write path would pass BIST and keep stale rate entries.
+     - serious
+     - The clear after a core reset uses port B alone and takes 256 cycles.
+     - resets run, hits dropped during the clear counted, and bist run
+   * - R6
+     - Where the March direction reverses, port B's last write of one
+       element and port A's first read of the next fall on one word in one
+       cycle, which the macro does not resolve.
+     - serious
+     - One idle cycle separates March elements, and each SRAM wrapper
+       asserts that its two ports never address one word in one cycle.
+     - bist run with the wrapper assertions

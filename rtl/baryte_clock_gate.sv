@@ -1,0 +1,16 @@
+// Clock gate on the kit's latch-based gating cell
+module baryte_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_mode,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GATE (enable),
+        .SCE  (test_mode),
+        .CLK  (clk),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,25 @@
+// Reset synchronizer, asynchronous assertion and two-flop release
+module baryte_reset_sync (
+    input  wire  clk,
+    input  wire  rst_n,
+    input  wire  test_mode,
+    output logic rst_n_out
+);
+
+    logic stage1;
+    logic stage2;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // scan drives the domain reset straight from the pin
+    assign rst_n_out = test_mode ? rst_n : stage2;
+
+endmodule
