@@ -20,24 +20,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "xing_clk", "period_ns": 24.9501, "target_ns": 24.9501},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "xing_clk",
+      "period_ns": 24.9501,
+      "target_ns": 24.9501
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "baryte_tb",
-    "files": ["tb/baryte_tb.sv"],
+    "files": [
+      "tb/baryte_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*"],
+    "data": [
+      "tests/cases/*"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=bist",
+      "+test=masked",
+      "+test=burst",
+      "+test=errors",
+      "+test=ring",
+      "+test=phase"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/baryte_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hits_per_crossing", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Control Flow Monitoring for a Time-Triggered Communication Controller"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_crossing",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Control Flow Monitoring for a Time-Triggered Communication Controller"
+    ]
+  }
 }

@@ -129,8 +129,11 @@ Search
    word period is one more than the previous good word's adds one to the run
    of good words. The first good word after a restart starts a run of one. A
    bad word, or a good word that does not step by one period, empties the
-   run and slips the word boundary by one crossing (the bit counter holds for
-   one crossing), so the next candidate is read at the next bit phase. When
+   run and slips the word boundary by one crossing: the bit counter holds at
+   the word's last bit for one crossing, so the candidate of the next bit
+   phase is checked one crossing later. The search thus tries a new bit phase
+   every crossing until a good word starts a run, and comes back to the
+   phase it left after eight crossings. When
    the run reaches eight words the lane locks, and its period count is set
    from that eighth word.
 
@@ -141,7 +144,7 @@ Locked
    word with the wrong period (or a marker with nonzero tag bits 2:0) is a
    tag error. A run of bad words as long as the ring's ``align_drop`` field
    (0 is taken as 1) drops the lock and restarts the search at the next bit
-   phase. A good word empties the run.
+   phase, one crossing later. A good word empties the run.
 
 Eight words are needed because random hit traffic can pass three parity and
 stepping checks at a wrong bit phase about once in 2,000 tries. With eight

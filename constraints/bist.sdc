@@ -1,0 +1,13 @@
+# BIST mode: the engine owns every macro's BIST port at core_clk speed
+set constraints_dir [file dirname [info script]]
+
+# mode controls
+# bist_mode is held high for a whole run, and scan and test controls stay low.
+set_case_analysis 1 [get_ports bist_mode]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints_dir clocks.tcl]
+source [file join $constraints_dir ports.tcl]
+source [file join $constraints_dir crossings.tcl]
+source [file join $constraints_dir electrical.tcl]

@@ -1,0 +1,445 @@
+"""Writes the testbench cases in tests/cases from the reference model"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from baryte_model import (  # noqa: E402
+    Case, Config, Model, Stream, FIELDS, LANES, align_lane, hit_word, marker_word,
+    word_good, word_period, write_case,
+    OP_SHIFT, OP_LOAD, OP_LOAD2, OP_READ, OP_EXPECT, OP_RSTN, OP_BIST, OP_PHASE,
+    OP_BALANCE, OP_FIGURE_RATE, OP_FIGURE_LATENCY, OP_PHASES, OP_END,
+    PLACE_CORE, PLACE_CROSSING, PLACE_NOW, RING_SHIFT_PERIODS,
+)
+
+GENERATOR = "model/baryte_cases.py"
+SIZE = 4000
+
+
+def hit(period, channel, low):
+    return hit_word(channel, ((period - 1) % 16) * 8 + low)
+
+
+def full_rate(case, rng, first, last, lanes=range(LANES)):
+    for period in range(first, last):
+        for lane in lanes:
+            case.words[period][lane] = hit(period, rng.randrange(64), rng.randrange(8))
+
+
+def markers(case, first, last, lanes=range(LANES)):
+    for period in range(first, last):
+        for lane in lanes:
+            case.words[period][lane] = marker_word(period)
+
+
+# script steps
+def write_config(case, period, config, place=0):
+    """Shift a configuration in and load it; returns the first free period
+
+    The bench writes the whole chain just before the load, because every idle ring
+    edge shifts it.
+    """
+    case.op(period, OP_SHIFT, config.pack())
+    load = period + RING_SHIFT_PERIODS + 1
+    case.op(load, OP_LOAD, 0, place)
+    return load + 2
+
+
+def read(case, period):
+    """A write and two loads with a readout after each; returns the first free period"""
+    return read_at(case, period + RING_SHIFT_PERIODS + 1)
+
+
+def read_at(case, first):
+    """A read whose first load falls after period first"""
+    second = first + RING_SHIFT_PERIODS + 1
+    case.op(first, OP_READ, 0, second)
+    return second + RING_SHIFT_PERIODS + 2
+
+
+def reset_pin(case, period, hold=2, residue=0):
+    case.op(period, OP_RSTN, hold, PLACE_CORE << 8 | residue)
+    return period + hold + 1
+
+
+# expectations from the model
+def finish(case, directory):
+    end = [op.period for op in case.ops if op.code == OP_END][0]
+    case.periods = end + 6
+    del case.words[case.periods:]
+    del case.delays[case.periods:]
+    model = Model(case)
+    if model.false_locks():
+        event = model.false_locks()[0]
+        raise SystemExit("%s: lane %d locks at crossing %d off its word boundary"
+                         % (case.name, event.lane, event.completion))
+    expected = model.run()
+    readouts = model.readouts()
+    ops = []
+    index = 0
+    for op in case.ops:
+        ops.append(op)
+        if op.code != OP_READ:
+            continue
+        first, second = readouts[index]
+        index += 1
+        for which, time in ((0, first), (1, second)):
+            if time is None:
+                continue
+            ranges = model.counters_at(time)
+            for name in sorted(FIELDS):
+                low, high = ranges[name]
+                lsb, width = FIELDS[name]
+                if high >= (1 << width) - 1 and low == 0:
+                    continue
+                ops.append(type(op)(op.period, OP_EXPECT, which << 32 | lsb << 8 | width,
+                                    (low & 0xFFFF) << 16 | (high & 0xFFFF)))
+    case.ops = ops
+    for op in case.ops:
+        if op.code == OP_BALANCE:
+            first, last = op.b >> 16, op.b & 0xFFFF
+            check_balance_edges(case, expected, first, last)
+            absent = [hit for hit in model.hits if hit.absent() and first <= hit.group < last
+                      and not (op.a >> hit.lane) & 1]
+            op.a |= len(absent) << 32
+    write_case(case, expected, directory, GENERATOR)
+    return model, expected
+
+
+def check_balance_edges(case, expected, first, last):
+    """Drops must not straddle the snapshot that closes a balance"""
+    for edge in (first, last):
+        for group in range(edge - 3, edge + 3):
+            for hit in expected.entries[group]:
+                if not hit.mandatory() and (hit.stall or hit.masked or hit.mask_maybe or hit.cleared):
+                    raise SystemExit("%s: balance edge %d has a drop in group %d" % (case.name, edge, group))
+
+
+# runs
+def case_workload(rng):
+    case = Case("workload", SIZE, "full-rate workload at three frame phases")
+    full_rate(case, rng, 0, case.periods)
+    reset_pin(case, 1)
+    case.op(2, OP_FIGURE_RATE, 40, 260)
+    config = Config()
+    period = 40
+    for residue in range(3):
+        period = write_config(case, period, config.copy(core_soft_reset=1))
+        period = write_config(case, period, config, PLACE_CORE << 8 | residue)
+    period = read(case, period + 40)
+    case.op(period, OP_PHASES, 3)
+    case.op(period + 2, OP_END)
+    return case
+
+
+def case_latency(rng):
+    case = Case("latency", SIZE, "uncontended single hits at three frame phases")
+    markers(case, 0, case.periods)
+    for period in range(0, case.periods):
+        lane = rng.randrange(LANES)
+        case.words[period][lane] = hit(period, rng.randrange(64), rng.randrange(8))
+    reset_pin(case, 1, 2, 0)
+    case.op(4, OP_FIGURE_LATENCY, 40, 250)
+    reset_pin(case, 80, 2, 1)
+    reset_pin(case, 160, 2, 2)
+    case.op(254, OP_PHASES, 3)
+    case.op(256, OP_END)
+    return case
+
+
+HOT_LANE = 6
+HOT_CHANNEL = 9
+
+
+def case_resets(rng):
+    case = Case("resets", SIZE, "each reset alone in mid-traffic")
+    full_rate(case, rng, 0, case.periods)
+    for period in range(500, SIZE):
+        case.words[period][HOT_LANE] = hit(period, HOT_CHANNEL, rng.randrange(8))
+    reset_pin(case, 1)
+    rated = Config(rate_window=256, rate_threshold=20)
+    period = write_config(case, 30, rated.copy(core_soft_reset=1))
+    period = write_config(case, period, rated, PLACE_CORE << 8 | 1)
+
+    # core soft reset with a snapshot inside it
+    period = write_config(case, period + 40, rated.copy(core_soft_reset=1))
+    period = read(case, period)
+    period = write_config(case, period, rated, PLACE_CORE << 8 | 2)
+
+    # crossing soft resets at two crossing phases
+    for phase in (1, 6):
+        period = write_config(case, period, rated.copy(xing_soft_reset=1))
+        period = write_config(case, period, rated, PLACE_CROSSING << 8 | phase)
+
+    # pin reset, then a ring access in the first cycle after it
+    period = reset_pin(case, period + 30, 3, 1)
+    period = write_config(case, period, Config(watchdog_reload=30), PLACE_NOW << 8)
+    period = read(case, period + 4)
+    case.op(period, OP_END)
+    return case
+
+
+def case_bist(rng):
+    case = Case("bist", SIZE, "BIST entry and exit in mid-traffic")
+    full_rate(case, rng, 0, case.periods)
+    reset_pin(case, 1)
+    case.op(40, OP_BIST, 1)
+    case.op(80, OP_BIST, 0)
+    period = read(case, 130)
+    case.op(period, OP_BIST, 1)
+    case.op(period + 200, OP_BIST, 0)
+    period = read(case, period + 260)
+    case.op(period, OP_END)
+    return case
+
+
+def case_masked(rng):
+    case = Case("masked", SIZE, "strip masking at the shortest rate window under full rate")
+    full_rate(case, rng, 0, case.periods)
+    for period in range(500, 640):
+        case.words[period][5] = hit(period, 17, rng.randrange(8))
+    for period in range(500, 760, 2):
+        case.words[period][9] = hit(period, 33, rng.randrange(8))
+    for period in range(500, 760):
+        case.words[period][13] = hit(period, 40 + period % 2, rng.randrange(8))
+    reset_pin(case, 1)
+    rated = Config(rate_window=128, rate_threshold=10)
+    period = write_config(case, 30, rated.copy(core_soft_reset=1))
+    period = write_config(case, period, rated, PLACE_CORE << 8)
+    period = read_at(case, 720)
+    case.op(720, OP_BALANCE, 1 << 16, 300 << 16 | 718)
+    case.op(period, OP_END)
+    return case
+
+
+LEAD_LANE = 10
+LEAD = 7
+STOP_LANE = 3
+
+
+def case_burst(rng):
+    case = Case("burst", SIZE, "reversed tag order, a lane ahead in time, and a stalled merge")
+    full_rate(case, rng, 0, case.periods)
+    for period in range(0, case.periods):
+        pattern = period % 4
+        for lane in range(LANES):
+            if pattern == 0:
+                low = 7 - lane // 2
+            elif pattern == 1:
+                low = 7 - (lane % 4) * 2
+            elif pattern == 2:
+                low = (lane * 5) % 8
+            else:
+                continue
+            case.words[period][lane] = hit(period, rng.randrange(64), low)
+
+    # lane ahead by LEAD periods
+    for period in range(60, 160):
+        case.words[period][LEAD_LANE] = hit(period + LEAD, rng.randrange(64), rng.randrange(8))
+    reset_pin(case, 1)
+    period = write_config(case, 200, Config(watchdog_reload=100))
+    first_load = period + RING_SHIFT_PERIODS + 1
+    first = read_at(case, first_load)
+
+    # stopped lane with a long watchdog
+    for stop in range(first + 14, first + 44):
+        case.words[stop][STOP_LANE] = 0
+    second_load = first + RING_SHIFT_PERIODS + 3
+    period = read_at(case, second_load)
+    case.op(second_load, OP_BALANCE, 1 << STOP_LANE, (first_load - 1) << 16 | (second_load - 2))
+    case.op(period, OP_END)
+    return case
+
+
+PARITY_LANE = 2
+TAG_LANE = 7
+DEAD_LANE = 12
+SATURATE_LANE = 1
+DELAY_LANE = 14
+FALSE_LOCK_LANE = 11
+
+
+def case_errors(rng):
+    case = Case("errors", SIZE, "error words, a dead lane, late and excess hits, and a false-lock pattern")
+    full_rate(case, rng, 0, case.periods)
+    reset_pin(case, 1)
+
+    # parity and type errors
+    for period in (40, 45, 50):
+        case.words[period][PARITY_LANE] ^= 1
+    case.words[55][PARITY_LANE] = case.words[55][PARITY_LANE] | 0xC000
+    if bin(case.words[55][PARITY_LANE]).count("1") % 2 == 0:
+        case.words[55][PARITY_LANE] ^= 1
+
+    # tag errors: wrong period twice, then a marker off its crossing
+    for period in (42, 47):
+        case.words[period][TAG_LANE] = hit(period + 3, 5, 2)
+    case.words[52][TAG_LANE] = marker_bad(52)
+
+    # dead lane and its revival
+    for period in range(280, 320):
+        case.words[period][DEAD_LANE] = 0
+    period = read_at(case, 300)
+
+    # saturating parity counter
+    for period_index in range(130, 660, 2):
+        case.words[period_index][SATURATE_LANE] ^= 1
+
+    # a lane late by five crossings, then by thirteen, carrying markers only
+    markers(case, 540, 720, [DELAY_LANE])
+    for period_index in range(560, 590):
+        case.delays[period_index][DELAY_LANE] = 5
+    for period_index in range(620, 640):
+        case.delays[period_index][DELAY_LANE] = 13
+    second = read_at(case, 990)
+    case.op(990, OP_BALANCE, 1 << DEAD_LANE, 299 << 16 | 988)
+
+    # false-lock pattern after a forced drop
+    false_lock(case, rng, FALSE_LOCK_LANE, second + 10)
+    period = read(case, second + 60)
+    case.op(period, OP_END)
+    return case
+
+
+def marker_bad(period):
+    word = marker_word(period) | (3 << 1)
+    if bin(word).count("1") % 2 == 0:
+        word ^= 1
+    return word
+
+
+def shifted_candidate(first, second, shift):
+    high = ((first >> 8) & 0xFF) << 8 | ((second >> 8) & 0xFF)
+    low = (first & 0xFF) << 8 | (second & 0xFF)
+    return ((high >> (8 - shift)) & 0xFF) << 8 | ((low >> (8 - shift)) & 0xFF)
+
+
+def word_options(period):
+    return [marker_word(period)] + [hit(period, channel, low) for channel in range(64) for low in range(8)]
+
+
+def false_lock(case, rng, lane, start, run=7):
+    """Four dead words drop the lock, then hits that look good four crossings off their boundary"""
+    for period in range(start, start + 4):
+        case.words[period][lane] = 0
+    drop = start + 3
+    first = drop + 4
+    for attempt in range(100):
+        words = shift_four_run(first, run, rng)
+        if words is None:
+            continue
+        for period, word in words.items():
+            case.words[period][lane] = word
+        if lock_behaviour(case, lane, drop) == (False, True):
+            return
+    raise SystemExit("no false-lock pattern found")
+
+
+def shift_four_run(first, run, rng):
+    """Hits whose candidates four crossings late are hits with stepping periods
+
+    Seen four crossings late, a hit's channel bits 3:2 become the type and its tag bits
+    2:0 with the parity bit become the period, so we step those and use the remaining
+    channel bits to fix both parities. The candidate after the run is made bad.
+    """
+    words = {}
+    start_value = rng.randrange(16)
+    for step in range(run + 2):
+        period = first + step
+        value = (start_value + step) % 16
+        options = []
+        for high in range(4):
+            for bottom in range(4):
+                word = hit(period, high << 4 | 1 << 2 | bottom, value >> 1)
+                if word & 1 != value & 1:
+                    continue
+                if step > 0:
+                    candidate = shifted_candidate(words[period - 1], word, 4)
+                    good = word_good(candidate)
+                    if step <= run and not (good and word_period(candidate) == (start_value + step) % 16):
+                        continue
+                    if step > run and good:
+                        continue
+                options.append(word)
+        if not options:
+            return None
+        words[period] = rng.choice(options)
+    return words
+
+
+def lock_behaviour(case, lane, drop):
+    """Whether eight-word and three-word alignment lock off the boundary after the drop"""
+    stream = Stream(case.words, case.delays)
+    result = []
+    for lock_words in (8, 3):
+        events, trace = align_lane(stream, lane, 8 * drop + 7 + 9, 8 * (drop + 40), lambda completion: 4, lock_words)
+        wrong = any(event.lock and event.completion % 8 != 7 for event in events)
+        result.append(wrong)
+    return tuple(result)
+
+
+def case_ring(rng):
+    case = Case("ring", SIZE, "register ring: write, readback, snapshots and soft resets")
+    full_rate(case, rng, 0, case.periods)
+    period = reset_pin(case, 1)
+    custom = Config(watchdog_reload=40, rate_window=2000, rate_threshold=3000, align_drop=5)
+    period = write_config(case, period, custom, PLACE_NOW << 8)
+    period = read(case, period + 6)
+
+    # soft reset released by a double load
+    period = write_config(case, period, custom.copy(core_soft_reset=1))
+    case.op(period, OP_SHIFT, custom.pack())
+    case.op(period + RING_SHIFT_PERIODS + 1, OP_LOAD2, 0, PLACE_CORE << 8 | 1)
+    period += RING_SHIFT_PERIODS + 4
+
+    # one load ends a soft reset and moves the schedule
+    period = write_config(case, period, custom.copy(core_soft_reset=1))
+    moved = custom.copy(group_offset=25)
+    period = write_config(case, period, moved, PLACE_CORE << 8 | 2)
+
+    # snapshot freshness
+    first = period + 20 + RING_SHIFT_PERIODS + 1
+    for error in (first + 70, first + 80):
+        case.words[error][4] ^= 1
+    after = read_at(case, first)
+    case.words[after - 100][4] ^= 1
+    period = read(case, after + 2)
+    case.op(period, OP_END)
+    return case
+
+
+def case_phase(rng):
+    case = Case("phase", SIZE, "crossing clock at a fixed phase, wandering and drifting")
+    full_rate(case, rng, 0, case.periods)
+    case.op(0, OP_PHASE, 0, 4158)
+    reset_pin(case, 1)
+    case.op(150, OP_PHASE, 1, 0)
+    case.op(300, OP_PHASE, 2, 0)
+    period = read(case, 450)
+    case.op(period, OP_END)
+    return case
+
+
+CASES = [case_workload, case_latency, case_resets, case_bist, case_masked,
+         case_burst, case_errors, case_ring, case_phase]
+
+
+def main():
+    directory = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
+    only = sys.argv[2:]
+    os.makedirs(directory, exist_ok=True)
+    for index, builder in enumerate(CASES):
+        rng = random.Random(1000 + index)
+        case = builder(rng)
+        if only and case.name not in only:
+            continue
+        model, expected = finish(case, directory)
+        mandatory = sum(hit.mandatory() for entries in expected.entries for hit in entries)
+        optional = sum(not hit.mandatory() for entries in expected.entries for hit in entries)
+        print("%-9s %5d periods %6d mandatory hits %5d optional" % (case.name, case.periods, mandatory, optional))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,126 @@
+"""Self-tests of the reference model"""
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import baryte_cases as cases  # noqa: E402
+from baryte_model import (  # noqa: E402
+    Case, Config, Model, Stream, LANES, align_lane, absolute_group, hit_word, marker_word,
+    parity_ok, slot_value, word_good, word_period, OP_RSTN, OP_END, PLACE_CORE,
+)
+
+
+def traffic(periods, seed=1):
+    case = Case("test", periods, "self-test")
+    cases.full_rate(case, random.Random(seed), 0, periods)
+    case.op(1, OP_RSTN, 2, PLACE_CORE << 8)
+    case.op(periods - 4, OP_END)
+    return case
+
+
+class WordFormat(unittest.TestCase):
+    def test_parity_and_periods(self):
+        word = hit_word(37, 5 * 8 + 3)
+        self.assertTrue(parity_ok(word))
+        self.assertTrue(word_good(word))
+        self.assertEqual(word_period(word), 6)
+        marker = marker_word(9)
+        self.assertTrue(word_good(marker))
+        self.assertEqual(word_period(marker), 9)
+        self.assertFalse(word_good(marker | 2 if parity_ok(marker | 2) else marker ^ 3))
+
+    def test_slot_parity(self):
+        value = slot_value(1, 11, 42, 1)
+        self.assertEqual(bin(value).count("1") % 2, 0)
+        self.assertEqual(slot_value(0, 0, 0, 1), 0b11)
+
+    def test_lead_lane_group(self):
+        self.assertEqual(absolute_group(100, (100 + 7) % 16), 106)
+        self.assertEqual(absolute_group(100, 100 % 16), 99)
+
+
+class Alignment(unittest.TestCase):
+    def test_locks_from_every_phase(self):
+        case = traffic(80)
+        stream = Stream(case.words, case.delays)
+        for first in range(40, 48):
+            events, _ = align_lane(stream, 3, first, 600, lambda completion: 4)
+            self.assertTrue(events)
+            self.assertEqual(events[0].completion % 8, 7)
+            self.assertLessEqual(events[0].completion // 8 - first // 8, 24)
+
+    def test_drop_after_align_drop_bad_words(self):
+        case = traffic(80)
+        for period in range(40, 44):
+            case.words[period][2] = 0
+        stream = Stream(case.words, case.delays)
+        events, _ = align_lane(stream, 2, 7, 8 * 80 - 8, lambda completion: 4)
+        bad = [event for event in events if event.status != 0]
+        self.assertEqual(len(bad), 4)
+        relock = [event for event in events if event.lock]
+        self.assertEqual(len(relock), 2)
+
+    def test_false_lock_needs_eight_words(self):
+        case = traffic(120)
+        cases.false_lock(case, random.Random(3), 11, 60)
+        self.assertEqual(cases.lock_behaviour(case, 11, 63), (False, True))
+
+
+class Groups(unittest.TestCase):
+    def test_full_rate_groups_are_sorted_and_full(self):
+        case = traffic(120)
+        expected = Model(case).run()
+        for group in range(60, 100):
+            entries = expected.entries[group]
+            self.assertEqual(len(entries), LANES)
+            self.assertTrue(all(hit.mandatory() for hit in entries))
+            order = [(hit.tag, hit.lane) for hit in entries]
+            self.assertEqual(order, sorted(order))
+            self.assertTrue(expected.appear[group] and expected.packed[group])
+
+    def test_reversed_tags(self):
+        case = traffic(120)
+        for lane in range(LANES):
+            case.words[70][lane] = hit_word(lane, (69 % 16) * 8 + 7 - lane // 2)
+        expected = Model(case).run()
+        lanes = [hit.lane for hit in expected.entries[69]]
+        self.assertEqual(lanes, [14, 15, 12, 13, 10, 11, 8, 9, 6, 7, 4, 5, 2, 3, 0, 1])
+
+    def test_error_words_carry_no_hit(self):
+        case = traffic(120)
+        case.words[70][4] ^= 1
+        model = Model(case)
+        expected = model.run()
+        self.assertNotIn(4, [hit.lane for hit in expected.entries[69]])
+        counters = model.counters_at(8 * 90)
+        self.assertEqual(counters["parity_errors4"], (1, 1))
+
+
+class RateMonitor(unittest.TestCase):
+    def test_hot_strip_masked_moderate_strip_kept(self):
+        case = traffic(600)
+        case.ops = []
+        case.op(1, OP_RSTN, 2, PLACE_CORE << 8)
+        period = cases.write_config(case, 4, Config(rate_window=128, rate_threshold=10, core_soft_reset=1))
+        cases.write_config(case, period, Config(rate_window=128, rate_threshold=10))
+        for period in range(470, 560):
+            case.words[period][5] = cases.hit(period, 17, 3)
+            if period % 2 == 0:
+                case.words[period][9] = cases.hit(period, 33, 3)
+            else:
+                case.words[period][9] = cases.hit(period, 34, 3)
+        case.op(596, OP_END)
+        expected = Model(case).run()
+        hot = [hit for group in range(470, 560) for hit in expected.entries[group] if hit.lane == 5]
+        kept = [hit for group in range(480, 560) for hit in expected.entries[group] if hit.lane == 9]
+        self.assertTrue(all(hit.mandatory() for hit in kept))
+        self.assertLess(len(hot), 40)
+        self.assertTrue(any(hit.mandatory() for hit in hot))
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,138 @@
+// Lane head buffer, horizon and watchdog
+//
+// A lane's oldest hits wait here in a small flop FIFO whose entry 0 is the head
+// seen by the merge. Entry 0 drives the head outputs with no logic in between,
+// and a pop shifts the entries down while a push fills the first free entry, both
+// in one cycle. The lane also keeps the period of its latest word event as its
+// horizon and a watchdog that declares the lane dead when its events stop.
+module baryte_lane_head #(
+    parameter int HEAD_DEPTH = 2
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire  [7:0] watchdog_reload,
+    input  wire        wd_event,
+    input  wire        push_valid,
+    input  wire  [5:0] push_channel,
+    input  wire  [6:0] push_tag,
+    input  wire        event_valid,
+    input  wire  [3:0] event_period,
+    input  wire        horizon_hold,
+    input  wire        pop,
+    output logic       head_valid,
+    output logic [5:0] head_channel,
+    output logic [6:0] head_tag,
+    output logic       horizon_valid,
+    output logic [6:0] horizon_tag,
+    output logic       live,
+    output logic [2:0] head_free
+);
+
+    localparam int ENTRY_WIDTH = 13;
+
+    // entries, occupied from entry 0 upwards
+    logic [HEAD_DEPTH-1:0]  entry_valid;
+    logic [ENTRY_WIDTH-1:0] entry_data [HEAD_DEPTH];
+    logic [2:0]             next_free;
+
+    logic [HEAD_DEPTH:0]    valid_above;
+    logic [HEAD_DEPTH:0]    valid_below;
+    logic [ENTRY_WIDTH-1:0] push_data;
+    logic [HEAD_DEPTH-1:0]  take_new;
+    logic [ENTRY_WIDTH-1:0] new_data [HEAD_DEPTH];
+    logic [HEAD_DEPTH-1:0]  next_valid;
+
+    assign valid_above = {1'b0, entry_valid};
+    assign valid_below = {entry_valid, 1'b1};
+    assign push_data = {push_tag, push_channel};
+
+    // An entry reloads on a pop or on a push while it is empty, from the entry above it
+    // or else from the push data. Loading push data into an empty entry above the fill
+    // level is harmless, and it leaves pop, which arrives late from the merge compare,
+    // one gate in front of each entry's load select.
+    always_comb begin
+        for (int i = 0; i < HEAD_DEPTH; i++) begin
+            take_new[i] = pop || (push_valid && !entry_valid[i]);
+            if (i + 1 < HEAD_DEPTH && valid_above[i+1]) begin
+                new_data[i] = entry_data[(i+1) % HEAD_DEPTH];
+            end else begin
+                new_data[i] = push_data;
+            end
+            if (pop) begin
+                next_valid[i] = valid_above[i+1] || (push_valid && entry_valid[i]);
+            end else begin
+                next_valid[i] = entry_valid[i] || (push_valid && valid_below[i]);
+            end
+        end
+    end
+
+    // free entries after this cycle
+    always_comb begin
+        next_free = 3'(HEAD_DEPTH);
+        for (int i = 0; i < HEAD_DEPTH; i++) begin
+            next_free = next_free - {2'b00, next_valid[i]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid <= '0;
+            head_free <= 3'(HEAD_DEPTH);
+            for (int i = 0; i < HEAD_DEPTH; i++) begin
+                entry_data[i] <= '0;
+            end
+        end else begin
+            assert (!(push_valid && entry_valid[HEAD_DEPTH-1]))
+                else $error("push into a full head buffer");
+            assert (!(pop && !entry_valid[0]))
+                else $error("pop of an empty head buffer");
+            entry_valid <= next_valid;
+            head_free <= next_free;
+            for (int i = 0; i < HEAD_DEPTH; i++) begin
+                if (take_new[i]) begin
+                    entry_data[i] <= new_data[i];
+                end
+            end
+        end
+    end
+
+    assign head_valid = entry_valid[0];
+    assign head_channel = entry_data[0][5:0];
+    assign head_tag = entry_data[0][12:6];
+
+    // horizon
+    logic [3:0] latest_period;
+    logic       event_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            latest_period <= '0;
+            event_seen <= 1'b0;
+        end else if (event_valid) begin
+            latest_period <= event_period;
+            event_seen <= 1'b1;
+        end
+    end
+
+    // The hold is used as it arrives and never registered here, because a horizon that
+    // stays valid one cycle after a hit enters the queue would let the merge pass that hit.
+    assign horizon_valid = event_seen && !horizon_hold;
+    assign horizon_tag = {latest_period, 3'b000};
+
+    // watchdog
+    logic [7:0] watchdog_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            watchdog_count <= '0;
+            live <= 1'b0;
+        end else if (wd_event) begin
+            watchdog_count <= watchdog_reload;
+            live <= (watchdog_reload != 8'd0);
+        end else if (watchdog_count != 8'd0) begin
+            watchdog_count <= watchdog_count - 8'd1;
+            live <= (watchdog_count[7:1] != 7'd0);
+        end
+    end
+
+endmodule

@@ -1,0 +1,149 @@
+// Oldest-of-sixteen merge
+//
+// Every cycle the merge pops the lane head with the oldest tag, the lowest lane on a
+// tie, once every live lane without a head has a horizon past that tag. All 120 lane
+// pairs are compared in parallel on the registered heads, and every horizon is
+// checked against every tag period in parallel, so each pop is a shallow AND and the
+// lane heads update in the same cycle. The popped hit is registered for the packer.
+module baryte_merge (
+    input  wire           clk,
+    input  wire           rst_n,
+    input  wire  [15:0]   head_valid,
+    input  wire  [111:0]  head_tag,
+    input  wire  [95:0]   head_channel,
+    input  wire  [15:0]   horizon_valid,
+    input  wire  [111:0]  horizon_tag,
+    input  wire  [15:0]   live,
+    output logic [15:0]   pop,
+    output logic          hit_valid,
+    output logic [3:0]    hit_lane,
+    output logic [5:0]    hit_channel,
+    output logic [6:0]    hit_tag
+);
+
+    localparam int LANES = 16;
+
+    logic [6:0] tag [LANES];
+    logic [3:0] horizon_period [LANES];
+
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            tag[i] = head_tag[7*i +: 7];
+            horizon_period[i] = horizon_tag[7*i+3 +: 4];
+        end
+    end
+
+    // Pair order. One bit per pair decides both directions, so a tie or a distance of
+    // exactly 64 still leaves a single winner. later_older[i][j] (i < j) says that
+    // lane j's tag is older than lane i's: bit 6 of (tag j - tag i) mod 128.
+    logic [LANES-1:0] later_older [LANES];
+
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            later_older[i] = '0;
+            for (int j = i + 1; j < LANES; j++) begin
+                later_older[i][j] = tag[j][6] ^ tag[i][6] ^ (tag[j][5:0] < tag[i][5:0]);
+            end
+        end
+    end
+
+    logic [LANES-1:0] oldest;
+
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            oldest[i] = 1'b1;
+            for (int j = 0; j < LANES; j++) begin
+                if (j < i && head_valid[j] && !later_older[j][i]) begin
+                    oldest[i] = 1'b0;
+                end
+                if (j > i && head_valid[j] && later_older[i][j]) begin
+                    oldest[i] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Horizon against head. Because a horizon sits on a period boundary, horizon minus
+    // tag is in 1..63 exactly when the period difference is in 1..7, or in 1..8 for a
+    // tag inside its period. Each lane's horizon is decoded into both masks over the
+    // sixteen tag periods, away from the head registers, and the masks of all lanes
+    // that could block are ANDed per period. A lane that pops has a head and blocks
+    // nothing, so its own horizon may stay in the AND.
+    logic [LANES-1:0] blocking;
+    logic [15:0]      pass_boundary [LANES];
+    logic [15:0]      pass_inside [LANES];
+    logic [15:0]      clear_boundary;
+    logic [15:0]      clear_inside;
+    logic [LANES-1:0] horizon_ok;
+
+    assign blocking = live & ~head_valid;
+
+    always_comb begin
+        for (int j = 0; j < LANES; j++) begin
+            for (int q = 0; q < 16; q++) begin
+                logic [3:0] period_difference;
+                period_difference = horizon_period[j] - 4'(q);
+                pass_boundary[j][q] = horizon_valid[j] && period_difference != 4'd0 && !period_difference[3];
+                pass_inside[j][q] = horizon_valid[j] && period_difference != 4'd0 && (!period_difference[3] || period_difference == 4'd8);
+            end
+        end
+    end
+
+    always_comb begin
+        clear_boundary = '1;
+        clear_inside = '1;
+        for (int j = 0; j < LANES; j++) begin
+            clear_boundary = clear_boundary & (pass_boundary[j] | {16{!blocking[j]}});
+            clear_inside = clear_inside & (pass_inside[j] | {16{!blocking[j]}});
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            if (tag[i][2:0] == 3'd0) begin
+                horizon_ok[i] = clear_boundary[tag[i][6:3]];
+            end else begin
+                horizon_ok[i] = clear_inside[tag[i][6:3]];
+            end
+        end
+    end
+
+    // The oldest valid head is unique, so it selects the hit data without waiting for
+    // the horizon check, and the late pop drives only the lane heads and hit_valid.
+    logic [LANES-1:0] winner;
+
+    assign winner = head_valid & oldest;
+    assign pop = winner & horizon_ok;
+
+    logic [3:0] winner_lane;
+    logic [5:0] winner_channel;
+    logic [6:0] winner_tag;
+
+    always_comb begin
+        winner_lane = '0;
+        winner_channel = '0;
+        winner_tag = '0;
+        for (int i = 0; i < LANES; i++) begin
+            winner_lane = winner_lane | ({4{winner[i]}} & 4'(i));
+            winner_channel = winner_channel | ({6{winner[i]}} & head_channel[6*i +: 6]);
+            winner_tag = winner_tag | ({7{winner[i]}} & tag[i]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hit_valid <= 1'b0;
+            hit_lane <= '0;
+            hit_channel <= '0;
+            hit_tag <= '0;
+        end else begin
+            assert ((winner & (winner - 16'd1)) == 16'd0)
+                else $error("more than one oldest head");
+            hit_valid <= |pop;
+            hit_lane <= winner_lane;
+            hit_channel <= winner_channel;
+            hit_tag <= winner_tag;
+        end
+    end
+
+endmodule

@@ -1,0 +1,87 @@
+# Baryte-Concentrator sign-off, one flat level with its pad ring
+include = "signoff/baryte_chip.limits.toml"
+design = "design.json"
+
+# a flat die of about 31,000 cells and eight SRAMs
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# pad views of each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# board load on the output pads
+[[timing.macro_pin]]
+name = ["g_frame_pad*.u_pad/pad", "u_pad_frame_clk/pad", "u_pad_ring_dout/pad"]
+reason = "each 30 mA output pad drives the 10 pF board load, above its 2.6 pF Liberty limit but inside its delay tables, which reach 30 pF"
+
+# asynchronous inputs and test controls
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "outside pin, taken into core_clk by the BIST engine's two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "scan controls, held for a whole test and low in functional use"
+
+# lane words, xing_clk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_input*.u_input.held_toggle"]
+reason = "each lane's word toggle, flipped once per word event"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_input*.u_input.held_status", "u_core.g_input*.u_input.held_channel", "u_core.g_input*.u_input.held_tag", "u_core.g_input*.u_input.held_period"]
+reason = "held word, stable for eight crossings and captured in the cycle after the synchronized toggle changes"
+
+# register ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.config_toggle", "u_core.u_ring.snapshot_request", "u_core.u_ring.snapshot_acknowledge", "u_core.u_ring.shadow[0]", "u_core.u_ring.shadow[1]"]
+reason = "configuration update toggle into both domains, snapshot request and acknowledge toggles, and the core and crossing soft resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.shadow", "u_core.u_ring.snapshot"]
+reason = "configuration shadows, loaded by the synchronized update toggle, and the counter snapshot, loaded into the chain only after the synchronized acknowledge"
