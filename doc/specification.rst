@@ -251,7 +251,10 @@ events come 24 core cycles apart within one cycle, and decremented every
 core cycle. At zero the lane is dead, and it is dead after a reset until its
 first event. A lane that loses lock stops making events, so it is dead
 within three cycles of its missed event, and its horizon no longer holds the
-merge back. Its next word event revives it. The counter follows the
+merge back. A lane's horizon becomes invalid when it dies, so a lane that
+revives holds the merge back until its new event has reached the head
+buffer, and a horizon from before its death can never pass a new tag. Its
+next word event revives it. The counter follows the
 reference document's watchdog counter (Control Flow Monitoring for a
 Time-Triggered Communication Controller, section 3.2.2): a unit that misses
 its expected activity in time is taken out of the schedule.
@@ -268,6 +271,15 @@ all 120 pairs of registered heads in parallel, and compares every horizon with
 every head in parallel, so that the pop, the one-hot head update and the
 output register complete in one cycle and the next cycle sees the new heads.
 The popped hit (lane, channel, tag) is registered on its way to the packer.
+
+Comparison modulo 128 is an order only while the heads lie within half the
+tag range. Heads that spread wider (a lane far behind the others after a
+stall) can each be younger than another, and then no head is oldest. A
+register notes that case, and in the next cycle the merge pops the lowest
+lane's head without waiting for horizons, so it can never stall for good.
+The packer counts that hit as late unless its group is still open. While
+no head is oldest, a newly arrived head cannot be older than all of them, so
+the registered condition is still true when the pop happens.
 
 Packer
 ~~~~~~

@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from baryte_model import (  # noqa: E402
-    Case, Config, Model, Stream, FIELDS, LANES, align_lane, hit_word, marker_word,
-    word_good, word_period, write_case,
+    Case, Config, Model, Stream, Timeline, FIELDS, LANES, DROP_STEP, align_lane, hit_word,
+    lane_events, load_time, marker_word, word_good, word_period, write_case,
     OP_SHIFT, OP_LOAD, OP_LOAD2, OP_READ, OP_EXPECT, OP_RSTN, OP_BIST, OP_PHASE,
     OP_BALANCE, OP_FIGURE_RATE, OP_FIGURE_LATENCY, OP_PHASES, OP_END,
     PLACE_CORE, PLACE_CROSSING, PLACE_NOW, RING_SHIFT_PERIODS,
@@ -59,6 +59,16 @@ def read_at(case, first):
     return second + RING_SHIFT_PERIODS + 2
 
 
+def balance(case, period, first_load, last_load, from_reset=False):
+    """Hits lost at the pins against the drop counters of two snapshots
+
+    The snapshot of a load placed after period L is taken before group L - 1 is
+    popped, so it holds the drops of groups up to L - 2. Every lane counts, since
+    the counters count the drops of every lane.
+    """
+    case.op(period, OP_BALANCE, int(from_reset) << 16, (first_load - 1) << 16 | (last_load - 1))
+
+
 def reset_pin(case, period, hold=2, residue=0):
     case.op(period, OP_RSTN, hold, PLACE_CORE << 8 | residue)
     return period + hold + 1
@@ -76,6 +86,8 @@ def finish(case, directory):
         raise SystemExit("%s: lane %d locks at crossing %d off its word boundary"
                          % (case.name, event.lane, event.completion))
     expected = model.run()
+    for check in case.checks:
+        check(model)
     readouts = model.readouts()
     ops = []
     index = 0
@@ -101,8 +113,7 @@ def finish(case, directory):
         if op.code == OP_BALANCE:
             first, last = op.b >> 16, op.b & 0xFFFF
             check_balance_edges(case, expected, first, last)
-            absent = [hit for hit in model.hits if hit.absent() and first <= hit.group < last
-                      and not (op.a >> hit.lane) & 1]
+            absent = [hit for hit in model.hits if hit.absent() and first <= hit.group < last]
             op.a |= len(absent) << 32
     write_case(case, expected, directory, GENERATOR)
     return model, expected
@@ -158,12 +169,26 @@ def case_resets(rng):
     full_rate(case, rng, 0, case.periods)
     for period in range(500, SIZE):
         case.words[period][HOT_LANE] = hit(period, HOT_CHANNEL, rng.randrange(8))
+
+    # Every lane sends the same words until it has locked, so all lanes lock on one
+    # word and their toggles agree. Dead words come first, so that the lock word does
+    # not depend on where the search starts.
+    for period in range(0, 10):
+        for lane in range(LANES):
+            case.words[period][lane] = 0
+    markers(case, 10, 30)
     reset_pin(case, 1)
     rated = Config(rate_window=256, rate_threshold=20)
     period = write_config(case, 30, rated.copy(core_soft_reset=1))
-    period = write_config(case, period, rated, PLACE_CORE << 8 | 1)
 
-    # core soft reset with a snapshot inside it
+    # core soft reset released with every toggle at 1
+    if toggle_after(case, period + RING_SHIFT_PERIODS + 1) != 1:
+        period += 1
+    release = period + RING_SHIFT_PERIODS + 1
+    period = write_config(case, period, rated, PLACE_CORE << 8 | 1)
+    case.checks.append(lambda model: check_toggles(model, case.name, release, 1))
+
+    # core soft reset with a snapshot inside it, whose first readout covers the above
     period = write_config(case, period + 40, rated.copy(core_soft_reset=1))
     period = read(case, period)
     period = write_config(case, period, rated, PLACE_CORE << 8 | 2)
@@ -179,6 +204,30 @@ def case_resets(rng):
     period = read(case, period + 4)
     case.op(period, OP_END)
     return case
+
+
+def toggle_after(case, period):
+    """Lane 0's toggle at a load placed after period, as far as the case is written"""
+    timeline = Timeline(case)
+    stream = Stream(case.words, case.delays)
+    events = lane_events(case, timeline, stream, 0)
+    time = load_time(period)
+    certain = [event for event in events.certain if event.completion + 1 < time]
+    possible = [event for event in events.possible if event.completion + 1 < time]
+    if len(certain) != len(possible):
+        raise SystemExit("%s: lane 0 has no certain toggle at period %d" % (case.name, period))
+    return len(certain) % 2
+
+
+def check_toggles(model, name, period, value):
+    """Every lane's toggle at a load placed after period, counted from the last pin reset"""
+    time = load_time(period)
+    since = max(start for start, end, kind in model.timeline.core_resets if kind == "rstn" and start < time)
+    for lane, result in enumerate(model.lanes):
+        certain = [event for event in result.certain if since < event.completion + 1 < time]
+        possible = [event for event in result.possible if since < event.completion + 1 < time]
+        if len(certain) != len(possible) or len(certain) % 2 != value:
+            raise SystemExit("%s: lane %d toggle at period %d is not %d" % (name, lane, period, value))
 
 
 def case_bist(rng):
@@ -209,7 +258,7 @@ def case_masked(rng):
     period = write_config(case, 30, rated.copy(core_soft_reset=1))
     period = write_config(case, period, rated, PLACE_CORE << 8)
     period = read_at(case, 720)
-    case.op(720, OP_BALANCE, 1 << 16, 300 << 16 | 718)
+    balance(case, 720, 301, 720, True)
     case.op(period, OP_END)
     return case
 
@@ -248,7 +297,7 @@ def case_burst(rng):
         case.words[stop][STOP_LANE] = 0
     second_load = first + RING_SHIFT_PERIODS + 3
     period = read_at(case, second_load)
-    case.op(second_load, OP_BALANCE, 1 << STOP_LANE, (first_load - 1) << 16 | (second_load - 2))
+    balance(case, second_load, first_load, second_load)
     case.op(period, OP_END)
     return case
 
@@ -259,6 +308,7 @@ DEAD_LANE = 12
 SATURATE_LANE = 1
 DELAY_LANE = 14
 FALSE_LOCK_LANE = 11
+SPREAD_LANES = (5, 0, 8, 13)
 
 
 def case_errors(rng):
@@ -294,12 +344,28 @@ def case_errors(rng):
     for period_index in range(620, 640):
         case.delays[period_index][DELAY_LANE] = 13
     second = read_at(case, 990)
-    case.op(990, OP_BALANCE, 1 << DEAD_LANE, 299 << 16 | 988)
+    balance(case, 990, 300, 990)
 
     # false-lock pattern after a forced drop
     false_lock(case, rng, FALSE_LOCK_LANE, second + 10)
     period = read(case, second + 60)
-    case.op(period, OP_END)
+
+    # Three heads behind a long stall spread over more than half the tag range,
+    # so that each is younger than another and the merge must pop the lowest lane.
+    period = write_config(case, period, Config(watchdog_reload=255))
+    first = period + RING_SHIFT_PERIODS + 1
+    following = read_at(case, first)
+    stop = first + 20
+    markers(case, stop - 10, stop + 40)
+    for index in range(stop, stop + 20):
+        case.words[index][SPREAD_LANES[0]] = 0
+    case.words[stop + 4][SPREAD_LANES[1]] = hit(stop + 4, 11, 0)
+    case.words[stop + 9][SPREAD_LANES[2]] = hit(stop + 9, 22, 0)
+    case.words[stop + 13][SPREAD_LANES[3]] = hit(stop + 13, 33, 7)
+    second_load = following + RING_SHIFT_PERIODS + 1
+    last = read_at(case, second_load)
+    balance(case, second_load, first, second_load)
+    case.op(last, OP_END)
     return case
 
 
@@ -321,13 +387,12 @@ def word_options(period):
 
 
 def false_lock(case, rng, lane, start, run=7):
-    """Four dead words drop the lock, then hits that look good four crossings off their boundary"""
-    for period in range(start, start + 4):
+    """Four bad words drop the lock, then hits that look good four crossings off their boundary"""
+    for period in range(start, start + 3):
         case.words[period][lane] = 0
     drop = start + 3
-    first = drop + 4
     for attempt in range(100):
-        words = shift_four_run(first, run, rng)
+        words = shift_four_run(drop, run, rng)
         if words is None:
             continue
         for period, word in words.items():
@@ -342,7 +407,10 @@ def shift_four_run(first, run, rng):
 
     Seen four crossings late, a hit's channel bits 3:2 become the type and its tag bits
     2:0 with the parity bit become the period, so we step those and use the remaining
-    channel bits to fix both parities. The candidate after the run is made bad.
+    channel bits to fix both parities. The first word is the one that drops the lock,
+    so its tag bit 3 is flipped for a parity error that the shifted candidate does not
+    see, and the candidates one to three crossings late are made bad so that the search
+    after the drop walks on to the fourth. The candidate after the run is made bad.
     """
     words = {}
     start_value = rng.randrange(16)
@@ -355,6 +423,11 @@ def shift_four_run(first, run, rng):
                 word = hit(period, high << 4 | 1 << 2 | bottom, value >> 1)
                 if word & 1 != value & 1:
                     continue
+                if step == 0:
+                    word ^= 1 << 4
+                if step == 1:
+                    if any(word_good(shifted_candidate(words[period - 1], word, shift)) for shift in (1, 2, 3)):
+                        continue
                 if step > 0:
                     candidate = shifted_candidate(words[period - 1], word, 4)
                     good = word_good(candidate)
@@ -374,7 +447,7 @@ def lock_behaviour(case, lane, drop):
     stream = Stream(case.words, case.delays)
     result = []
     for lock_words in (8, 3):
-        events, trace = align_lane(stream, lane, 8 * drop + 7 + 9, 8 * (drop + 40), lambda completion: 4, lock_words)
+        events, trace = align_lane(stream, lane, 8 * drop + 7 + DROP_STEP, 8 * (drop + 40), lambda completion: 4, lock_words)
         wrong = any(event.lock and event.completion % 8 != 7 for event in events)
         result.append(wrong)
     return tuple(result)

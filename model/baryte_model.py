@@ -35,8 +35,10 @@ PLACE_NOW = 3
 TYPE_HIT = 1
 TYPE_MARKER = 2
 
-# crossings from a dropping word to the next candidate: the next bit phase
-DROP_STEP = 9
+# A bad search word and a dropped lock both hold the bit counter for one
+# crossing, so the next candidate is the next bit phase, one crossing later.
+SLIP_STEP = 1
+DROP_STEP = 1
 
 # lane event status
 GOOD = 0
@@ -255,7 +257,7 @@ def align_lane(stream, lane, first, stop, drop_at, lock_words=8, reference=None)
                     events.append(LaneEvent(lane, completion, word, GOOD, period, True))
             else:
                 run = 0
-                step = 9
+                step = SLIP_STEP
         else:
             count = (count + 1) % 16
             if not parity_ok(word) or word_type(word) in (0, 3):
@@ -495,6 +497,7 @@ class Expected:
         self.entries = [[] for _ in range(periods)]
         self.appear = [False] * periods
         self.packed = [False] * periods
+        self.unordered = [False] * periods
 
 
 def absolute_group(period, word_period_value):
@@ -561,6 +564,7 @@ class Model:
             if len(set(lanes)) != len(lanes):
                 raise ValueError("a lane twice in group %d" % group)
             expected.packed[group] = expected.appear[group] and all(hit.mandatory() for hit in entries)
+            expected.unordered[group] = group in self.unordered
         self.expected = expected
         return expected
 
@@ -650,6 +654,7 @@ class Model:
     # merge stalls from late or lingering lanes
     def stalls(self):
         stalled = set()
+        unordered = set()
         for period in range(self.case.periods):
             if any(self.case.delays[period]):
                 stalled.update(range(period - 2, period + 8))
@@ -672,7 +677,21 @@ class Model:
                 stall_periods = (max(0, reload - 24) + 23) // 24
                 last = period + 3 * stall_periods + 2
                 stalled.update(range(period - 1, last + 1))
+
+                # A stall this long lets the heads spread over half the tag range. The
+                # merge then pops the lowest lane first, so these groups lose their order.
+                if reload / 3.0 + 16 > 64:
+                    unordered.update(range(period - 1, last + 1))
+
+            # A lane that locks again was dead, so its horizon is invalid and it holds
+            # the merge back until its event reaches the head. The pops still pending
+            # from the period before are delayed by up to ten cycles.
+            for event in lane_result.possible:
+                if event.lock:
+                    period = event.completion // 8
+                    stalled.update(range(period - 2, period + 1))
         self.stalled = stalled
+        self.unordered = unordered
         for hit in self.hits:
             if hit.group in stalled:
                 hit.stall = True
@@ -798,13 +817,14 @@ def write_case(case, expected, directory, generator):
             out.write(delays + words + "\n")
     with open("%s/%s.expect" % (directory, case.name), "w") as out:
         out.write(header)
-        out.write("// per tag period: flags (appear, packed, count), then slots 15 to 0 "
+        out.write("// per tag period: flags (appear, packed, unordered, count), then slots 15 to 0 "
                   "(present, mandatory, lane, channel)\n")
         for period in range(case.periods):
             entries = expected.entries[period]
             if len(entries) > SLOTS:
                 entries = entries[:SLOTS]
-            flags = (expected.appear[period] | expected.packed[period] << 1 | len(entries) << 4)
+            flags = (expected.appear[period] | expected.packed[period] << 1
+                     | expected.unordered[period] << 2 | len(entries) << 4)
             slots = []
             for index in range(SLOTS):
                 if index < len(entries):

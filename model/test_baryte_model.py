@@ -53,6 +53,36 @@ class Alignment(unittest.TestCase):
             self.assertEqual(events[0].completion % 8, 7)
             self.assertLessEqual(events[0].completion // 8 - first // 8, 24)
 
+    def test_search_tries_a_new_phase_every_crossing(self):
+        case = traffic(80)
+        for period in range(0, 80):
+            case.words[period][4] = 0
+        stream = Stream(case.words, case.delays)
+        events, trace = align_lane(stream, 4, 8 * 10 + 2, 8 * 20, lambda completion: 4)
+        self.assertEqual(events, [])
+        self.assertEqual(sorted(trace), list(range(8 * 10 + 2, 8 * 20)))
+
+    def test_search_reaches_the_boundary_within_eight_crossings(self):
+        case = traffic(80)
+        for period in range(0, 30):
+            case.words[period][4] = 0
+        cases.markers(case, 30, 80, [4])
+        stream = Stream(case.words, case.delays)
+        for first in range(8 * 20, 8 * 29):
+            events, _ = align_lane(stream, 4, first, 8 * 60, lambda completion: 4)
+            self.assertEqual(events[0].completion, 8 * 37 + 7)
+
+    def test_drop_restarts_one_crossing_later(self):
+        case = traffic(80)
+        for period in range(40, 44):
+            case.words[period][2] = 0
+        stream = Stream(case.words, case.delays)
+        events, trace = align_lane(stream, 2, 7, 8 * 80 - 8, lambda completion: 4)
+        drop = [event for event in events if event.status != 0][-1].completion
+        self.assertEqual(drop, 8 * 43 + 7)
+        self.assertIn(drop + 1, trace)
+        self.assertFalse(trace[drop + 1][0][0])
+
     def test_drop_after_align_drop_bad_words(self):
         case = traffic(80)
         for period in range(40, 44):
@@ -98,6 +128,42 @@ class Groups(unittest.TestCase):
         self.assertNotIn(4, [hit.lane for hit in expected.entries[69]])
         counters = model.counters_at(8 * 90)
         self.assertEqual(counters["parity_errors4"], (1, 1))
+
+
+class Merge(unittest.TestCase):
+    def test_relocked_lane_makes_its_groups_optional(self):
+        case = traffic(120)
+        for period in range(60, 64):
+            case.words[period][6] = 0
+        model = Model(case)
+        expected = model.run()
+        lock = [event for event in model.lanes[6].possible if event.lock and event.completion > 8 * 60][0]
+        period = lock.completion // 8
+        for group in range(period - 2, period + 1):
+            self.assertFalse(expected.packed[group])
+            self.assertFalse(any(hit.mandatory() for hit in expected.entries[group]))
+            self.assertFalse(expected.unordered[group])
+        self.assertTrue(expected.packed[period + 1])
+
+    def test_long_stall_loses_the_order(self):
+        case = traffic(120)
+        for period in range(60, 90):
+            case.words[period][6] = 0
+        expected = Model(case).run()
+        self.assertFalse(any(expected.unordered))
+        case.ops = []
+        case.op(1, OP_RSTN, 2, PLACE_CORE << 8)
+        cases.write_config(case, 4, Config(watchdog_reload=255))
+        case.op(116, OP_END)
+        case.words = case.words + [[0] * LANES for _ in range(300)]
+        case.delays = case.delays + [[0] * LANES for _ in range(300)]
+        case.periods = len(case.words)
+        cases.full_rate(case, random.Random(2), 120, case.periods)
+        for period in range(300, 330):
+            case.words[period][6] = 0
+        expected = Model(case).run()
+        self.assertTrue(all(expected.unordered[group] for group in range(304, 330)))
+        self.assertFalse(any(expected.unordered[group] for group in range(250, 290)))
 
 
 class RateMonitor(unittest.TestCase):

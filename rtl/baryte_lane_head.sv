@@ -4,7 +4,8 @@
 // seen by the merge. Entry 0 drives the head outputs with no logic in between,
 // and a pop shifts the entries down while a push fills the first free entry, both
 // in one cycle. The lane also keeps the period of its latest word event as its
-// horizon and a watchdog that declares the lane dead when its events stop.
+// horizon and a watchdog that declares the lane dead when its events stop. A lane
+// that dies also loses its horizon.
 module baryte_lane_head #(
     parameter int HEAD_DEPTH = 2
 ) (
@@ -100,7 +101,40 @@ module baryte_lane_head #(
     assign head_channel = entry_data[0][5:0];
     assign head_tag = entry_data[0][12:6];
 
-    // horizon
+    // watchdog
+    logic [7:0] watchdog_count;
+    logic       next_live;
+    logic       dying;
+
+    always_comb begin
+        if (wd_event) begin
+            next_live = watchdog_reload != 8'd0;
+        end else if (watchdog_count != 8'd0) begin
+            next_live = watchdog_count[7:1] != 7'd0;
+        end else begin
+            next_live = live;
+        end
+    end
+
+    assign dying = live && !next_live;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            watchdog_count <= '0;
+            live <= 1'b0;
+        end else begin
+            if (wd_event) begin
+                watchdog_count <= watchdog_reload;
+            end else if (watchdog_count != 8'd0) begin
+                watchdog_count <= watchdog_count - 8'd1;
+            end
+            live <= next_live;
+        end
+    end
+
+    // Horizon. It is dropped when the lane dies, because a horizon from before a long
+    // silence can look past new tags modulo 128, and a revived lane must hold the merge
+    // until its own new event arrives. An event in the cycle of death still counts.
     logic [3:0] latest_period;
     logic       event_seen;
 
@@ -111,6 +145,8 @@ module baryte_lane_head #(
         end else if (event_valid) begin
             latest_period <= event_period;
             event_seen <= 1'b1;
+        end else if (dying) begin
+            event_seen <= 1'b0;
         end
     end
 
@@ -118,21 +154,5 @@ module baryte_lane_head #(
     // stays valid one cycle after a hit enters the queue would let the merge pass that hit.
     assign horizon_valid = event_seen && !horizon_hold;
     assign horizon_tag = {latest_period, 3'b000};
-
-    // watchdog
-    logic [7:0] watchdog_count;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            watchdog_count <= '0;
-            live <= 1'b0;
-        end else if (wd_event) begin
-            watchdog_count <= watchdog_reload;
-            live <= (watchdog_reload != 8'd0);
-        end else if (watchdog_count != 8'd0) begin
-            watchdog_count <= watchdog_count - 8'd1;
-            live <= (watchdog_count[7:1] != 7'd0);
-        end
-    end
 
 endmodule

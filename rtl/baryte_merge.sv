@@ -5,6 +5,8 @@
 // pairs are compared in parallel on the registered heads, and every horizon is
 // checked against every tag period in parallel, so each pop is a shallow AND and the
 // lane heads update in the same cycle. The popped hit is registered for the packer.
+// When the heads spread too far for any to be oldest, the lowest lane is popped
+// in the next cycle.
 module baryte_merge (
     input  wire           clk,
     input  wire           rst_n,
@@ -108,12 +110,38 @@ module baryte_merge (
         end
     end
 
+    // Deadlock breaker. Modular order is not transitive once the heads spread over
+    // more than half the tag range, and then no valid head is oldest. We then pop the
+    // lowest valid lane in the next cycle without waiting for horizons. Registering
+    // the condition keeps it out of the pop loop. It is safe because the condition
+    // holds while nothing pops, as an arriving head can never be older than every
+    // head of a set with no oldest. After a forced pop we look again for a cycle.
+    logic [LANES-1:0] lowest_valid;
+    logic             no_oldest;
+    logic             deadlock;
+
+    always_comb begin
+        lowest_valid = '0;
+        for (int i = LANES - 1; i >= 0; i--) begin
+            if (head_valid[i]) begin
+                lowest_valid = '0;
+                lowest_valid[i] = 1'b1;
+            end
+        end
+    end
+
+    assign no_oldest = (head_valid != 16'd0) && ((head_valid & oldest) == 16'd0);
+
     // The oldest valid head is unique, so it selects the hit data without waiting for
     // the horizon check, and the late pop drives only the lane heads and hit_valid.
     logic [LANES-1:0] winner;
+    logic [LANES-1:0] forced;
+    logic [LANES-1:0] select;
 
     assign winner = head_valid & oldest;
-    assign pop = winner & horizon_ok;
+    assign forced = lowest_valid & {LANES{deadlock}};
+    assign pop = (winner & horizon_ok) | forced;
+    assign select = winner | forced;
 
     logic [3:0] winner_lane;
     logic [5:0] winner_channel;
@@ -124,14 +152,15 @@ module baryte_merge (
         winner_channel = '0;
         winner_tag = '0;
         for (int i = 0; i < LANES; i++) begin
-            winner_lane = winner_lane | ({4{winner[i]}} & 4'(i));
-            winner_channel = winner_channel | ({6{winner[i]}} & head_channel[6*i +: 6]);
-            winner_tag = winner_tag | ({7{winner[i]}} & tag[i]);
+            winner_lane = winner_lane | ({4{select[i]}} & 4'(i));
+            winner_channel = winner_channel | ({6{select[i]}} & head_channel[6*i +: 6]);
+            winner_tag = winner_tag | ({7{select[i]}} & tag[i]);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            deadlock <= 1'b0;
             hit_valid <= 1'b0;
             hit_lane <= '0;
             hit_channel <= '0;
@@ -139,6 +168,9 @@ module baryte_merge (
         end else begin
             assert ((winner & (winner - 16'd1)) == 16'd0)
                 else $error("more than one oldest head");
+            assert (!deadlock || (winner == 16'd0 && head_valid != 16'd0))
+                else $error("a head is oldest in a forced pop");
+            deadlock <= no_oldest && !deadlock;
             hit_valid <= |pop;
             hit_lane <= winner_lane;
             hit_channel <= winner_channel;

@@ -2,11 +2,11 @@
 //
 // The first word event after reset sets a free-running group schedule of eight
 // frames (24 cycles) a group, and later events are checked against it. Merged hits
-// are stored by slot in two banks, one for the group being sent and one for the
-// next, and each slot decision takes the stored hit or, if none is waiting, the hit
-// arriving in that cycle. Each frame_d bit and frame_clk is the XOR of a rising-edge
-// and a falling-edge register, and only one of the two changes at each edge, so the
-// pins change only at their own edges and never glitch.
+// are stored by slot for the group being sent and for the next one, and each slot
+// decision takes the stored hit or, if none is waiting, the hit arriving in that
+// cycle. Each frame_d bit and frame_clk is the XOR of a rising-edge and a
+// falling-edge register, and only one of the two changes at each edge, so the pins
+// change only at their own edges and never glitch.
 module baryte_packer (
     input  wire         clk,
     input  wire         rst_n,
@@ -108,51 +108,71 @@ module baryte_packer (
     end
 
     // Hit sorting. A hit for the group being sent takes the next slot that is neither
-    // filled nor decided, and a hit for the next group the next free slot of its bank.
-    logic       active_bank;
-    logic [4:0] active_fill;
-    logic [4:0] waiting_fill;
-    logic       hit_active;
-    logic       hit_waiting;
-    logic       hit_late;
-    logic [4:0] active_position;
-    logic       active_excess;
-    logic       waiting_excess;
+    // filled nor decided, and a hit for the next group the next free slot of that
+    // group. The next group's slots move to the group being sent at the group end.
+    logic [9:0]       hit_address;
+    logic             hit_active;
+    logic             hit_waiting;
+    logic             hit_late;
+    logic [4:0]       active_position;
+    logic             active_excess;
+    logic             waiting_excess;
+    logic             active_accept;
+    logic             waiting_accept;
+    logic [SLOTS-1:0] active_write;
+    logic [SLOTS-1:0] waiting_write;
 
-    logic [9:0] bank_address [2][SLOTS];
-    logic [4:0] bank_fill [2];
+    logic [4:0]       active_fill;
+    logic [4:0]       waiting_fill;
+    logic [9:0]       active_address [SLOTS];
+    logic [9:0]       waiting_address [SLOTS];
 
-    assign active_bank = active_group[0];
-    assign active_fill = bank_fill[active_bank];
-    assign waiting_fill = bank_fill[!active_bank];
-
+    assign hit_address = {hit_lane, hit_channel};
     assign hit_active = hit_valid && schedule_set && hit_tag[6:3] == active_group;
     assign hit_waiting = hit_valid && schedule_set && hit_tag[6:3] == active_group + 4'd1;
     assign hit_late = hit_valid && !hit_active && !hit_waiting;
     assign active_position = (active_fill > {1'b0, next_slot}) ? active_fill : {1'b0, next_slot};
     assign active_excess = hit_active && active_position == 5'd16;
     assign waiting_excess = hit_waiting && waiting_fill == 5'd16;
+    assign active_accept = hit_active && !active_excess;
+    assign waiting_accept = hit_waiting && !waiting_excess;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            active_write[s] = active_accept && active_position[3:0] == 4'(s);
+            waiting_write[s] = waiting_accept && waiting_fill[3:0] == 4'(s);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int b = 0; b < 2; b++) begin
-                bank_fill[b] <= '0;
-                for (int s = 0; s < SLOTS; s++) begin
-                    bank_address[b][s] <= '0;
-                end
+            active_fill <= '0;
+            waiting_fill <= '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                active_address[s] <= '0;
+                waiting_address[s] <= '0;
             end
         end else begin
-            if (hit_active && !active_excess) begin
-                bank_address[active_bank][active_position[3:0]] <= {hit_lane, hit_channel};
-                bank_fill[active_bank] <= active_position + 5'd1;
-            end
-            if (hit_waiting && !waiting_excess) begin
-                bank_address[!active_bank][waiting_fill[3:0]] <= {hit_lane, hit_channel};
-                bank_fill[!active_bank] <= waiting_fill + 5'd1;
-            end
-            // the finished bank becomes the one after next
             if (group_end) begin
-                bank_fill[active_bank] <= '0;
+                active_fill <= waiting_accept ? waiting_fill + 5'd1 : waiting_fill;
+                waiting_fill <= '0;
+            end else begin
+                if (active_accept) begin
+                    active_fill <= active_position + 5'd1;
+                end
+                if (waiting_accept) begin
+                    waiting_fill <= waiting_fill + 5'd1;
+                end
+            end
+            for (int s = 0; s < SLOTS; s++) begin
+                if (group_end) begin
+                    active_address[s] <= waiting_write[s] ? hit_address : waiting_address[s];
+                end else if (active_write[s]) begin
+                    active_address[s] <= hit_address;
+                end
+                if (waiting_write[s]) begin
+                    waiting_address[s] <= hit_address;
+                end
             end
         end
     end
@@ -169,7 +189,7 @@ module baryte_packer (
 
     assign slot_stored = active_fill > {1'b0, next_slot};
     assign slot_bypass = hit_active && !slot_stored;
-    assign slot_address = slot_stored ? bank_address[active_bank][next_slot] : {hit_lane, hit_channel};
+    assign slot_address = slot_stored ? active_address[next_slot] : hit_address;
     assign slot_group_start = frame_index == 3'd0;
 
     assign slot_body[12] = slot_stored || slot_bypass;
@@ -194,11 +214,29 @@ module baryte_packer (
     logic        clock_rise;
     logic        clock_fall;
 
+    // The output multicycle paths hold only if each register changes at its own edge
+    // of the frame. The previous values serve the assertions alone, and synthesis
+    // drops them with the assertions. A register that differs from its previous value
+    // changed at the last edge of its clock, which ended or lay inside the previous
+    // frame phase.
+    logic [12:0] previous_launch_rise;
+    logic [12:0] previous_launch_fall;
+    logic        previous_clock_rise;
+    logic        previous_clock_fall;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             launch_rise <= '0;
             clock_rise <= 1'b0;
+            previous_launch_rise <= '0;
+            previous_clock_rise <= 1'b0;
         end else begin
+            assert (launch_rise == previous_launch_rise || frame_phase == 2'd1)
+                else $error("launch_rise changed at a rising edge that did not end frame phase 0");
+            assert (clock_rise == previous_clock_rise || frame_phase == 2'd2)
+                else $error("clock_rise changed at a rising edge that did not end frame phase 1");
+            previous_launch_rise <= launch_rise;
+            previous_clock_rise <= clock_rise;
             if (frame_phase == 2'd0) begin
                 launch_rise <= slot0_word ^ launch_fall;
             end
@@ -212,7 +250,15 @@ module baryte_packer (
         if (!rst_n) begin
             launch_fall <= '0;
             clock_fall <= 1'b0;
+            previous_launch_fall <= '0;
+            previous_clock_fall <= 1'b0;
         end else begin
+            assert (launch_fall == previous_launch_fall || frame_phase == 2'd0)
+                else $error("launch_fall changed at a falling edge outside frame phase 2");
+            assert (clock_fall == previous_clock_fall || frame_phase == 2'd1)
+                else $error("clock_fall changed at a falling edge outside frame phase 0");
+            previous_launch_fall <= launch_fall;
+            previous_clock_fall <= clock_fall;
             if (frame_phase == 2'd2) begin
                 launch_fall <= slot1_word ^ launch_rise;
             end
