@@ -293,11 +293,14 @@ module baryte_core #(
         .schedule_set      (schedule_set)
     );
 
-    // Scan chains are stitched after synthesis. Their ends stand here tied
-    // low, so the shift-mode multiplexer on frame_d[7:0] exists from the start.
+    // Scan chains are stitched between scan_in and scan_out after placement.
+    // Until then each chain is empty, so in test mode frame_d[7:0] follows
+    // lane_d[7:0] and the multiplexer exists from the first synthesis.
+    wire [7:0] scan_in;
     wire [7:0] scan_out;
 
-    assign scan_out = 8'b0;
+    assign scan_in = lane_d[7:0];
+    assign scan_out = scan_in;
     assign frame_d[7:0] = test_mode ? scan_out : frame_data[7:0];
     assign frame_d[12:8] = frame_data[12:8];
 

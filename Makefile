@@ -1,0 +1,107 @@
+# Baryte-Concentrator build
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
+YOSYS ?= yosys
+OPENROAD ?= openroad -threads 4 -no_init -exit
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+STAMPS := $(FLOW)/stamps
+
+# HEAD_DEPTH sizes the lane head buffers, SDC overrides the flow's constraints
+# (SDC=clocks for clocks alone), RTL_FILES the source list of design.json.
+HEAD_DEPTH ?= 2
+SDC ?=
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODES := $(basename $(notdir $(wildcard constraints/func.sdc constraints/bist.sdc constraints/shift.sdc)))
+CONSTRAINTS := $(if $(SDC),$(filter-out clocks,$(SDC)),$(wildcard constraints/*.sdc constraints/*.tcl))
+export HEAD_DEPTH SDC RTL_FILES
+
+# Content stamps: each stamp is rewritten only when its file's checksum
+# changes, so a touched but unchanged file rebuilds nothing.
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.settings: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "HEAD_DEPTH=$(HEAD_DEPTH) RTL_FILES=$(RTL_FILES)" > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/sdc.settings: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "SDC=$(SDC) MODES=$(MODES)" > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# stages
+# Each stage logs its run time in seconds beside its log.
+define run_stage
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start ))" > $(LOGS)/$(1).seconds; \
+	echo "$(1): $$(cat $(LOGS)/$(1).seconds) s, exit $$status, log $(LOGS)/$(1).log"; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(1).log; fi; \
+	exit $$status
+endef
+
+$(FLOW)/synth.v: $(call stamp,flow/synth.tcl flow/config.tcl $(RTL_FILES)) $(STAMPS)/synth.settings
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(FLOW)/floorplan.odb: $(call stamp,$(FLOW)/synth.v flow/floorplan.tcl flow/config.tcl)
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW)/pdn.odb: $(FLOW)/floorplan.odb $(call stamp,flow/pdn.tcl flow/config.tcl)
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW)/global_place.odb: $(FLOW)/pdn.odb $(call stamp,flow/place.tcl flow/config.tcl $(CONSTRAINTS)) $(STAMPS)/sdc.settings
+	$(call run_stage,global_place,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
+
+$(FLOW)/place.odb: $(FLOW)/global_place.odb
+	$(call run_stage,place,PLACE_STEP=detail $(OPENROAD) flow/place.tcl)
+
+$(FLOW)/reports/place_%.done: $(FLOW)/place.odb
+	$(call run_stage,report_$*,PLACE_STEP=report MODE=$* $(OPENROAD) flow/place.tcl)
+	@touch $@
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IMAGE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+runs/place.png: $(FLOW)/place.odb scripts/place_image.py
+	@mkdir -p runs
+	$(PYTHON_EXE) scripts/place_image.py $(FLOW)/place.def $@ $(IMAGE_LEFS)
+
+.PHONY: synth floorplan pdn global_place place check ci-flow clean
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+pdn: $(FLOW)/pdn.odb
+global_place: $(FLOW)/global_place.odb
+place: $(FLOW)/place.odb $(patsubst %,$(FLOW)/reports/place_%.done,$(MODES)) runs/place.png
+
+# floorplan and scan targets on a placed database
+CHECK_DB ?= $(FLOW)/place.odb
+check: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# CI stops at global placement
+ci-flow: $(FLOW)/global_place.odb
+	CHECK_STAGE=global $(MAKE) check CHECK_DB=$(FLOW)/global_place.odb
+
+clean:
+	rm -rf $(FLOW)
+
+-include $(wildcard mk/*.mk)

@@ -1,0 +1,201 @@
+# Flow settings by stage, read by Yosys and OpenROAD
+
+set root_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $root_dir/build/flow
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set design_name baryte_chip
+set thread_count 4
+
+# kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set rate_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set queue_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set io_lef $kit_dir/sg13g2_io/lef/sg13g2_io.lef
+set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
+set sram_lefs {}
+foreach master $sram_masters {
+    lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+}
+
+set slow_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# synthesis
+set head_depth 2
+if {[info exists ::env(HEAD_DEPTH)] && $::env(HEAD_DEPTH) ne ""} {
+    set head_depth $::env(HEAD_DEPTH)
+}
+set core_period_ns 8.3167
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# constraints
+set clock_periods {core_clk 8.3167 xing_clk 24.9501 ring_clk 100.0}
+set mode_sdcs {}
+foreach mode {func bist shift} {
+    if {[file exists $root_dir/constraints/$mode.sdc]} {
+        dict set mode_sdcs $mode $root_dir/constraints/$mode.sdc
+    }
+}
+
+# floorplan
+# The core side is frozen from 56% utilization at RTL freeze. The I/O row sits
+# outside a margin that holds the core ring, and the bond pads and seal ring
+# lie between the I/O row and the die edge.
+set core_side 1673.0
+set pad_length 180.0
+set bondpad_size 70.0
+set sealring_offset 70.0
+set core_margin 20.0
+set io_offset [expr {$bondpad_size + $sealring_offset}]
+set core_offset [expr {$io_offset + $pad_length + $core_margin}]
+set site_name CoreSite
+set manufacturing_grid 0.005
+set target_utilization 0.56
+
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bondpad_master bondpad_70x70
+
+# pad order: west and east bottom to top, north and south west to east
+set pads_west {
+    lane_d[13] lane_d[12] lane_d[11] u_pad_iovss_west lane_d[10] lane_d[9] lane_d[8]
+    u_pad_vss_west lane_d[7] lane_d[6] u_pad_vdd_west lane_d[5] lane_d[4] lane_d[3]
+    u_pad_iovdd_west lane_d[2] lane_d[1] lane_d[0]
+}
+set pads_south {
+    lane_d[14] lane_d[15] lane_d[16] u_pad_iovdd_south lane_d[17] lane_d[18] lane_d[19]
+    u_pad_vdd_south lane_d[20] lane_d[21] u_pad_vss_south lane_d[22] lane_d[23] lane_d[24]
+    u_pad_iovss_south lane_d[25] lane_d[26] lane_d[27]
+}
+set pads_north {
+    ring_din ring_load ring_dout rst_n u_pad_vdd_north_0 u_pad_vss_north_0
+    core_clk xing_clk ring_clk u_pad_vdd_north_1 u_pad_vss_north_1
+    test_mode scan_en bist_mode lane_d[31] lane_d[30] lane_d[29] lane_d[28]
+}
+set pads_east {
+    frame_d[0] frame_d[1] frame_d[2] u_pad_iovdd_east frame_d[3] frame_d[4] frame_d[5]
+    u_pad_vdd_east frame_d[6] frame_clk frame_d[7] u_pad_vss_east frame_d[8] frame_d[9]
+    frame_d[10] u_pad_iovss_east frame_d[11] frame_d[12]
+}
+
+# macros: group 0 north-west, 1 south-west, 2 south-east, 3 north-east
+set group_quadrants {NW SW SE NE}
+set channel_height 200.0
+set minimum_spine 200.0
+set macro_halo 20.0
+set channel_mouth_depth 30.0
+
+# scan
+set scan_max_chains 8
+set scan_exclude_pattern {\.stage1[^.]*$}
+
+# power grid
+set core_ring_width 5.0
+set core_ring_spacing 2.0
+set core_ring_offset 4.5
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set signal_layers Metal1-Metal5
+set routing_layers Metal2-Metal5
+set place_density 0.65
+set timing_driven 1
+
+# Shared session setup: every OpenROAD stage reads the same views and corners.
+proc read_lefs {} {
+    global tech_lef stdcell_lef io_lef bondpad_lef sram_lefs
+    foreach lef [concat [list $tech_lef $stdcell_lef $io_lef $bondpad_lef] $sram_lefs] {
+        read_lef $lef
+    }
+}
+
+proc read_libraries {{corners {slow fast}}} {
+    global slow_libs fast_libs thread_count
+    set_thread_count $thread_count
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# a pad by its instance name or by the port it serves
+proc pad_instance {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        return $name
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 2 "no pad or port named $name"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+    }
+    utl::error FLW 3 "port $name has no pad"
+}
+
+# An SDC object that matches nothing is a failure, not a warning.
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set sdc_log [utl::teeStringEnd]
+    set misses [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log]
+    if {$misses > 0} {
+        utl::error FLW 1 "$sdc: $misses constraint objects match nothing"
+    }
+}
+
+proc write_clock_sdc {path} {
+    global clock_periods
+    set out [open $path w]
+    dict for {clock period} $clock_periods {
+        puts $out "create_clock -name $clock -period $period \[get_ports $clock\]"
+    }
+    puts $out "set_clock_groups -asynchronous -group core_clk -group xing_clk -group ring_clk"
+    close $out
+}
+
+# SDC=clocks selects the clock-only file, SDC=path another file
+proc flow_sdc {} {
+    global mode_sdcs build_dir
+    set choice ""
+    if {[info exists ::env(SDC)]} {
+        set choice $::env(SDC)
+    }
+    if {$choice ne "" && $choice ne "clocks"} {
+        return [file normalize $choice]
+    }
+    if {$choice eq "" && [dict exists $mode_sdcs func]} {
+        return [dict get $mode_sdcs func]
+    }
+    set sdc $build_dir/clocks.sdc
+    write_clock_sdc $sdc
+    return $sdc
+}
