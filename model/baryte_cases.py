@@ -10,7 +10,7 @@ from baryte_model import (  # noqa: E402
     Case, Config, Model, Stream, Timeline, FIELDS, LANES, DROP_STEP, align_lane, hit_word,
     lane_events, load_time, marker_word, word_good, word_period, write_case,
     OP_SHIFT, OP_LOAD, OP_LOAD2, OP_READ, OP_EXPECT, OP_RSTN, OP_BIST, OP_PHASE,
-    OP_BALANCE, OP_FIGURE_RATE, OP_FIGURE_LATENCY, OP_PHASES, OP_END,
+    OP_BALANCE, OP_FIGURE_RATE, OP_FIGURE_LATENCY, OP_PHASES, OP_TEST, OP_END,
     PLACE_CORE, PLACE_CROSSING, PLACE_NOW, RING_SHIFT_PERIODS,
 )
 
@@ -231,7 +231,7 @@ def check_toggles(model, name, period, value):
 
 
 def case_bist(rng):
-    case = Case("bist", SIZE, "BIST entry and exit in mid-traffic")
+    case = Case("bist", SIZE, "BIST entry and exit in mid-traffic, then test mode")
     full_rate(case, rng, 0, case.periods)
     reset_pin(case, 1)
     case.op(40, OP_BIST, 1)
@@ -240,6 +240,17 @@ def case_bist(rng):
     case.op(period, OP_BIST, 1)
     case.op(period + 200, OP_BIST, 0)
     period = read(case, period + 260)
+
+    # soft resets loaded in test mode leave the lanes locked and the frames going
+    case.op(period + 1, OP_TEST, 1)
+    period = write_config(case, period + 2, Config(core_soft_reset=1, xing_soft_reset=1))
+    period = read(case, period)
+
+    # rst_n in test mode releases every domain at once and clears the BIST result,
+    # and function returns before any lane locks again
+    period = reset_pin(case, period + 4, 2, 5)
+    case.op(period + 1, OP_TEST, 0)
+    period = read(case, period + 4)
     case.op(period, OP_END)
     return case
 
@@ -266,10 +277,11 @@ def case_masked(rng):
 LEAD_LANE = 10
 LEAD = 7
 STOP_LANE = 3
+QUEUE_EPISODES = [((9,), [11]), ((8, 9), [10, 11]), ((8,), [10]), ((9,), [11])]
 
 
 def case_burst(rng):
-    case = Case("burst", SIZE, "reversed tag order, a lane ahead in time, and a stalled merge")
+    case = Case("burst", SIZE, "reversed tag order, lanes ahead in time, and stalled merges")
     full_rate(case, rng, 0, case.periods)
     for period in range(0, case.periods):
         pattern = period % 4
@@ -298,14 +310,28 @@ def case_burst(rng):
     second_load = first + RING_SHIFT_PERIODS + 3
     period = read_at(case, second_load)
     balance(case, second_load, first_load, second_load)
-    case.op(period, OP_END)
+
+    # Group 2 lanes ahead in time keep their queues filled while a stall drains,
+    # and a new hit must wait behind them even when another lane's queue is empty
+    period = write_config(case, period, Config(watchdog_reload=80))
+    start = period + 5
+    for ahead, quiet in QUEUE_EPISODES:
+        for index in range(start, start + 120):
+            for lane in ahead:
+                case.words[index][lane] = hit(index + LEAD, rng.randrange(64), rng.randrange(8))
+        markers(case, start - 10, start + 70, quiet)
+        for index in range(start + 40, start + 70):
+            case.words[index][STOP_LANE] = 0
+        start += 150
+    case.op(start, OP_END)
     return case
 
 
 PARITY_LANE = 2
 TAG_LANE = 7
 DEAD_LANE = 12
-SATURATE_LANE = 1
+SATURATE_LANES = (1, 15)
+SCATTER_LANE = 6
 DELAY_LANE = 14
 FALSE_LOCK_LANE = 11
 SPREAD_LANES = (5, 0, 8, 13)
@@ -328,14 +354,23 @@ def case_errors(rng):
         case.words[period][TAG_LANE] = hit(period + 3, 5, 2)
     case.words[52][TAG_LANE] = marker_bad(52)
 
+    # Scattered parity and tag errors, more than align_drop in all but never two in a
+    # row, so the lane keeps its lock
+    for period in (60, 62, 65, 67, 70, 73):
+        if period % 2:
+            case.words[period][SCATTER_LANE] = hit(period + 5, 12, 4)
+        else:
+            case.words[period][SCATTER_LANE] ^= 1
+
     # dead lane and its revival
     for period in range(280, 320):
         case.words[period][DEAD_LANE] = 0
     period = read_at(case, 300)
 
-    # saturating parity counter
+    # saturating parity counters
     for period_index in range(130, 660, 2):
-        case.words[period_index][SATURATE_LANE] ^= 1
+        for lane in SATURATE_LANES:
+            case.words[period_index][lane] ^= 1
 
     # a lane late by five crossings, then by thirteen, carrying markers only
     markers(case, 540, 720, [DELAY_LANE])

@@ -25,6 +25,7 @@ OP_BALANCE = 9
 OP_FIGURE_RATE = 10
 OP_FIGURE_LATENCY = 11
 OP_PHASES = 12
+OP_TEST = 13
 OP_END = 15
 
 # load placement kinds
@@ -339,6 +340,7 @@ class Timeline:
         core_start = None
         xing_start = None
         bist_start = None
+        test_mode = False
         for op in case.ops:
             if op.code == OP_RSTN:
                 fall = load_time(op.period)
@@ -358,6 +360,12 @@ class Timeline:
                 if op.code == OP_LOAD2:
                     self.loads.append(("load", time + RING_NS / CROSSING_NS))
                 edge = time + 1.0
+
+                # In test mode every domain reset comes from rst_n, so the soft resets do nothing
+                if test_mode:
+                    config = chain.copy()
+                    self.configs.append((edge, config))
+                    continue
                 if chain.core_soft_reset and not config.core_soft_reset:
                     core_start = edge
                 if not chain.core_soft_reset and config.core_soft_reset:
@@ -373,6 +381,10 @@ class Timeline:
                 second = load_time(op.b)
                 self.loads.append(("read", first))
                 self.loads.append(("read", second))
+            elif op.code == OP_TEST:
+                test_mode = bool(op.a)
+                if not test_mode and (config.core_soft_reset or config.xing_soft_reset):
+                    raise ValueError("a soft reset is still set when test mode ends")
             elif op.code == OP_BIST:
                 time = load_time(op.period)
                 if op.a:

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import baryte_cases as cases  # noqa: E402
 from baryte_model import (  # noqa: E402
-    Case, Config, Model, Stream, LANES, align_lane, absolute_group, hit_word, marker_word,
-    parity_ok, slot_value, word_good, word_period, OP_RSTN, OP_END, PLACE_CORE,
+    Case, Config, Model, Stream, Timeline, LANES, align_lane, absolute_group, hit_word, marker_word,
+    parity_ok, slot_value, word_good, word_period, OP_RSTN, OP_TEST, OP_END, PLACE_CORE,
 )
 
 
@@ -164,6 +164,28 @@ class Merge(unittest.TestCase):
         expected = Model(case).run()
         self.assertTrue(all(expected.unordered[group] for group in range(304, 330)))
         self.assertFalse(any(expected.unordered[group] for group in range(250, 290)))
+
+
+class TestMode(unittest.TestCase):
+    def test_soft_resets_do_nothing(self):
+        case = traffic(600)
+        case.op(10, OP_TEST, 1)
+        cases.write_config(case, 12, Config(core_soft_reset=1, xing_soft_reset=1))
+        timeline = Timeline(case)
+        self.assertEqual([kind for _, _, kind in timeline.core_resets], ["rstn"])
+        self.assertEqual(len(timeline.xing_resets), 1)
+        expected = Model(case).run()
+        for group in range(260, 290):
+            self.assertEqual(len(expected.entries[group]), LANES)
+            self.assertTrue(all(hit.mandatory() for hit in expected.entries[group]))
+
+    def test_soft_reset_left_set(self):
+        case = traffic(600)
+        case.op(10, OP_TEST, 1)
+        period = cases.write_config(case, 12, Config(core_soft_reset=1))
+        case.op(period, OP_TEST, 0)
+        with self.assertRaises(ValueError):
+            Timeline(case)
 
 
 class RateMonitor(unittest.TestCase):
