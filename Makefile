@@ -9,18 +9,20 @@ PYTHON_EXE ?= $(PYTHON)
 YOSYS ?= yosys
 OPENROAD ?= openroad -threads 4 -no_init -exit
 
-FLOW := build/flow
+# FLOW is the build folder, relative to the checkout
+FLOW ?= build/flow
 LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
 
 # HEAD_DEPTH sizes the lane head buffers, SDC overrides the flow's constraints
 # (SDC=clocks for clocks alone), RTL_FILES the source list of design.json.
-HEAD_DEPTH ?= 2
+HEAD_DEPTH ?= 3
 SDC ?=
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := $(basename $(notdir $(wildcard constraints/func.sdc constraints/bist.sdc constraints/shift.sdc)))
 CONSTRAINTS := $(if $(SDC),$(filter-out clocks,$(SDC)),$(wildcard constraints/*.sdc constraints/*.tcl))
-export HEAD_DEPTH SDC RTL_FILES
+FLOW_DIR := $(FLOW)
+export HEAD_DEPTH SDC RTL_FILES FLOW_DIR
 
 # Content stamps: each stamp is rewritten only when its file's checksum
 # changes, so a touched but unchanged file rebuilds nothing.
@@ -67,7 +69,7 @@ $(FLOW)/pdn.odb: $(FLOW)/floorplan.odb $(call stamp,flow/pdn.tcl flow/config.tcl
 $(FLOW)/global_place.odb: $(FLOW)/pdn.odb $(call stamp,flow/place.tcl flow/config.tcl $(CONSTRAINTS)) $(STAMPS)/sdc.settings
 	$(call run_stage,global_place,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 
-$(FLOW)/place.odb: $(FLOW)/global_place.odb
+$(FLOW)/place.odb: $(FLOW)/scan.odb
 	$(call run_stage,place,PLACE_STEP=detail $(OPENROAD) flow/place.tcl)
 
 $(FLOW)/reports/place_%.done: $(FLOW)/place.odb
@@ -81,25 +83,31 @@ IMAGE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/le
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-runs/place.png: $(FLOW)/place.odb scripts/place_image.py
+# The picture comes from the main build only.
+runs/place.png: build/flow/place.odb scripts/place_image.py
 	@mkdir -p runs
-	$(PYTHON_EXE) scripts/place_image.py $(FLOW)/place.def $@ $(IMAGE_LEFS)
+	$(PYTHON_EXE) scripts/place_image.py build/flow/place.def $@ $(IMAGE_LEFS)
 
-.PHONY: synth floorplan pdn global_place place check ci-flow clean
+.PHONY: synth floorplan pdn global_place place check outline ci-flow clean
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 global_place: $(FLOW)/global_place.odb
-place: $(FLOW)/place.odb $(patsubst %,$(FLOW)/reports/place_%.done,$(MODES)) runs/place.png
+place: $(FLOW)/place.odb $(patsubst %,$(FLOW)/reports/place_%.done,$(MODES)) $(if $(filter build/flow,$(FLOW)),runs/place.png)
 
 # floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW)/place.odb
+CHECK_STAGE ?=
 check: $(CHECK_DB)
-	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
 
-# CI stops at global placement
+# square core side for the planned utilization of the placed design, set as
+# core_side in flow/config.tcl at RTL freeze
+outline: $(FLOW)/place.odb
+	@CHECK_DB=$< CHECK_OUTLINE=1 $(OPENROAD) -no_splash scripts/check_floorplan.tcl
+
+# CI stops at global placement, with each stage's own checks
 ci-flow: $(FLOW)/global_place.odb
-	CHECK_STAGE=global $(MAKE) check CHECK_DB=$(FLOW)/global_place.odb
 
 clean:
 	rm -rf $(FLOW)

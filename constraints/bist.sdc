@@ -11,3 +11,9 @@ source [file join $constraints_dir clocks.tcl]
 source [file join $constraints_dir ports.tcl]
 source [file join $constraints_dir crossings.tcl]
 source [file join $constraints_dir electrical.tcl]
+
+# scan inputs
+# The kit's scan flops time SCD whatever SCE holds, so with scan_en at 0 the
+# scan-in paths from lane_d[7:0] and along the chains would be timed as
+# functional paths. Scan data is never captured in this mode.
+set_false_path -to [get_pins */SCD]

@@ -39,3 +39,8 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_dout]
 # and hold is cut because the first stage may resolve either way.
 set_max_delay 8.3167 -ignore_clock_latency -from [get_ports {rst_n bist_mode}]
 set_false_path -hold -from [get_ports {rst_n bist_mode}]
+
+# The timer leaves a path from a port without input delay unconstrained, so
+# both get a zero delay against core_clk. They stay asynchronous, since the
+# set_max_delay above replaces the clock's setup check and hold is cut.
+set_input_delay -clock core_clk 0.0 [get_ports {rst_n bist_mode}]

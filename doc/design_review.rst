@@ -65,7 +65,8 @@ marked planned does not exist yet, and results are kept with the runs.
      - serious
      - The horizon is valid only while the lane's queue and refill are
        empty.
-     - burst run at ``HEAD_DEPTH`` 2, and at depths 1, 3 and 4 (planned)
+     - burst run at the built ``HEAD_DEPTH`` of 3; depths 1, 2 and 4 are
+       not run, since the bench cannot override the parameter (open)
    * - DR6
      - An older-than matrix updated one lane a cycle compared four heads
        arriving together with stale empty heads, and put lane 0 (tag +5)

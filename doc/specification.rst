@@ -242,8 +242,10 @@ Head buffers and watchdog
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane holds ``HEAD_DEPTH`` entries (channel and tag) in flip-flops, a
-first-in first-out buffer whose oldest entry is the lane's head. The planned
-depth is 2. Depths 1 to 4 are accepted and give the same throughput.
+first-in first-out buffer whose oldest entry is the lane's head. The depth
+is 3. Depths 1 to 4 give the same throughput, and 3 was chosen at the first
+synthesis as the depth that comes nearest the estimate of 31,000 placed
+cells (the run record Lane head depth gives the counts).
 
 The watchdog counter is reloaded with the ring's ``watchdog_reload`` (27 by
 default) by every word event at the input unit's synchronizer output, where
@@ -535,7 +537,7 @@ Time base and queues
        reload (27 cycles by default, 255 at most)
    * - head buffer
      - one hit per lane per word period, refill in flight for 2 cycles
-     - depth 1 carries full rate, depth 2 planned (see below)
+     - depth 1 carries full rate, depth 3 built (see below)
    * - register ring
      - 48 configuration bits and 402 status bits
      - 450 bits, 45 us a pass at 10 MHz
@@ -547,10 +549,10 @@ A lane gets at most one hit per word period, and at full rate a group's four
 hits reach their heads in four consecutive cycles, so a single head entry
 carries the full rate. With one entry, though, a lane whose queue is backed
 up has no head and no valid horizon for at least the two cycles of each
-refill, and it holds the merge back that long after every pop. The second entry keeps
-the lane's next hit in flip-flops while the refill runs. Each entry is 13
-bits (tag and channel) and a valid flag, so depth 2 costs 448 flip-flops
-over 16 lanes.
+refill, and it holds the merge back that long after every pop. A second
+entry keeps the lane's next hit in flip-flops while the refill runs, and a
+third absorbs a pop and a refill that meet. Each entry is 13 bits (tag and
+channel) and a valid flag, so depth 3 costs 672 flip-flops over 16 lanes.
 
 Latency
 ~~~~~~~

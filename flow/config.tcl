@@ -2,6 +2,9 @@
 
 set root_dir [file normalize [file join [file dirname [info script]] ..]]
 set build_dir $root_dir/build/flow
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+    set build_dir [file join $root_dir $::env(FLOW_DIR)]
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -36,7 +39,7 @@ foreach master $sram_masters {
 }
 
 # synthesis
-set head_depth 2
+set head_depth 3
 if {[info exists ::env(HEAD_DEPTH)] && $::env(HEAD_DEPTH) ne ""} {
     set head_depth $::env(HEAD_DEPTH)
 }
@@ -68,6 +71,7 @@ set core_offset [expr {$io_offset + $pad_length + $core_margin}]
 set site_name CoreSite
 set manufacturing_grid 0.005
 set target_utilization 0.56
+set utilization_tolerance 0.01
 
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bondpad_master bondpad_70x70
@@ -184,7 +188,7 @@ proc write_clock_sdc {path} {
 
 # SDC=clocks selects the clock-only file, SDC=path another file
 proc flow_sdc {} {
-    global mode_sdcs build_dir
+    global mode_sdcs build_dir root_dir
     set choice ""
     if {[info exists ::env(SDC)]} {
         set choice $::env(SDC)
@@ -192,8 +196,8 @@ proc flow_sdc {} {
     if {$choice ne "" && $choice ne "clocks"} {
         return [file normalize $choice]
     }
-    if {$choice eq "" && [dict exists $mode_sdcs func]} {
-        return [dict get $mode_sdcs func]
+    if {$choice eq "" && [file exists $root_dir/constraints/flow.sdc]} {
+        return $root_dir/constraints/flow.sdc
     }
     set sdc $build_dir/clocks.sdc
     write_clock_sdc $sdc

@@ -28,18 +28,35 @@ proc check_constraints {tag} {
     global report_dir
     set report $report_dir/${tag}_check_setup.rpt
     check_setup -verbose -unconstrained_endpoints > $report
+
+    # A forwarded clock leaves on its output port, which is a clock source, not a data endpoint.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            foreach source [get_property $clock sources] {
+                set port [get_ports -quiet [get_full_name $source]]
+                if {[llength $port] && [get_property $port direction] eq "output"} {
+                    lappend clock_ports [get_full_name $port]
+                }
+            }
+        }
+    }
+
     set unconstrained 0
     set scan_pins 0
     set fh [open $report]
     while {[gets $fh line] >= 0} {
         set line [string trim $line]
-        if {$line eq "" || [string match Warning:* $line]} {
+        if {$line eq "" || [string match Warning:* $line] || $line in $clock_ports} {
             continue
         }
         if {[regexp {/(SCD|SCE)$} $line]} {
             incr scan_pins
         } else {
             incr unconstrained
+            if {$unconstrained <= 10} {
+                utl::warn FLW 44 "unconstrained endpoint $line"
+            }
         }
     }
     close $fh
@@ -64,13 +81,88 @@ proc report_timing_summary {tag} {
         -fields {slew capacitance fanout} -digits 3 > $report_dir/${tag}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
         -digits 3 > $report_dir/${tag}_hold.rpt
-    report_check_types -max_slew -max_capacitance -violators > $report_dir/${tag}_limits.rpt
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${tag}_limits.rpt
+    report_group_slack $tag
+}
+
+# setup slack by path group: each capture clock, then the crossings
+proc report_group_slack {tag} {
+    global report_dir
+    set out [open $report_dir/${tag}_groups.rpt w]
+    puts $out [format "%-12s %10s %10s %9s" group wns_ns tns_ns failing]
+    foreach group {core_clk xing_clk ring_clk frame_clk {path delay} asynchronous} {
+        # a path list lasts only until the next search
+        set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]
+        if {![llength $worst]} {
+            continue
+        }
+        set worst_slack [get_property [lindex $worst 0] slack]
+        set failing [find_timing_paths -path_delay max -path_group [list $group] \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+        set tns 0.0
+        foreach path $failing {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        set line [format "%-12s %10.3f %10.3f %9d" [string map {" " _} $group] \
+            $worst_slack $tns [llength $failing]]
+        puts $out $line
+        utl::info FLW 50 "$tag $line"
+    }
+    close $out
+}
+
+# placed standard cells, fill and decap aside
+proc report_cell_count {tag} {
+    set count 0
+    set area 0.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isCore] && ![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
+            incr count
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    utl::info FLW 47 [format "%s: %d standard cells, %.0f um2" $tag $count $area]
+}
+
+# Cells that repair must keep: scan flops, clock gates
+proc kept_cells {} {
+    set scan_flops 0
+    set clock_gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            incr scan_flops
+        } elseif {[string match sg13g2_slgcp* $master]} {
+            incr clock_gates
+        }
+    }
+    return [list $scan_flops $clock_gates]
+}
+
+proc check_kept_cells {before} {
+    set after [kept_cells]
+    if {$after ne $before} {
+        utl::error FLW 45 "scan flops and clock gates were $before before repair, $after after"
+    }
+    utl::info FLW 46 "[lindex $after 0] scan flops and [lindex $after 1] clock gates kept"
+}
+
+# The pads drive the board and are placed, so the nets between pads and
+# ports stay as they are.
+proc hold_port_nets {value} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch $value
+        }
+    }
 }
 
 if {$step eq "global"} {
     read_db $build_dir/pdn.odb
-    read_libraries
+    read_libraries slow
     read_constraints [flow_sdc]
     set_parasitics
     set_dont_use $dont_use_cells
@@ -86,20 +178,58 @@ if {$step eq "global"} {
         utl::warn FLW 41 "timing-driven global placement failed ($message), placing for routability"
         global_placement -density $place_density -routability_driven
     }
+
+    # electrical repair
+    set kept [kept_cells]
+    estimate_parasitics -placement
+    hold_port_nets 1
+    repair_design
+    repair_tie_fanout -separation 10 [lindex $tie_low 0]/[lindex $tie_low 1]
+    repair_tie_fanout -separation 10 [lindex $tie_high 0]/[lindex $tie_high 1]
+    hold_port_nets 0
+    check_kept_cells $kept
+
     estimate_parasitics -placement
     report_timing_summary global_place
+    report_cell_count global_place
     write_db $build_dir/global_place.odb
 } elseif {$step eq "detail"} {
-    read_db $build_dir/global_place.odb
-    read_libraries
+    read_db $build_dir/scan.odb
+    read_libraries slow
     read_constraints [flow_sdc]
     set_parasitics
     set_dont_use $dont_use_cells
+
+    # The stitched chains add the scan enable's fanout and the long scan-in
+    # and scan-out wires, so the electrical repair runs again.
+    set kept [kept_cells]
+    estimate_parasitics -placement
+    hold_port_nets 1
+    repair_design
+    hold_port_nets 0
+    check_kept_cells $kept
+
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+    report_group_slack detail
+
+    # setup repair at the slow corner
+    # frame_d is timed against the ideal forwarded clock, which lacks the divider
+    # and pad delay until the tree is built, so repair leaves those paths alone
+    # here and the mode reports list them apart.
+    set kept [kept_cells]
+    set_false_path -to [get_ports frame_d*]
+    hold_port_nets 1
+    repair_timing -setup -verbose
+    hold_port_nets 0
+    check_kept_cells $kept
 
     detailed_placement
     check_placement -verbose -report_file_name $report_dir/check_placement.rpt
     estimate_parasitics -placement
     report_timing_summary place
+    report_cell_count place
     report_design_area
     write_db $build_dir/place.odb
     write_def $build_dir/place.def

@@ -14,8 +14,8 @@ foreach lib $slow_libs {
 # core is elaborated first with its parameter and the chip links to it.
 set core_files [lsearch -all -inline -not -glob $rtl_files */baryte_chip.sv]
 set chip_files [lsearch -all -inline -glob $rtl_files */baryte_chip.sv]
-read_slang -D SYNTHESIS --ignore-assertions --top baryte_core -G HEAD_DEPTH=$head_depth {*}$core_files
-read_slang -D SYNTHESIS --ignore-assertions --top baryte_chip {*}$chip_files
+read_slang --ignore-assertions --top baryte_core -G HEAD_DEPTH=$head_depth {*}$core_files
+read_slang --ignore-assertions --top baryte_chip {*}$chip_files
 hierarchy -check -top $design_name
 log "HEAD_DEPTH $head_depth"
 

@@ -1,6 +1,6 @@
 // Baryte core: input units, rate monitors, queues, merge, packer, ring and BIST
 module baryte_core #(
-    parameter int HEAD_DEPTH = 2
+    parameter int HEAD_DEPTH = 3
 ) (
     input  wire        core_clk,
     input  wire        xing_clk,

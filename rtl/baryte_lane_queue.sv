@@ -62,6 +62,7 @@ module baryte_lane_queue #(
     logic [1:0]  word_event_lane;
     logic [3:0]  word_event_period;
 
+    logic [3:0]  queue_empty;
     logic [3:0]  writing;
     logic [3:0]  refill1_here;
     logic [3:0]  refill2_here;
@@ -91,12 +92,13 @@ module baryte_lane_queue #(
             reserved[lane] = 2'(refill1_here[lane]) + 2'(refill2_here[lane]) + 2'(bypass_here[lane]);
             room[lane] = head_free[3*lane +: 3] > {1'b0, reserved[lane]};
             eligible[lane] = (stored[lane] > {7'd0, writing[lane]}) && room[lane];
-            horizon_hold[lane] = (stored[lane] != 8'd0) || refill1_here[lane] || refill2_here[lane];
+            queue_empty[lane] = (write_pointer[lane] == read_pointer[lane]);
+            horizon_hold[lane] = !queue_empty[lane] || refill1_here[lane] || refill2_here[lane];
         end
     end
 
     // hit in: bypass, queue or drop
-    assign bypass = in_valid && in_hit && (stored[in_lane] == 8'd0) && !refill1_here[in_lane] && !refill2_here[in_lane] && room[in_lane];
+    assign bypass = in_valid && in_hit && queue_empty[in_lane] && !refill1_here[in_lane] && !refill2_here[in_lane] && room[in_lane];
     assign enqueue = in_valid && in_hit && !bypass && !stored[in_lane][7];
     assign drop = in_valid && in_hit && !bypass && stored[in_lane][7];
 

@@ -44,30 +44,56 @@ foreach {edge distance} [list west [expr {[$core xMin] - [$die xMin]}] south [ex
 }
 
 # utilization
+# Standard cells after scan and repair count, and macros. Fill and decap do not.
 set cell_area 0
 set macro_area 0
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set name [$master getName]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master getType] eq "BLOCK"} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && ![string match sg13g2_fill_* $name] && ![string match sg13g2_decap_* $name]} {
         set cell_area [expr {$cell_area + $area}]
     }
-    set name [$master getName]
     if {[string match sg13g2_sdf* $name]} {
         incr scan_flops
     } elseif {[string match sg13g2_df* $name]} {
         lappend plain_flops [$inst getName]
     }
 }
+set used_area [expr {($cell_area + $macro_area) / $dbu / $dbu}]
 set utilization [expr {($cell_area + $macro_area) / (double($core_width) * $core_height)}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
-if {$utilization > $target_utilization} {
-    fail [format "utilization %.1f%% is over the planned %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+
+# The outline for the planned utilization, rounded up to whole rows, since
+# the floorplan cuts the core height down to the row grid.
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ne ""} {
+    set side [expr {sqrt($used_area / $target_utilization)}]
+    set row_microns [expr {double($row_height) / $dbu}]
+    set snapped_side [expr {ceil($side / $row_microns - 1e-6) * $row_microns}]
+    set snapped_width [expr {floor($snapped_side / 0.48 + 1e-6) * 0.48}]
+    puts [format "core side for %.0f%%: %.1f um, or core_side %.2f (%d rows), which gives %.2f%%" \
+        [expr {100 * $target_utilization}] $side $snapped_side [expr {round($snapped_side / $row_microns)}] \
+        [expr {100 * $used_area / ($snapped_width * $snapped_side)}]]
+    puts [format "configured core_side %.2f um gives %.2f%%" $core_side [expr {100 * $utilization}]]
+    set macro_width 0
+    foreach master $sram_masters {
+        set macro_width [expr {max($macro_width, [[[ord::get_db] findMaster $master] getWidth])}]
+    }
+    set spine [expr {$snapped_width - 2.0 * $macro_width / $dbu}]
+    if {$spine < $minimum_spine} {
+        puts [format "that core leaves a spine of %.1f um, under %.0f um: the macro pairs need rearranging" $spine $minimum_spine]
+    }
+    exit 0
+}
+
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    fail [format "utilization %.1f%% is outside the planned %.0f%% +-%.0f points" [expr {100 * $utilization}] \
+        [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 
 # scan flops
