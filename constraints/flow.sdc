@@ -11,10 +11,12 @@ source [file join $constraints_dir electrical.tcl]
 
 # scan enable
 # scan_en stays free so that placement and clock-tree repair buffer its net
-# and see the shift paths into the scan inputs. It is static in function, and
-# its input delay against core_clk only gives those paths a start. Sign-off's
-# modes hold it by case analysis instead.
+# and see the shift paths into the scan inputs. It is static in function and
+# only has to settle within a shift cycle (50 ns, less the tester's 10 ns), so
+# its own paths get that bound instead of a core cycle. Sign-off's modes hold
+# it by case analysis.
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+set_max_delay 40.0 -from [get_ports scan_en]
 
 # scan-in ports
 # The first flop of each chain takes lane_d[k] on its scan input. The shift

@@ -9,7 +9,7 @@ design's own hazards) and reported only faults they could show with a
 failing case. Findings DR1 to DR18 come from that review, and R1 to R6 are
 further cases worked through the specification in the same way. Every
 finding is covered by a bench run (``+test=NAME``) or a flow run. A run
-marked planned does not exist yet, and results are kept with the runs.
+marked open is not covered yet, and results are kept with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,10 @@ marked planned does not exist yet, and results are kept with the runs.
      - serious
      - Every word event reaches its lane in order with the hits and moves
        the horizon.
-     - masked run, masked strips at full rate with no loss on other lanes,
-       and a full-queue case (planned)
+     - masked run, masked strips at full rate with no loss on other lanes.
+       A full queue cannot be reached from the pins, since the 64-crossing
+       tag window and the 255-cycle watchdog limit a lane's backlog to about
+       ten entries, so the drop at a full queue has no bench run (open)
    * - DR5
      - With one head entry, lane 5's horizon passed tag 8n+1 while its hit
        with that tag was still being read from the queue, and the merge
@@ -93,7 +95,7 @@ marked planned does not exist yet, and results are kept with the runs.
      - The rate monitor stays in reset until the clear has written all 256
        entries. Hits meanwhile are dropped and counted.
      - resets run, each reset alone in mid-traffic with hits arriving as
-       it ends, and the four-state simulation script (planned)
+       it ends, and the four-state simulation (``make four-state``)
    * - DR9
      - ``bist_mode``, an asynchronous pin, switched ``BIST_EN`` with
        functional accesses live, against the macro's rule of no access in
@@ -145,7 +147,9 @@ marked planned does not exist yet, and results are kept with the runs.
      - minor
      - The macros' clock pins are tapped about 0.7 ns early, and the
        remaining hold cells are budgeted in the channels.
-     - hold at both corners after the clock tree (planned)
+     - clock tree record: the SRAM clock pins lead the registers by
+       0.61 ns, and hold is met at both corners after the tree and after
+       routing (run table)
    * - DR15
      - A snapshot requested by a ``ring_load`` cannot be in the chain at
        that same load, so a single load reads old counters.
@@ -176,7 +180,8 @@ marked planned does not exist yet, and results are kept with the runs.
      - minor
      - Hold is given per edge, and the clock pad's transition is set in the
        constraints.
-     - frame output timing at both corners (planned)
+     - frame output timing at both corners, one corner a session, after
+       routing (run table)
    * - R1
      - A core reset cleared the synchronizer and last-value flops of a lane
        whose toggle stood at 1. At the release the two differed, a false
@@ -187,8 +192,9 @@ marked planned does not exist yet, and results are kept with the runs.
        reset, and no soft reset touches the toggle. The first event after a
        core reset or BIST exit is a real toggle change.
      - resets run, core soft reset in mid-traffic with every slot after it
-       compared with the model, and bist run exit. A case that releases the
-       reset with the toggles at 1 is planned.
+       compared with the model, and bist run exit. The resets run releases
+       its first core soft reset after word period 488, with every lane's
+       toggle at 1.
    * - R2
      - Under random hit traffic, three words at a wrong bit phase pass
        parity and step by one period about once in 2,000 tries. The lane

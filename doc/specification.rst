@@ -450,8 +450,8 @@ about ``start - 1 + 1.5 i``, so every slot is filled in time.
 Floorplan
 ---------
 
-The core is a square of about 1,673 um, fixed at RTL freeze from 56%
-utilization, inside a ring of 18 pads on each side. The eight macros form
+The core is a square of 1,701 um, fixed at RTL freeze from 56%
+utilization (see RTL freeze below), inside a ring of 18 pads on each side. The eight macros form
 four quadrant pairs around a central cross of logic, one pair per group:
 group 0 (lanes 0 to 3) in the north-west, group 1 (lanes 4 to 7) in the
 south-west, group 2 (lanes 8 to 11) in the south-east and group 3 (lanes 12
@@ -708,3 +708,39 @@ more.
    * - flip-flop to macro input
      - 8.32 - 0.7 - 0.25, with the address setup below zero
      - about 7.4 ns
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that states it in its message. The freeze
+followed the first placement at ``HEAD_DEPTH`` 3 with the scan chains
+stitched, in which the bench, coverage and mutants passed and ``core_clk``
+met the placement target (worst slack -0.25 ns against -0.42 ns). From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message.
+
+Utilization is the area of the standard cells after scan stitching and
+placement repair, plus the area of the eight macros, over the core area.
+Clock-tree buffers, spare cells, decap and fill are not counted. On that
+placed database the cells took 626,322 um2 and the macros 987,667 um2. At
+56% the core needs 2.882 mm2, a square of 1,697.7 um, which was rounded up to
+450 rows of 3.78 um, 1,701.0 um. That outline gives 55.8% and is not grown
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 1,701.0 um square, 2.893 mm2
+   * - core edge to die edge
+     - 340 um (I/O row 180 um, bond pads 70 um, seal ring offset 70 um,
+       core margin 20 um)
+   * - die
+     - 2,381 um square, 5.67 mm2
+   * - spine between the west and east macro pairs
+     - 1,701.0 - 2 x 702.83 = 295.3 um
+   * - band between the north and south rate macros
+     - about 587 um
+

@@ -58,10 +58,11 @@ foreach mode {func bist shift} {
 }
 
 # floorplan
-# The core side is frozen from 56% utilization at RTL freeze. The I/O row sits
-# outside a margin that holds the core ring, and the bond pads and seal ring
-# lie between the I/O row and the die edge.
-set core_side 1673.0
+# The core side was frozen at RTL freeze from 56% utilization on the placed
+# database (make outline: 1,697.7 um, rounded up to 450 rows). The I/O row
+# sits outside a margin that holds the core ring, and the bond pads and seal
+# ring lie between the I/O row and the die edge.
+set core_side 1701.0
 set pad_length 180.0
 set bondpad_size 70.0
 set sealring_offset 70.0

@@ -85,3 +85,9 @@ reason = "configuration update toggle into both domains, snapshot request and ac
 scheme = "qualified"
 from = ["u_core.u_ring.shadow", "u_core.u_ring.snapshot"]
 reason = "configuration shadows, loaded by the synchronized update toggle, and the counter snapshot, loaded into the chain only after the synchronized acknowledge"
+
+# scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched after global placement: scan_en reaches every scan flop's SCE, and in test mode frame_d[7:0] carry the chain ends in place of lane_d[7:0]"

@@ -1,0 +1,252 @@
+# Clock trees, early SRAM clocks, setup and hold repair, decap and spares
+source [file join [file dirname [info script]] backend.tcl]
+
+open_stage $stage_dir/place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc mean {values} {
+    if {[llength $values] == 0} {
+        return 0.0
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# SRAM clock pins
+# The macros' input hold is about 1 ns, so their clock pins are taken off the
+# register tree and get a tree of their own from the pad net, which is then
+# set about 0.7 ns ahead of the registers.
+set sram_pins {}
+set core_root_net NULL
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$core_root_net eq "NULL"} {
+            set core_root_net $net
+        } elseif {$net ne $core_root_net} {
+            utl::error FLW 61 "[$inst getName]/$pin is on [$net getName], not [$core_root_net getName]"
+        }
+        lappend sram_pins $iterm
+        $iterm disconnect
+    }
+}
+utl::info FLW 62 "[llength $sram_pins] SRAM clock pins taken off [$core_root_net getName]"
+
+# register trees
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold
+# at most eight sinks.
+repair_clock_inverters
+set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
+clock_tree_synthesis {*}$cts_args
+
+# SRAM tree
+# A root buffer beside the register tree's root drives one buffer for each
+# quadrant pair, placed between its two macros, and that drives one buffer at
+# each macro's clock pins.
+proc place_near {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {master name input_net x y} {
+    global block
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    place_near $inst $x $y
+    return $net
+}
+
+proc pins_center {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set register_root NULL
+foreach iterm [$core_root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set register_root [$iterm getInst]
+    }
+}
+set root_box [$register_root getBBox]
+set sram_net [add_buffer sg13g2_buf_16 sram_clock_root $core_root_net [$root_box xMin] [$root_box yMin]]
+set sram_root [$block findInst sram_clock_root]
+
+set core [$block getCoreArea]
+set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach iterm $sram_pins {
+    dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+}
+dict for {macro iterms} $pins_by_macro {
+    lassign [pins_center $iterms] x y
+    set quadrant [expr {$y < $core_y ? "S" : "N"}][expr {$x < $core_x ? "W" : "E"}]
+    dict lappend macros_by_quadrant $quadrant $macro
+}
+dict for {quadrant macros} $macros_by_quadrant {
+    set quadrant_pins {}
+    foreach macro $macros {
+        lappend quadrant_pins {*}[dict get $pins_by_macro $macro]
+    }
+    lassign [pins_center $quadrant_pins] x y
+    set quadrant_net [add_buffer sg13g2_buf_8 sram_clock_$quadrant $sram_net $x $y]
+    set index 0
+    foreach macro $macros {
+        set iterms [dict get $pins_by_macro $macro]
+        lassign [pins_center $iterms] x y
+        set macro_net [add_buffer sg13g2_buf_4 sram_clock_${quadrant}_$index $quadrant_net $x $y]
+        foreach iterm $iterms {
+            $iterm connect $macro_net
+        }
+        incr index
+    }
+}
+global_connect
+detailed_placement
+
+read_built_constraints
+set_frame_ports_aside
+estimate_parasitics -placement
+
+# branch alignment
+# The SRAM tree hangs on the pad net beside the register tree, which is
+# deeper, and the gated BIST branch sits on a short tree of its own. Each branch gets delay cells at its head
+# until the mean clock arrival of its sinks at the slow corner leads the
+# registers' mean by the wanted amount, 0.7 ns for the SRAMs and none for
+# the gated registers. Each step keeps the longest cell that brings the lead
+# closer.
+proc mean_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [mean $arrivals]
+}
+
+# register clock pins below a net, through the tree's buffers and inverters
+proc branch_sinks {net_name} {
+    set sinks {}
+    set nets [list $net_name]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net_name]
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+                lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc insert_delay {cell pin} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name clock_delay -net_name clock_delay
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    return [get_full_name [get_cells -of_objects $driver]]
+}
+
+proc remove_delay {name} {
+    global block
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+proc align_branch {name head_pin sinks registers target} {
+    global delay_cells clock_lead_tolerance
+    set register_arrival [mean_arrival $registers]
+    set lead [expr {$register_arrival - [mean_arrival $sinks]}]
+    set start $lead
+    for {set step 0} {$step < 8 && $lead - $target > $clock_lead_tolerance} {incr step} {
+        set best {}
+        set best_lead $lead
+        foreach cell $delay_cells {
+            set inserted [insert_delay $cell [get_pins $head_pin]]
+            set new_lead [expr {$register_arrival - [mean_arrival $sinks]}]
+            if {abs($new_lead - $target) < abs($best_lead - $target)} {
+                set best $cell
+                set best_lead $new_lead
+                break
+            }
+            remove_delay $inserted
+        }
+        if {$best eq ""} {
+            break
+        }
+        set lead $best_lead
+    }
+    utl::info FLW 63 [format "%s: %d sinks lead the registers by %.3f ns (%.3f before, target %.2f)" \
+        $name [llength $sinks] $lead $start $target]
+    if {abs($lead - $target) > $clock_lead_tolerance} {
+        utl::warn FLW 64 "$name: clock lead is off its target"
+    }
+}
+
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == CLK"]
+set gated_sinks {}
+foreach pin $gate_pins {
+    set gate [get_cells -of_objects $pin]
+    set gate_output [get_pins -of_objects $gate -filter "direction == output"]
+    dict set gated_sinks [get_full_name $pin] [branch_sinks [get_full_name [get_nets -of_objects $gate_output]]]
+}
+set excluded {}
+dict for {pin sinks} $gated_sinks {
+    foreach sink $sinks {
+        dict set excluded [get_full_name $sink] 1
+    }
+}
+set registers {}
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] &&
+            ![dict exists $excluded [get_full_name $pin]]} {
+        lappend registers $pin
+    }
+}
+set sram_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "name =~ *CLK"]
+align_branch SRAM sram_clock_root/A $sram_sinks $registers $sram_clock_lead
+dict for {pin sinks} $gated_sinks {
+    align_branch $pin $pin $sinks $registers 0.0
+}
+estimate_parasitics -placement
+report_clock_latency -clocks core_clk > $report_dir/cts_latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_tree_limits.rpt
+report_corners cts_built
+
+# timing repair at both corners
+repair_design -verbose
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -max_passes $setup_passes -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_check_placement.rpt
+estimate_parasitics -placement
+report_corners cts
+report_design_area
+
+write_db $stage_dir/cts.odb

@@ -1,0 +1,53 @@
+# Fill cells, final database and views, extracted timing
+source [file join [file dirname [info script]] backend.tcl]
+
+set step $::env(FINISH_STEP)
+
+if {$step eq "fill"} {
+    open_stage $stage_dir/route.odb
+    read_built_constraints
+    set_frame_ports_aside
+
+    # Plain fill cells only: decap cells placed after routing break Metal1
+    # spacing to the wires.
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose -report_file_name $report_dir/final_check_placement.rpt
+    write_db $stage_dir/final.odb
+    write_def $stage_dir/final.def
+    write_verilog $stage_dir/final.v
+
+    # The extractor drops the router's patches, so it runs after the writes.
+    # Timing is reported one corner a session from the SPEF, since a session
+    # with both corners loaded timed the slow corner without it.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $stage_dir/final.spef
+    report_design_area
+} elseif {$step eq "report"} {
+    # one corner and one mode a session, frame ports included
+    set corner $::env(CORNER)
+    set mode $::env(MODE)
+    read_db $stage_dir/final.odb
+    read_libraries $corner
+    set ::clock_tree_built 1
+    read_constraints [dict get $mode_sdcs $mode]
+    set_propagated_clock [all_clocks]
+    source $platform_dir/setRC.tcl
+    read_spef $stage_dir/final.spef
+    set setup [format %.3f [sta::worst_slack -max]]
+    set hold [format %.3f [sta::worst_slack -min]]
+    set tns [format %.3f [sta::total_negative_slack -max]]
+    utl::info FLW 80 "final $mode $corner: setup WNS $setup TNS $tns, hold WNS $hold ns"
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 3 > $report_dir/final_${mode}_${corner}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+        -digits 3 > $report_dir/final_${mode}_${corner}_hold.rpt
+    report_checks -to [get_ports frame_d*] -path_delay min_max -format full_clock_expanded \
+        -digits 3 > $report_dir/final_${mode}_${corner}_frame.rpt
+    report_clock_skew > $report_dir/final_${mode}_${corner}_skew.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $report_dir/final_${mode}_${corner}_limits.rpt
+} else {
+    utl::error FLW 81 "unknown FINISH_STEP $step"
+}

@@ -1,0 +1,55 @@
+# clock tree, routing, fill and GDS from the placed database
+
+BACKEND_TCL := flow/backend.tcl flow/config.tcl
+KLAYOUT ?= klayout
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_LEFS := $(IMAGE_LEFS)
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+    $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+    $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+FINAL_REPORTS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW)/reports/final_$(mode)_$(corner).done))
+
+$(FLOW)/cts.odb: $(FLOW)/place.odb $(call stamp,flow/cts.tcl $(BACKEND_TCL) $(CONSTRAINTS)) $(STAMPS)/sdc.settings
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+# Detailed routing sets its own thread count of 8 inside the stage.
+$(FLOW)/route.odb: $(FLOW)/cts.odb $(call stamp,flow/route.tcl $(BACKEND_TCL))
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/route.odb $(call stamp,flow/finish.tcl $(BACKEND_TCL))
+	$(call run_stage,finish,FINISH_STEP=fill $(OPENROAD) flow/finish.tcl)
+
+$(FLOW)/reports/final_%.done: $(FLOW)/final.odb
+	$(call run_stage,report_final_$*,FINISH_STEP=report MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/finish.tcl)
+	@touch $@
+
+# GDS: cells streamed from the DEF, then the kit's seal ring and the fill
+# drawn into the top cell.
+$(FLOW)/final_cells.gds: $(FLOW)/final.odb $(call stamp,scripts/stream_gds.py)
+	$(call run_stage,stream,$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW)/final.def --top baryte_chip \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --lef $(GDS_LEFS) --gds $(GDS_CELLS) --out $@)
+
+$(FLOW)/sealring.gds: $(FLOW)/final.odb
+	$(call run_stage,sealring,side=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW)/final.def); \
+	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) $(KLAYOUT) -n sg13g2 -zz \
+	    -r $(KIT_TECH)/tech/scripts/sealring.py -rd width=$$side -rd height=$$side -rd output=$(abspath $@))
+
+$(FLOW)/final.gds: $(FLOW)/final_cells.gds $(FLOW)/sealring.gds $(call stamp,scripts/fill_gds.py)
+	$(call run_stage,fill,$(PYTHON_EXE) scripts/fill_gds.py --in $(FLOW)/final_cells.gds \
+	    --seal $(FLOW)/sealring.gds --top baryte_chip --out $@)
+
+# the kit's density deck on the filled GDS, as figures for the documents
+$(FLOW)/reports/density.lyrdb: $(FLOW)/final.gds
+	$(call run_stage,density,$(KLAYOUT) -b -r $(KIT_TECH)/tech/drc/rule_decks/density.drc \
+	    -rd input=$(abspath $(FLOW)/final.gds) -rd topcell=baryte_chip -rd report=$(abspath $@) -rd threads=4)
+
+runs/route.png: $(FLOW)/final.odb scripts/route_image.py
+	$(PYTHON_EXE) scripts/route_image.py $(FLOW)/final.def $@ $(IMAGE_LEFS)
+
+.PHONY: cts route finish gds density
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+finish: $(FLOW)/final.odb $(FINAL_REPORTS) runs/route.png
+gds: $(FLOW)/final.gds
+density: $(FLOW)/reports/density.lyrdb
