@@ -20,7 +20,9 @@ HEAD_DEPTH ?= 3
 SDC ?=
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := $(basename $(notdir $(wildcard constraints/func.sdc constraints/bist.sdc constraints/shift.sdc)))
-CONSTRAINTS := $(if $(SDC),$(filter-out clocks,$(SDC)),$(wildcard constraints/*.sdc constraints/*.tcl))
+# The flow reads constraints/flow.sdc and what it sources; the mode files are
+# read only by the reports.
+CONSTRAINTS := $(if $(SDC),$(filter-out clocks,$(SDC)),constraints/flow.sdc $(wildcard constraints/*.tcl))
 FLOW_DIR := $(FLOW)
 export HEAD_DEPTH SDC RTL_FILES FLOW_DIR
 

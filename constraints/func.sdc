@@ -13,7 +13,10 @@ source [file join $constraints_dir crossings.tcl]
 source [file join $constraints_dir electrical.tcl]
 
 # scan inputs
-# The kit's scan flops time SCD whatever SCE holds, so with scan_en at 0 the
-# scan-in paths from lane_d[7:0] and along the chains would be timed as
-# functional paths. Scan data is never captured in this mode.
-set_false_path -to [get_pins */SCD]
+# The kit's scan flops time SCD whatever SCE holds, so the scan-in ports
+# reach the first flop of each chain as a crossing from xing_clk. Scan data is
+# never captured with scan_en at 0, so those paths keep only a bound of one
+# crossing and no hold check.
+set scan_in_ports [get_ports {lane_d[0] lane_d[1] lane_d[2] lane_d[3] lane_d[4] lane_d[5] lane_d[6] lane_d[7]}]
+set_max_delay 24.9501 -ignore_clock_latency -from $scan_in_ports -to [get_pins */SCD]
+set_false_path -hold -from $scan_in_ports -to [get_pins */SCD]

@@ -34,8 +34,10 @@ set decap_tile 100.0
 set spare_share 0.02
 set spare_pitch 190.0
 # A group takes cells from the front of this list, as many as 2% needs.
+# No flip-flop is among them: with its clock tied it would be a register that
+# no mode clocks.
 set spare_group {
-    sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_dfrbpq_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+    sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
     sg13g2_mux2_1 sg13g2_buf_4 sg13g2_xor2_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1
 }
 

@@ -158,7 +158,7 @@ proc branch_sinks {net_name} {
 
 proc insert_delay {cell pin} {
     set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name clock_delay -net_name clock_delay
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name clock_delay -net_name clock_delay_net
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     return [get_full_name [get_cells -of_objects $driver]]
 }

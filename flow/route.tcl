@@ -49,7 +49,7 @@ proc tie_pin {kind group x y} {
         set index [expr {[dict exists $ties serial] ? [dict get $ties serial] : 0}]
         dict set ties serial [expr {$index + 1}]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] spare_${group}_tie_$index]
-        set net [odb::dbNet_create $block spare_${group}_tie_$index]
+        set net [odb::dbNet_create $block spare_${group}_tie_net_$index]
         [$inst findITerm $port] connect $net
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED

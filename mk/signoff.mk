@@ -1,0 +1,20 @@
+# whole sign-off: the layout from a clean checkout, the project's own scripts, then the command
+
+# signal wiring on Metal1 to Metal5, which stands in for sign-off's top-layer
+# item while that item counts the bond pads
+$(FLOW)/reports/signal_layers.txt: $(FLOW)/final.odb scripts/check_signal_layers.py
+	$(PYTHON) scripts/check_signal_layers.py $(FLOW)/final.def > $@.new
+	@mv $@.new $@
+	@tail -1 $@
+
+.PHONY: signal-layers own-checks signoff
+signal-layers: $(FLOW)/reports/signal_layers.txt
+
+# Each script stops make on its own failure; -k runs the rest before the verdict.
+own-checks: gds finish density signal-layers four-state bist-sim ir-loads
+	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb
+
+signoff:
+	$(MAKE) -k own-checks; status=$$?; \
+	signoff run signoff/baryte_chip.toml; verdict=$$?; \
+	exit $$(( status || verdict ))

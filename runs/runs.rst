@@ -1,0 +1,87 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ns at the slow corner for
+setup and at the fast corner for hold unless the row says otherwise. Before
+the clock tree the clocks are ideal and the parasitics are placement
+estimates, and ``frame_clk`` paths are left out of the setup column, since the
+ideal forwarded clock lacks the divider and pad delay of the data. After
+routing the figures come from one session per mode and corner with the
+extracted parasitics. Cell area is the standard cells without fill and decap.
+The records named in the last column give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - cell area (um2)
+     - record
+   * - first placement
+     - ``HEAD_DEPTH`` 2, 1,673 um core, no repair
+     - placement
+     - -0.854
+     - not kept
+     - -0.564 (slow)
+     - 
+     - 
+     - 587,412
+     - this table (utilization 56.4%)
+   * - lane head depth 1 to 4
+     - depths 1, 2, 3, 4 with placement repair
+     - placement
+     - +0.007, -0.032, -0.159, -0.128
+     - 0, -0.28, -3.39, -0.60
+     - 
+     - 
+     - 
+     - 560,864 to 639,117
+     - Lane head depth
+   * - first back end
+     - ``HEAD_DEPTH`` 2, 1,673 um core, chains not stitched
+     - routing, fill, GDS
+     - -1.128
+     - -44.3
+     - -0.017
+     - 0
+     - 0
+     - 629,470
+     - Clock trees and the early SRAM clock, Routing, Metal, poly and active fill
+   * - second back end
+     - as above, repair on global-route parasitics
+     - routing
+     - -1.064
+     - -22.7
+     - -0.035
+     - 0
+     - 0
+     - 629,470
+     - Routing
+   * - frozen placement
+     - ``HEAD_DEPTH`` 3, 1,701 um core, chains stitched
+     - placement
+     - -0.696
+     - -138.8
+     - -0.528 (slow)
+     - 
+     - 
+     - 623,958
+     - this table (utilization 55.7%)
+   * - first whole sign-off run
+     - build of 6693837: ``HEAD_DEPTH`` 3, 1,701 um core, chains stitched,
+       spares, decap
+     - GDS with seal ring and fill, whole ``signoff run``
+     - -1.677 (sign-off, func and bist)
+     - -4.63 (18 endpoints)
+     - -1.902 (shift, slow; func and bist met)
+     - 0
+     - 0
+     - 666,384
+     - Routing; the open items are in signoff/pending
+
