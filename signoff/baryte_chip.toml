@@ -91,3 +91,12 @@ reason = "configuration shadows, loaded by the synchronized update toggle, and t
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched after global placement: scan_en reaches every scan flop's SCE, and in test mode frame_d[7:0] carry the chain ends in place of lane_d[7:0]"
+
+# power workload
+# BIST on all eight macros draws more than the full-rate workload (make
+# ir-loads: 69.8 mW against 40.0 mW without pads), so its window of the bist
+# run is the power workload.
+[power]
+workload = "test=bist"
+from_ns = 163500
+to_ns = 188000

@@ -1,0 +1,121 @@
+# four-state RTL run, BIST on the routed netlist, static IR at both loads
+
+OWN := build/own
+OWN_STAMPS := $(OWN)/stamps
+OWN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+# SRAM_CORE_MODEL can name another copy of the kit's behavioral SRAM core.
+SRAM_CORE_MODEL ?= $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+own_stamp = $(patsubst %,$(OWN_STAMPS)/%.md5,$(1))
+
+$(OWN_STAMPS)/models.settings: FORCE
+	@mkdir -p $(OWN_STAMPS)
+	@echo "SRAM_CORE_MODEL=$(abspath $(SRAM_CORE_MODEL))" > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(OWN_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+# Each step logs its run time in seconds beside its log.
+define own_stage
+	@mkdir -p $(OWN)/logs
+	@start=$$(date +%s); \
+	$(2) > $(OWN)/logs/$(1).log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start ))" > $(OWN)/logs/$(1).seconds; \
+	echo "$(1): $$(cat $(OWN)/logs/$(1).seconds) s, exit $$status, log $(OWN)/logs/$(1).log"; \
+	if [ $$status -ne 0 ]; then tail -20 $(OWN)/logs/$(1).log; fi; \
+	exit $$status
+endef
+
+# four-state RTL run
+FOUR_STATE := $(OWN)/four_state
+
+$(FOUR_STATE)/passed: $(call own_stamp,tb/own/four_state_tb.sv $(RTL_FILES) $(SRAM_CORE_MODEL)) $(OWN_STAMPS)/models.settings
+	@rm -f $@
+	@mkdir -p $(FOUR_STATE)
+	$(call own_stage,four_state_compile,$(IVERILOG) -g2012 -gsupported-assertions -DFUNCTIONAL -s four_state_tb \
+	    -o $(FOUR_STATE)/four_state.vvp tb/own/four_state_tb.sv $(RTL_FILES) $(OWN_MODELS) $(SRAM_CORE_MODEL))
+	$(call own_stage,four_state,(cd $(FOUR_STATE) && $(VVP) -n four_state.vvp))
+	@grep "^FAIL\|^ERROR\|^ring\|^BIST\|^FOUR STATE" $(OWN)/logs/four_state.log
+	@! grep -q "^FAIL\|^ERROR\|Assertion\|assert" $(OWN)/logs/four_state.log
+	@grep -q "^FOUR STATE PASS" $(OWN)/logs/four_state.log
+	@touch $@
+
+# netlist of a routed database
+# SIM_DB selects the database, such as an older routed one. It is read as it
+# stands and never built from here, so these targets start no flow stage, and
+# its path and checksum stand in the settings stamp.
+SIM_DB ?= $(FLOW)/final.odb
+SIM_NETLIST := $(OWN)/netlist
+
+$(OWN_STAMPS)/sim_db.settings: FORCE
+	@mkdir -p $(OWN_STAMPS)
+	@test -f $(SIM_DB) || { echo "no database $(SIM_DB): run make gds first"; exit 1; }
+	@echo "SIM_DB=$(abspath $(SIM_DB)) $$(md5sum < $(SIM_DB))" > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_NETLIST)/netlist.v: $(OWN_STAMPS)/sim_db.settings $(call own_stamp,scripts/sim_netlist.tcl flow/config.tcl)
+	@mkdir -p $(SIM_NETLIST)
+	$(call own_stage,sim_netlist,SIM_DB=$(SIM_DB) SIM_DIR=$(SIM_NETLIST) FLOW_DIR=$(OWN) $(OPENROAD) scripts/sim_netlist.tcl)
+
+$(SIM_NETLIST)/bist.vvp: $(SIM_NETLIST)/netlist.v $(call own_stamp,tb/own/bist_netlist_tb.sv $(SRAM_CORE_MODEL)) \
+    $(OWN_STAMPS)/models.settings
+	$(call own_stage,bist_compile,$(IVERILOG) -g2012 -gspecify -DFUNCTIONAL -s bist_netlist_tb -o $@ \
+	    tb/own/bist_netlist_tb.sv $(SIM_NETLIST)/netlist.v $(OWN_MODELS) $(SRAM_CORE_MODEL))
+
+# BIST on the netlist
+$(OWN)/bist_sim/passed: $(SIM_NETLIST)/bist.vvp
+	@rm -f $@
+	@mkdir -p $(dir $@)
+	$(call own_stage,bist_sim,(cd $(SIM_NETLIST) && $(VVP) -n bist.vvp))
+	@grep "^BIST\|^SDF\|^unknown\|^configuration\|^bist_done\|^fail flags" $(OWN)/logs/bist_sim.log
+	@! grep -q "^SDF" $(OWN)/logs/bist_sim.log
+	@grep -q "^BIST NETLIST PASS" $(OWN)/logs/bist_sim.log
+	@touch $@
+
+# Static IR at both loads. The workload's activity comes from the testbench's
+# workload run on the netlist, over word periods 60 to 100, when every lane is
+# locked and sends a hit each period and the case's first soft reset is still
+# far off. The BIST activity comes from 3,000 cycles of the March run.
+IR_DIR := $(OWN)/ir
+IR_WORKLOAD_FROM_NS ?= 12000
+IR_WORKLOAD_TO_NS ?= 20000
+
+$(SIM_NETLIST)/workload.vvp: $(SIM_NETLIST)/netlist.v $(call own_stamp,tb/baryte_tb.sv tb/own/activity_window.sv $(SRAM_CORE_MODEL)) \
+    $(OWN_STAMPS)/models.settings
+	$(call own_stage,workload_compile,$(IVERILOG) -g2012 -gspecify -DFUNCTIONAL -s baryte_tb -s activity_window -o $@ \
+	    tb/baryte_tb.sv tb/own/activity_window.sv $(SIM_NETLIST)/netlist.v $(OWN_MODELS) $(SRAM_CORE_MODEL))
+
+$(IR_DIR)/workload.vcd: $(SIM_NETLIST)/workload.vvp $(wildcard tests/cases/workload.*)
+	@mkdir -p $(IR_DIR)
+	$(call own_stage,workload_activity,(cd $(SIM_NETLIST) && $(VVP) -n workload.vvp +test=workload \
+	    +cases=$(abspath tests/cases) +vcd=$(abspath $@) +from_ns=$(IR_WORKLOAD_FROM_NS) +to_ns=$(IR_WORKLOAD_TO_NS)))
+	@grep "^ACTIVITY" $(OWN)/logs/workload_activity.log
+	@! grep -q "^SDF\|^ACTIVITY FAIL" $(OWN)/logs/workload_activity.log
+	@grep -q "^ACTIVITY WINDOW" $(OWN)/logs/workload_activity.log
+
+$(IR_DIR)/bist.vcd: $(SIM_NETLIST)/bist.vvp
+	@mkdir -p $(IR_DIR)
+	$(call own_stage,bist_activity,(cd $(SIM_NETLIST) && $(VVP) -n bist.vvp +vcd=$(abspath $@)))
+	@! grep -q "^SDF\|FAIL" $(OWN)/logs/bist_activity.log
+	@grep -q "^BIST ACTIVITY" $(OWN)/logs/bist_activity.log
+
+$(IR_DIR)/passed: $(IR_DIR)/workload.vcd $(IR_DIR)/bist.vcd $(call own_stamp,scripts/ir_loads.tcl flow/config.tcl constraints/clocks.tcl)
+	@rm -f $@
+	$(call own_stage,ir_loads,IR_DB=$(SIM_NETLIST)/renamed.odb IR_DIR=$(IR_DIR) FLOW_DIR=$(OWN) \
+	    IR_LOADS="workload $(IR_DIR)/workload.vcd baryte_tb/dut bist $(IR_DIR)/bist.vcd bist_netlist_tb/dut" \
+	    $(OPENROAD) scripts/ir_loads.tcl)
+	@cat $(IR_DIR)/ir_loads.txt
+	@! grep -q "PSM-007[123]" $(OWN)/logs/ir_loads.log
+	@grep -q "^IR LOADS PASS" $(IR_DIR)/ir_loads.txt
+	@touch $@
+
+.PHONY: four-state bist-sim ir-loads
+four-state: $(FOUR_STATE)/passed
+bist-sim: $(OWN)/bist_sim/passed
+ir-loads: $(IR_DIR)/passed

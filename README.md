@@ -38,7 +38,9 @@ parasitics and ideal clocks.
 | routing on Metal1 to Metal5, no overflow, no router violation | 0 | 0 overflow, 0 violations, 2,058 mm of wire, nothing above Metal5 | `make gds`, `make signal-layers` | met |
 | decap | at least 8% of cell area, in every 100 um square | 10.2%, in all 196 tiles with room | `make gds` | met |
 | spare cells | 2% of instances, within 150 um | 2.25% in 81 groups, farthest logic 136 um | `make gds` | met |
-| static IR drop | 1.6% at the simulated load | not run yet | sign-off ir | open |
+| static IR drop, 1.25 times the heavier load | under 2% per rail | BIST (heavier): 0.85% VDD, 0.67% VSS; full rate: 0.64%, 0.52% | `make ir-loads` | met by our script; sign-off ir open |
+| four-state simulation, no unknown control output after reset | none | none in 34,715 checks | `make four-state` | met |
+| BIST on the final netlist | all eight macros pass | done, no fail | `make bist-sim` | met |
 | antenna | clean | clean | sign-off antenna | met |
 | DRC, LVS, density | clean | runs in progress; density misses on Metal2 and Metal3 windows in the first fill | sign-off drc, lvs; `make density` | open |
 
