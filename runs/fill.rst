@@ -75,30 +75,111 @@ Routed design
 -------------
 
 On the first routed database (stream 11 s, seal ring 6 s, fill 1,119 s,
-density deck 546 s) the deck gave:
+density deck 546 s) the deck reported four markers::
 
-=========== ======== ============ ========================================
-layer       global   rule         local 800 um windows
-=========== ======== ============ ========================================
-Activ       38.83%   35 to 55%    clean
-GatPoly     17.80%   15% or more  (global rule only)
-Metal1      37.45%   35 to 60%    clean
-Metal2      30.86%   35 to 60%    (800,800)-(1600,1600) at 21.4%
-Metal3      47.24%   35 to 60%    two central windows at 22.3% and 24.8%
-Metal4      49.74%   35 to 60%    clean
-Metal5      45.71%   35 to 60%    clean
-TopMetal1   48.77%   25 to 70%    (global rule only)
-TopMetal2   39.51%   25 to 70%    (global rule only)
-=========== ======== ============ ========================================
+    Metal2     Density % = 30.86%  [Min = 35.00%,  Max = 60.00%]
+    M2Fil.h  window_bbox_um : (800.000,800.000) - (1600.000,1600.000)  ratio_percent : 21.412
+    M3Fil.h  window_bbox_um : (400.000,800.000) - (1200.000,1600.000)  ratio_percent : 24.751
+    M3Fil.h  window_bbox_um : (800.000,800.000) - (1600.000,1600.000)  ratio_percent : 22.332
 
-So M2.j, M2Fil.h and M3Fil.h fail. In the logic band the routed Metal2 and
-Metal3 wires leave gaps narrower than a 1 um box with its 0.42 um clearances,
-and the filler cells now cover the free row area that active and poly fill
-used in the placed-only run. A third pass of 0.6 x 2.6 um strips along each
-layer's routing direction, 0.6 um apart, was tried on the same GDS and stopped
-after 39 minutes without finishing, so it was taken out again. This remains
-open: the strips need the fill to run in parallel tiles (or klayout's own
-``fill_region``) before they fit the stage's time.
+So M2.j, M2Fil.h and M3Fil.h failed. A map of the die in 200 um squares
+showed where. In the logic between the SRAM rows the routed Metal2 covers
+10 to 16% and the fill added only 2 to 5%, and Metal3 looked the same. The
+free area there is not small. In one 200 um square of logic, 37% of the area
+lies more than 0.42 um from any Metal2 wire, and 28% is wide enough for a
+1 um box. But it comes as narrow channels between the upright Metal2 wires,
+broken every few microns by via pads, and a fixed grid of 1 um boxes every
+2.5 um seldom lines up with a channel. The grid also keeps 1.5 um between
+boxes where the kit asks for 0.42 um (M2Fil.b).
 
-Not covered: the fill shapes were not run through the kit's main DRC deck,
-so fill-to-fill and fill-to-wire spacing rest on the kit's pattern values.
+A pass of 0.6 x 2.6 um strips had been tried before and dropped for its run
+time. It would also have broken the 1 um minimum fill width (M2Fil.a1).
+
+Fix
+---
+
+Every metal layer keeps its large boxes, and the small-box grid gives way to
+a band fill. The free area of a tile is cut into bands across the routing
+direction (rows for Metal2 and Metal4, columns for Metal1, Metal3 and
+Metal5), 2 um high and 0.42 um apart. In each band, every blocked piece is
+widened to the band's full height, and each remaining stretch of 1 um or
+more becomes a box, split into pieces of at most 5 um (MFil.a2). A second
+pass of 1 um bands takes what is left. The bands keep the grid's own
+spacing to the large boxes. With only 0.42 um there, Metal3's 2 um gutters
+took strips of their own and brought its global density to 59.6%, next to
+the 60% maximum.
+
+At first only Metal2 and Metal3 had bands. The flow's newer routed database
+then failed M4Fil.h at 24.92% and M5Fil.h at 24.46% and 24.72% in central
+windows, with the old fill on those layers, so every metal layer now has
+them.
+
+The kit's main deck, run on its fill tables alone, also found 178 TM1Fil.c
+markers, which the fill had carried from the start. TopMetal1 fill came
+within 2.1 um of the pads' own TopMetal1, because pads are not read for
+their shapes and were kept out by only 1 um. The top metal keep-out around
+pads is now the full 3 um.
+
+The tiles now run in four forked workers. The whole fill took 111 to 154 s
+on this machine, against 1,119 s before.
+
+Routed result
+~~~~~~~~~~~~~
+
+The kit's density deck on the old routed GDS, with the first fill and with
+bands on Metal2 and Metal3, and on the flow's newer routed GDS, with bands
+on Metal2 and Metal3 (the flow's own fill step) and with the final fill
+(bands on every metal layer, 3 um top metal keep-out at pads, 490 s on four
+threads):
+
+=========== ========= ========= ========= ========= ============
+GDS         old       old       new       new
+bands       none      M2, M3    M2, M3    M1 to M5  rule
+=========== ========= ========= ========= ========= ============
+Activ       38.83%    38.83%    38.93%    38.93%    35 to 55%
+GatPoly     17.80%    17.80%    17.81%    17.81%    15% or more
+Metal1      37.45%    37.45%    37.41%    45.29%    35 to 60%
+Metal2      30.86%    36.79%    36.30%    36.30%    35 to 60%
+Metal3      47.24%    55.06%    54.46%    54.46%    35 to 60%
+Metal4      49.74%    49.74%    48.97%    54.84%    35 to 60%
+Metal5      45.71%    45.71%    45.06%    50.47%    35 to 60%
+TopMetal1   48.77%    48.77%    48.78%    48.49%    25 to 70%
+TopMetal2   39.51%    39.51%    39.50%    39.46%    25 to 70%
+markers     4         0         3         0
+=========== ========= ========= ========= ========= ============
+
+The central windows that had failed came to these figures:
+
+======= ========================== ========= =========
+layer   window (um)                before    after
+======= ========================== ========= =========
+Metal2  (800,800)-(1600,1600)      21.41%    37.59%
+Metal3  (400,800)-(1200,1600)      24.75%    44.47%
+Metal3  (800,800)-(1600,1600)      22.33%    43.01%
+Metal4  (800,800)-(1600,1600)      24.92%    44.48%
+Metal5  (800,1200)-(1600,2000)     24.46%    40.17%
+Metal5  (800,800)-(1600,1600)      24.72%    42.01%
+======= ========================== ========= =========
+
+Window figures come from the merged drawn and fill shapes of each window,
+which reproduce the deck's own figures before the change.
+
+The kit's main deck, limited to the tables metalnfiller, topmetal1filler and
+topmetal2filler (deep mode, 288 s), gave no marker on the final fill:
+M1Fil.c to M5Fil.c, M1Fil.a2 to M5Fil.a2, TM1Fil.c, TM1Fil.a1, TM2Fil.c and
+TM2Fil.a1. The extra deck's fill rules (minimum width 1 um, space 0.42 um)
+were not run with the kit's deck. Every fill shape is a box of 1 to 5 um,
+and no two fill boxes on a layer touch or come closer than 0.42 um, which a
+check of the filled GDS confirmed on all five layers. The design has no
+TRANS layer, so MFil.d cannot apply.
+
+Open points
+~~~~~~~~~~~
+
+The final fill was checked on a copy of the flow's newer routed GDS, not
+through the make target, and not on the old GDS. The flow's own final.gds
+predates the last two changes, so its fill step must run again. Metal3 and
+Metal4 now stand at 54 to 55% against the 60% maximum, which leaves room
+but not much. The timing sign-off reads the routed database without fill,
+so the coupling of the denser fill in the logic to its wires is not in the
+parasitics.
