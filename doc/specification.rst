@@ -468,7 +468,11 @@ the band, with the packer and the frame output stage at its east end beside
 the frame pads.
 
 The crossing-domain flip-flops of each lane (pin sampling, shift registers,
-alignment and held word) are placed next to that lane's pads. Lanes 12 and
+alignment and held word) are meant to sit next to that lane's pads. The
+present flow leaves them to the timing-driven placer, which puts the pin
+sampling flip-flops 200 to 900 um inside the pad row, and a placement region
+per lane is still open. The lane budget (12 ns of input delay in a 25 ns
+crossing) leaves room for that wire. Lanes 12 and
 13 enter on the south side but belong to the north-east group, so their held
 words cross the east half of the core. That route only has to meet a bound
 of one core cycle, because a held word is stable for eight crossings when

@@ -85,3 +85,24 @@ The records named in the last column give the cause and the fix.
      - 666,384
      - Routing; the open items are in signoff/pending
 
+Placement timing at the frozen outline
+--------------------------------------
+
+The placement target is ``core_clk`` worst slack of -0.42 ns or better with
+ideal clocks, scan flops, clock gates, 5% derates and 3% uncertainty. At the
+1,673 um outline the stitched depth-3 design met it (-0.251 ns). At the
+frozen 1,701 um outline the same netlist placed to -0.696 ns (TNS -138.8 ns,
+615 endpoints), so the target is missed there. The remaining paths all run
+through the merge loop::
+
+    u_core.g_group[1].u_queue.write_pointer[7]/Q   cap 0.193 pF, slew 1.21 ns, 1.109 ns
+    ... queue empty compare, horizon hold, merge horizon masks, pop ...
+    u_core.g_head[10].u_head.head_free[1]/D        slack -0.696 (VIOLATED)
+
+The start flop drives its own logic and the scan wire to the next flop of
+its chain across the channel, 0.19 pF, which placement repair left
+unbuffered. The clock tree stage repairs the same paths to -0.044 ns, and
+repair on global-route parasitics to -0.132 ns, so the miss does not
+survive into the routed design. Placement noise between two runs of the same
+netlist was about 0.5 ns.
+
