@@ -42,7 +42,9 @@ parasitics and ideal clocks.
 | four-state simulation, no unknown control output after reset | none | none in 34,715 checks | `make four-state` | met |
 | BIST on the final netlist | all eight macros pass | done, no fail | `make bist-sim` | met |
 | antenna | clean | clean | sign-off antenna | met |
-| DRC, LVS, density | clean | runs in progress; density misses on Metal2 and Metal3 windows in the first fill | sign-off drc, lvs; `make density` | open |
+| LVS | clean | clean, 23 of 23 items | sign-off lvs, first whole run | met |
+| DRC | clean | the extra rules had not finished after 80 minutes | sign-off drc | open |
+| density in every rule window | clean | first fill: Metal2 30.9% (min 35%); new fill on a copy: no marker, Metal2 36.3% | `make density`, runs/fill.rst | open until the new fill is in a whole run |
 
 ## What is closed and what is open
 
@@ -61,10 +63,10 @@ routed nets, the port skew of the falling-edge frame registers, and could not
 read the routed netlist, where a net shared a cell's name. The synthesized
 netlist loses hits from random starts in the gate-level runs. The naming is
 fixed, a post-route repair stage is being added, and the layout is being
-rebuilt. The sign-off item for signals above Metal5 is a fault of the
+rebuilt. LVS of the first routed GDS is clean. The sign-off item for signals above Metal5 is a fault of the
 command for a padded die (the bond pads are the ports); a script of our own
-(`make signal-layers`) stands in for it. DRC and LVS of the routed GDS are
-not judged yet. The runs/ folder has the table of runs and the record of
+(`make signal-layers`) stands in for it. DRC of the routed GDS is not judged
+yet. The runs/ folder has the table of runs and the record of
 each run that decided something.
 
 ## Tools
