@@ -17,7 +17,23 @@ $(FLOW)/cts.odb: $(FLOW)/place.odb $(call stamp,flow/cts.tcl $(BACKEND_TCL) $(CO
 $(FLOW)/route.odb: $(FLOW)/cts.odb $(call stamp,flow/route.tcl $(BACKEND_TCL))
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/route.odb $(call stamp,flow/finish.tcl $(BACKEND_TCL))
+# ECO on the extracted parasitics of the routed database: repair under the
+# flow constraints, then scan-in hold under the shift constraints, each
+# session with its own extraction.
+ECO_REPORTS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW)/reports/eco_$(mode)_$(corner).done))
+
+$(FLOW)/eco.odb: $(FLOW)/route.odb $(call stamp,flow/eco.tcl $(BACKEND_TCL) $(CONSTRAINTS)) $(STAMPS)/sdc.settings
+	$(call run_stage,eco_extract_route,ECO_STEP=extract ECO_DB=route $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_flow,ECO_STEP=flow $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract_flow,ECO_STEP=extract ECO_DB=eco_flow $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_shift,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract,ECO_STEP=extract ECO_DB=eco $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/reports/eco_%.done: $(FLOW)/eco.odb
+	$(call run_stage,report_eco_$*,ECO_STEP=report MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/eco.tcl)
+	@touch $@
+
+$(FLOW)/final.odb: $(FLOW)/eco.odb $(call stamp,flow/finish.tcl $(BACKEND_TCL))
 	$(call run_stage,finish,FINISH_STEP=fill $(OPENROAD) flow/finish.tcl)
 
 $(FLOW)/reports/final_%.done: $(FLOW)/final.odb
@@ -47,9 +63,10 @@ $(FLOW)/reports/density.lyrdb: $(FLOW)/final.gds
 runs/route.png: $(FLOW)/final.odb scripts/route_image.py
 	$(PYTHON_EXE) scripts/route_image.py $(FLOW)/final.def $@ $(IMAGE_LEFS)
 
-.PHONY: cts route finish gds density
+.PHONY: cts route eco finish gds density
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb $(ECO_REPORTS)
 finish: $(FLOW)/final.odb $(FINAL_REPORTS) runs/route.png
 gds: $(FLOW)/final.gds
 density: $(FLOW)/reports/density.lyrdb

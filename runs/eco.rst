@@ -1,0 +1,140 @@
+Timing ECO on the routed database
+=================================
+
+The sign-off run on the routed database of the routing record missed setup in
+the func and bist modes at the slow corner, the slew and capacitance limits on
+some long nets, and hold in shift mode at every corner. ``flow/eco.tcl`` repairs
+the routed database (``route.odb`` to ``eco.odb``) on extracted parasitics, in
+two sessions with an extraction before each. This record covers its trial on a
+copy of the routed database of 20:36 in ``build/eco``.
+
+What sign-off reported
+----------------------
+
+::
+
+    setup func, bist slow   -1.677 ns  stage2_address[7] to write_word[28], 18 endpoints
+    max_slew    slow        51 misses, worst 3.09 ns against 2.507
+    max_cap     slow        33 misses, worst place10432/X 431 fF against 300
+    max_slew    typical     B_DIN[12] 0.52 ns, A_ADDR[7] 0.488 ns against 0.476
+    hold shift  slow, fast  -1.90 ns, -0.83 ns  lane_d[7] to wait_period[3]/SCD, 39 endpoints
+
+Cause
+-----
+
+The setup path runs through an ``sg13g2_o21ai_1`` that drives 0.188 pF at
+2.8 ns of slew and an ``sg13g2_nand3_1`` that drives 0.158 pF at 2.2 ns. Both
+cells have no stronger size in the kit, so only a buffer helps. The routing
+stage repaired on global-route parasitics, which put these nets far below
+their extracted load, and nothing repaired them afterwards. The slew and
+capacitance misses are the same nets and weak ``place*`` buffers
+(``sg13g2_buf_1`` at up to 431 fF). The SRAM inputs miss their own limit at
+the slow corner too (0.88 ns against 0.595 at ``B_DIN[12]``), so the typical
+misses follow from them.
+
+In shift mode the scan-in ports ``lane_d[7:0]`` have a minimum input delay of
+0 ns, and the first flop of each chain is clocked about 2.4 ns after the pad.
+The flow constraints cut these paths, so no stage gave them delay. The same
+mode also times the lane pins into their sampling flops' D inputs, which make
+up the rest of the 45 endpoints.
+
+Fix
+---
+
+Each repair session reads the SPEF of its input database, extracted with the
+platform's rules in a session of its own, once per corner with the
+capacitance scaled by 1.12 at slow and 0.88 at fast, as sign-off does. With
+nominal capacitance the worst slow path read -1.090 ns, 0.6 ns better than
+sign-off. The extracted figure is now -1.805 ns against sign-off's -1.677.
+
+The first session uses the flow constraints. It strengthens every driver that
+misses a slew or capacitance limit on the extracted parasitics (a weak buffer
+becomes ``sg13g2_buf_4`` in place, another driver gets an ``sg13g2_buf_4``
+beside it, and an SRAM input its own buffer beside the pin), then runs
+``repair_design``, setup repair on every failing endpoint and hold repair.
+``repair_design`` alone left the misses as they were, since it judges a net
+by its placement estimate. The second session reads only the shift
+constraints and puts ``sg13g2_dlygate4sd3_1`` cells in front of each failing
+hold endpoint until both corners reach the 0.05 ns margin. ``repair_timing
+-hold`` then takes what is left. Run alone on these endpoints it had not
+passed the first one after ten minutes, because it legalized all 39,706 cells
+after each buffer.
+
+Each session ends with detailed placement, where the unchanged cells are
+locked, the wires of the changed nets removed, incremental global routing,
+detailed routing on eight threads and up to three rounds of antenna repair.
+
+Two traps were met on the way. Without a parasitics source the resizer timed
+its new nets with wire-load models (no wire at all), and reported -0.355 ns
+that the routed nets would not keep. With the routed source it stopped on
+``RSZ-0074`` (a net whose stored guides reach only some of its pins), so the
+placement source is used for changed nets. ``insert_buffer`` without
+``-buffer_name`` crashed with signal 11.
+
+Tool lines
+----------
+
+::
+
+    [INFO FLW-0060] eco_flow_start slow: setup WNS -1.805 TNS -9.103, hold WNS 0.217 ns
+    [INFO FLW-0095] 33 weak buffers resized and 22 buffers inserted at limit misses
+    [INFO RSZ-0038] Inserted 15 buffers in 10 nets.
+    [INFO RSZ-0094] Found 37 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    [INFO FLW-0060] eco_flow_repaired slow: setup WNS 0.059 TNS 0.000, hold WNS 0.217 ns
+    [INFO FLW-0091] 146 changed nets unrouted
+
+The shift session and the final extraction::
+
+    [INFO FLW-0060] eco_shift_start slow: ... hold WNS -1.927 ns
+    [INFO FLW-0096] 99 delay cells in front of 39 hold endpoints
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0060] eco_shift_repaired slow: setup WNS 4.535 TNS 0.000, hold WNS 0.059 ns
+    [INFO FLW-0091] 32 changed nets unrouted
+    [INFO FLW-0092] eco shift slow: setup WNS 4.538 TNS 0.000, hold WNS -0.159 ns
+
+Antenna repair needed three rounds after the first session (20, 2, 1 and
+then no violations) and one after the second (10, then none). The router
+ended each round with no violation. The first session took 2,538 s and the
+second 1,192 s on a loaded machine, most of it in the router's pin access
+(about five minutes each time it runs), and each extraction about 30 s.
+
+Results
+-------
+
+Figures come from one session per mode and corner on the extracted SPEF of
+each database, frame ports included. The limit misses leave out the pad pins,
+whose board load is judged by sign-off on its own.
+
+=============== ================ ================ ================ ================
+mode, corner    setup WNS before setup WNS after  hold WNS before  hold WNS after
+=============== ================ ================ ================ ================
+func, slow      -1.805 ns        0.013 ns         0.217 ns         0.216 ns
+func, fast      2.148 ns         2.067 ns         0.043 ns         0.051 ns
+bist, slow      -1.805 ns        0.013 ns         0.217 ns         0.216 ns
+bist, fast      2.148 ns         2.067 ns         0.043 ns         0.051 ns
+shift, slow     4.585 ns         4.538 ns         -1.924 ns        -0.159 ns
+shift, fast     7.457 ns         7.457 ns         -0.841 ns        -0.100 ns
+=============== ================ ================ ================ ================
+
+Setup TNS at the slow corner went from -9.103 ns to 0. At the slow corner the
+core pins missed 51 slew, 33 capacitance and 9 fanout limits before, as
+sign-off counted, and 1, 1 and 2 after.
+
+Open points
+-----------
+
+- Shift hold still misses at a few endpoints (-0.159 ns slow, -0.100 ns
+  fast, ``lane_d[0]`` to ``chain[106]/SCD`` the worst). The delay was sized
+  on placement estimates of the new nets, and the extracted delay came out up
+  to 0.2 ns short. A second shift round on the new extraction, or a larger
+  margin for the delay cells, should close it.
+- Func setup passes by only 13 ps at the slow corner on the flow's
+  extraction. Sign-off has not been run on ``eco.odb``.
+- Left on the core pins: ``B_BIST_ADDR[0]`` of the group 3 rate SRAM at
+  0.61 ns against 0.595, ``place10542/X`` at 0.32 pF against 0.30, and
+  ``fanout13881/X`` and ``fanout13880/X`` with 12 and 9 loads, made by
+  ``repair_design`` in this round. The typical-corner SRAM slews were not
+  timed here, since the flow loads only the slow and fast views.
+- The trial ran on the routed database of 20:36. The stage has not been run
+  through ``make`` on the routed database of 22:05.
