@@ -84,6 +84,16 @@ The records named in the last column give the cause and the fix.
      - 0
      - 666,384
      - Routing; the open items are in signoff/pending
+   * - ECO trial
+     - copy of the first whole run's routed database, ``flow/eco.tcl``
+     - post-route repair, routing
+     - +0.013 (func and bist)
+     - 0
+     - -0.159 (shift, slow); func and bist met
+     - 0
+     - 0
+     - not measured
+     - Timing ECO on the routed database
 
 Placement timing at the frozen outline
 --------------------------------------

@@ -62,8 +62,10 @@ setup by 1.68 ns, shift-mode hold by 1.90 ns, slew and capacitance on some
 routed nets, the port skew of the falling-edge frame registers, and could not
 read the routed netlist, where a net shared a cell's name. The synthesized
 netlist loses hits from random starts in the gate-level runs. The naming is
-fixed, a post-route repair stage is being added, and the layout is being
-rebuilt. LVS of the first routed GDS is clean. The sign-off item for signals above Metal5 is a fault of the
+fixed, and a post-route repair stage (flow/eco.tcl) took a copy of that
+routed database to +0.013 ns of func setup and -0.16 ns of shift hold. The
+layout has been routed again with the fixed names (22:05); the ECO stage, the
+new fill and a second whole run on it are the next work. LVS of the first routed GDS is clean. The sign-off item for signals above Metal5 is a fault of the
 command for a padded die (the bond pads are the ports); a script of our own
 (`make signal-layers`) stands in for it. DRC of the routed GDS is not judged
 yet. The runs/ folder has the table of runs and the record of
