@@ -35,6 +35,8 @@ parasitics and ideal clocks.
 | utilization at the frozen outline | 56% | 55.7% | `make outline` | met |
 | core_clk slack after placement | -0.42 ns or better | -0.70 ns (func and bist) | `make place` | open |
 | setup, hold, all modes and corners after routing | no negative slack | setup -1.68 ns (func, bist, slow), hold -1.90 ns (shift, scan-in ports), all else met | whole sign-off run | open |
+| port registers' clock arrival near the mean | within 0.5 ns | 0.97 ns at the falling-edge frame launch registers | sign-off clocks | open |
+| slew and capacitance after routing | no miss | 51 slew, 33 capacitance misses at the slow corner | sign-off electrical | open |
 | routing on Metal1 to Metal5, no overflow, no router violation | 0 | 0 overflow, 0 violations, 2,058 mm of wire, nothing above Metal5 | `make gds`, `make signal-layers` | met |
 | decap | at least 8% of cell area, in every 100 um square | 10.2%, in all 196 tiles with room | `make gds` | met |
 | spare cells | 2% of instances, within 150 um | 2.25% in 81 groups, farthest logic 136 um | `make gds` | met |
