@@ -45,7 +45,7 @@ parasitics and ideal clocks.
 | BIST on the final netlist | all eight macros pass | done, no fail | `make bist-sim` | met |
 | antenna | clean | clean | sign-off antenna | met |
 | LVS | clean | clean, 23 of 23 items | sign-off lvs, first whole run | met |
-| DRC | clean | the extra rules had not finished after 80 minutes | sign-off drc | open |
+| DRC | clean | only fill rules fail on the first GDS: poly fill end cap (13,399), metal2/metal3 fill off grid (12,088, 7,374), top-metal fill near pads (212), three Metal4/Metal5 windows | sign-off drc, first whole run | open |
 | density in every rule window | clean | first fill: Metal2 30.9% (min 35%); new fill on a copy: no marker, Metal2 36.3% | `make density`, runs/fill.rst | open until the new fill is in a whole run |
 
 ## What is closed and what is open
@@ -69,8 +69,7 @@ routed database to +0.013 ns of func setup and -0.16 ns of shift hold. The
 layout has been routed again with the fixed names (22:05); the ECO stage, the
 new fill and a second whole run on it are the next work. LVS of the first routed GDS is clean. The sign-off item for signals above Metal5 is a fault of the
 command for a padded die (the bond pads are the ports); a script of our own
-(`make signal-layers`) stands in for it. DRC of the routed GDS is not judged
-yet. The runs/ folder has the table of runs and the record of
+(`make signal-layers`) stands in for it. The runs/ folder has the table of runs and the record of
 each run that decided something.
 
 ## Tools
