@@ -116,6 +116,72 @@ dict for {quadrant macros} $macros_by_quadrant {
         incr index
     }
 }
+# falling-edge port registers
+# The frame launch registers of the falling edge take core_clk through an
+# inverter each. The clock pad passes a falling edge about 0.8 ns later than a
+# rising one at the slow corner, so on the register tree these registers were
+# clocked about 1 ns after the mean of the core_clk registers, outside the
+# window that sign-off allows registers on port paths. Their inverters are
+# taken off the register tree onto a branch of their own from the pad net,
+# one buffer beside the register root and one for each group of at most eight
+# inverters, and the branch is then aligned to the registers' mean below.
+proc destroy_unloaded_buffers {nets} {
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[llength [$net getITerms]] != 1} {
+            continue
+        }
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend nets $input_net
+    }
+}
+
+set fall_inverters {}
+foreach pin [all_registers -clock_pins -fall_clock core_clk] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_inv_} [get_property $cell ref_name]]} {
+        utl::error FLW 65 "[get_full_name $pin] is not driven by a clock inverter"
+    }
+    set inverter [sta::sta_to_db_inst $cell]
+    if {$inverter ni $fall_inverters} {
+        lappend fall_inverters $inverter
+    }
+}
+set fall_sinks [all_registers -clock_pins -fall_clock core_clk]
+if {[llength $fall_inverters] > 0} {
+    set fall_net [add_buffer sg13g2_buf_8 fall_clock_root $core_root_net [$root_box xMin] [$root_box yMax]]
+    set old_nets {}
+    set ordered [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $fall_inverters]
+    set groups [expr {([llength $ordered] + 7) / 8}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set iterms [lmap inverter $members { $inverter findITerm A }]
+        lassign [pins_center $iterms] x y
+        set group_net [add_buffer sg13g2_buf_4 fall_clock_$group $fall_net $x $y]
+        foreach iterm $iterms {
+            set old_net [$iterm getNet]
+            if {$old_net ni $old_nets} {
+                lappend old_nets $old_net
+            }
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+    }
+    destroy_unloaded_buffers $old_nets
+    utl::info FLW 66 "[llength $fall_inverters] falling-edge clock inverters moved to $groups branch buffers"
+}
+
 global_connect
 detailed_placement
 
@@ -130,10 +196,13 @@ estimate_parasitics -placement
 # registers' mean by the wanted amount, 0.7 ns for the SRAMs and none for
 # the gated registers. Each step keeps the longest cell that brings the lead
 # closer.
-proc mean_arrival {pins} {
+# offset: the time of the sinks' active clock edge, half a period for the
+# falling-edge registers, which are clocked by the rise at their inverter's
+# output.
+proc mean_arrival {pins {offset 0.0}} {
     set arrivals {}
     foreach pin $pins {
-        lappend arrivals [get_property $pin arrival_max_rise]
+        lappend arrivals [expr {[get_property $pin arrival_max_rise] - $offset}]
     }
     return [mean $arrivals]
 }
@@ -178,17 +247,17 @@ proc remove_delay {name} {
     odb::dbNet_destroy $output_net
 }
 
-proc align_branch {name head_pin sinks registers target} {
+proc align_branch {name head_pin sinks registers target {offset 0.0}} {
     global delay_cells clock_lead_tolerance
     set register_arrival [mean_arrival $registers]
-    set lead [expr {$register_arrival - [mean_arrival $sinks]}]
+    set lead [expr {$register_arrival - [mean_arrival $sinks $offset]}]
     set start $lead
     for {set step 0} {$step < 8 && $lead - $target > $clock_lead_tolerance} {incr step} {
         set best {}
         set best_lead $lead
         foreach cell $delay_cells {
             set inserted [insert_delay $cell [get_pins $head_pin]]
-            set new_lead [expr {$register_arrival - [mean_arrival $sinks]}]
+            set new_lead [expr {$register_arrival - [mean_arrival $sinks $offset]}]
             if {abs($new_lead - $target) < abs($best_lead - $target)} {
                 set best $cell
                 set best_lead $new_lead
@@ -232,6 +301,35 @@ set sram_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -fil
 align_branch SRAM sram_clock_root/A $sram_sinks $registers $sram_clock_lead
 dict for {pin sinks} $gated_sinks {
     align_branch $pin $pin $sinks $registers 0.0
+}
+if {[llength $fall_inverters] > 0} {
+    align_branch "falling edge" fall_clock_root/A [all_registers -clock_pins -fall_clock core_clk] \
+        $registers 0.0 [expr {$core_period_ns / 2.0}]
+}
+
+# clock pins on long wires
+# A register that the tree builder hung on a net of its upper levels, among
+# the buffers of the level below, sees the slew of that net's long wires
+# (0.28 ns at the slow corner, against sign-off's 150 ps at the typical one).
+# Each register clock pin over the threshold at the slow corner gets a buffer
+# of its own beside it.
+set clock_pin_slew 0.14
+set isolated 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_pin_slew} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_pin_buffer -net_name clock_pin_net
+    incr isolated
+}
+utl::info FLW 67 "$isolated register clock pins over $clock_pin_slew ns of slew at the slow corner buffered"
+if {$isolated > 0} {
+    detailed_placement
+    estimate_parasitics -placement
 }
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk > $report_dir/cts_latency.rpt

@@ -166,8 +166,15 @@ proc hold_slack {pin} {
     return $slack
 }
 
+# The delay was sized on placement estimates of the new nets in the first
+# trial, and the extracted delay came out up to 0.2 ns short of them, which
+# left -0.159 ns at the slow corner. The delay cells now aim at a margin of
+# 0.3 ns; the shift-mode setup slack of these paths is over 4 ns.
+set delay_hold_margin 0.3
+
 proc delay_hold_endpoints {limit} {
-    global delay_cells hold_margin
+    global delay_cells delay_hold_margin
+    set hold_margin $delay_hold_margin
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set endpoints {}
@@ -309,6 +316,9 @@ if {$step eq "extract"} {
     # Few endpoints fail after routing, so every one is repaired.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -max_passes $setup_passes -verbose
+    # Setup repair left two buffers of its own with 12 and 9 loads in the
+    # trial, over the fanout limit of 8, so the limits are repaired again.
+    repair_design -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     report_corners eco_flow_repaired
     finish_repair $masters_before $pins_before
@@ -334,7 +344,7 @@ if {$step eq "extract"} {
     set masters_before [cell_masters]
     set pins_before [net_pins]
     start_global_route
-    delay_hold_endpoints 6
+    delay_hold_endpoints 8
     repair_timing -hold -hold_margin $hold_margin -verbose
     report_corners eco_shift_repaired
     finish_repair $masters_before $pins_before

@@ -34,7 +34,13 @@ TOP_BOX = (5.0, 10.0)
 TOP_SPACING = 3.05
 TOP_CLEARANCE = 3.0
 ACTIV = (1, 3.4, 3.4, 1.6)
-GATPOLY = (5, 5.0, 1.4, 1.0, 1.0)
+# Poly fill boxes of 4.0 um sit on the active fill's grid, each centred on an
+# active box, so that where both are drawn the poly covers the active box with
+# 0.3 um all round (GFil.j wants 0.18 um of end cap). Poly boxes that only
+# partly covered active boxes broke that rule 13,399 times on the first routed
+# GDS. The boxes cover 64% of the free area; the global minimum is 15%.
+GATPOLY = (5, 4.0, 0.3)
+GRID = 0.005
 CELL_CLEARANCE = 1.1
 FILL_DATATYPE = 22
 TILE = 240.0
@@ -55,13 +61,14 @@ def region_of(layout, cell, layer, datatype, box=None, skip=()):
     return db.Region(shapes)
 
 
-def grid_boxes(tile, width, height, pitch_x, pitch_y, stagger_y=0.0):
-    """Boxes of a global grid whose lower-left corner lies in the tile."""
+def grid_boxes(tile, width, height, pitch_x, pitch_y, stagger_y=0.0, offset=0.0):
+    """Boxes of a global grid, moved by offset in x and y, whose lower-left
+    corner lies in the tile."""
     boxes = []
-    column = int(tile.left // pitch_x)
-    while column * pitch_x < tile.right:
-        x = column * pitch_x
-        shift = stagger_y * (column % 2)
+    column = int((tile.left - offset) // pitch_x)
+    while column * pitch_x + offset < tile.right:
+        x = column * pitch_x + offset
+        shift = stagger_y * (column % 2) + offset
         row = int((tile.bottom - shift) // pitch_y)
         while row * pitch_y + shift < tile.top:
             y = row * pitch_y + shift
@@ -82,17 +89,17 @@ def place(area, blocked, boxes, dbu):
     return candidates.inside(area).not_overlapping(blocked)
 
 
-def place_pattern(area, blocked, tile, width, height, pitch_x, pitch_y, dbu, stagger_y=0.0):
+def place_pattern(area, blocked, tile, width, height, pitch_x, pitch_y, dbu, stagger_y=0.0, offset=0.0):
     """Grid fill of a tile. A pitch that divides the tile repeats the same
     boxes in every tile, so they are built once and moved."""
     repeats = all(abs(TILE / pitch - round(TILE / pitch)) < 1e-6 for pitch in (pitch_x, pitch_y))
     if not repeats:
-        return place(area, blocked, grid_boxes(tile, width, height, pitch_x, pitch_y, stagger_y), dbu)
-    key = (width, height, pitch_x, pitch_y, stagger_y)
+        return place(area, blocked, grid_boxes(tile, width, height, pitch_x, pitch_y, stagger_y, offset), dbu)
+    key = (width, height, pitch_x, pitch_y, stagger_y, offset)
     if key not in PATTERNS:
         origin = db.DBox(0, 0, TILE, TILE)
         PATTERNS[key] = place(db.Region(origin.to_itype(dbu)), db.Region(),
-                              grid_boxes(origin, width, height, pitch_x, pitch_y, stagger_y), dbu)
+                              grid_boxes(origin, width, height, pitch_x, pitch_y, stagger_y, offset), dbu)
     candidates = PATTERNS[key].moved(int(round(tile.left / dbu)), int(round(tile.bottom / dbu)))
     return candidates.inside(area).not_overlapping(blocked)
 
@@ -119,11 +126,14 @@ def band_fill(free, frame, height, dbu):
         pieces = (bands - widened).with_bbox_width(minimum, None, False).with_bbox_height(minimum, None, False)
         filled += pieces.with_bbox_width(minimum, maximum + 1, False)
 
-        # split long pieces evenly
+        # Long pieces are split evenly, each width a multiple of the
+        # manufacturing grid: uneven widths put 12,088 Metal2 and 7,374
+        # Metal3 fill shapes off the 5 nm grid on the first routed GDS.
+        grid = int(round(GRID / dbu))
         for piece in pieces.with_bbox_width(maximum + 1, None, False).each():
             box = piece.bbox()
             count = -(-(box.width() + spacing) // (maximum + spacing))
-            width = (box.width() - (count - 1) * spacing) // count
+            width = (box.width() - (count - 1) * spacing) // count // grid * grid
             for index in range(count):
                 left = box.left + index * (width + spacing)
                 filled.insert(db.Box(left, box.bottom, left + width, box.top))
@@ -264,11 +274,12 @@ def fill_tile(corner):
     filled = place_pattern(area, blocked, tile, width, height, pitch, pitch, dbu, pitch / 2)
     result[("Activ", layer)] = boxes_of(filled)
 
-    layer, width, height, pitch_x, pitch_y = GATPOLY
-    poly = db.Region(top.shapes(layout.layer(layer, 0))) & window
+    poly_layer, poly_size, cover = GATPOLY
+    poly = db.Region(top.shapes(layout.layer(poly_layer, 0))) & window
     implant = db.Region(top.shapes(layout.layer(14, 0))) & window
     blocked = (local_cells + (poly + activ + implant).sized(int(1.1 / dbu)) + local_no_fill).merged()
-    filled = place_pattern(area, blocked, tile, width, height, width + pitch_x, height + pitch_y, dbu)
+    filled = place_pattern(area, blocked, tile, poly_size, poly_size, pitch, pitch, dbu, pitch / 2, -cover)
+    layer = poly_layer
     result[("GatPoly", layer)] = boxes_of(filled)
 
     # metals, large boxes first and bands in the rest
