@@ -168,13 +168,14 @@ proc hold_slack {pin} {
 
 # The delay was sized on placement estimates of the new nets in the first
 # trial, and the extracted delay came out up to 0.2 ns short of them, which
-# left -0.159 ns at the slow corner. The delay cells now aim at a margin of
-# 0.3 ns; the shift-mode setup slack of these paths is over 4 ns.
+# left -0.159 ns at the slow corner. The endpoints are still those under the
+# flow's hold margin, but their delay cells now aim at 0.3 ns; the shift-mode
+# setup slack of these paths is over 4 ns. (Taking every endpoint under
+# 0.3 ns put 3,100 delay cells on 3,000 scan paths that already met hold.)
 set delay_hold_margin 0.3
 
 proc delay_hold_endpoints {limit} {
-    global delay_cells delay_hold_margin
-    set hold_margin $delay_hold_margin
+    global delay_cells delay_hold_margin hold_margin
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set endpoints {}
@@ -193,7 +194,7 @@ proc delay_hold_endpoints {limit} {
         set iterm [sta::sta_to_db_pin $pin]
         lassign [$iterm getAvgXY] found x y
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        for {set count 0} {$count < $limit && [hold_slack $pin] < $hold_margin} {incr count} {
+        for {set count 0} {$count < $limit && [hold_slack $pin] < $delay_hold_margin} {incr count} {
             insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
                 -buffer_cell [lindex $delay_cells 0] -location $location \
                 -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted

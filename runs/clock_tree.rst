@@ -85,3 +85,53 @@ for the back end's scripts, not for the design's closure.
 
 Not covered: the lead is a mean over the macros, not checked per macro pin,
 and it was judged with placement parasitics only.
+
+Falling-edge port registers and slow clock pins
+-----------------------------------------------
+
+The first whole sign-off run (build of 6693837) failed ``clocks`` on two
+counts::
+
+    port_skew/func/slow_1p08V_125C/core_clk  0.97109 ns (at most 0.5),
+        u_core.u_packer.launch_fall[12]$_DFFE_NN0P_/CLK at 3.215, mean 2.244;
+        13 of 26 port registers over
+    slew/func/typ_1p20V_25C  152.79 ps (at most 150),
+        u_core.g_group[0].u_queue.u_sram.read_data[15]$_DFF_PN0_/CLK
+
+Cause. The frame launch registers of the falling edge take ``core_clk``
+through an inverter each, hung on the leaves of the register tree. The clock
+pad passes a falling edge much later than a rising one (``u_pad_core_clk``
+1.101 ns against 0.266 ns at the slow corner for the 0.5 ns input edge), so
+these registers were clocked about 1 ns after the mean of the ``core_clk``
+registers. The slew came from registers that the tree builder hung on nets of
+its upper levels among the next level's buffers: on the clock tree database
+``history1_address[3]`` read 0.277 ns and ``read_data[15]`` 0.182 ns of slew
+at the slow corner with placement parasitics.
+
+Fix, in ``flow/cts.tcl``. The inverters of the falling-edge ``core_clk``
+registers move to a branch of their own from the pad net: an
+``sg13g2_buf_8`` beside the register root and one ``sg13g2_buf_4`` for each
+group of at most eight inverters. The branch is then aligned like the SRAM
+and BIST branches, to a lead of 0 ns on the falling edge's arrival (the
+rising arrival at the register less half a period). Every register clock
+pin with more than 0.14 ns of slew at the slow corner then gets an
+``sg13g2_buf_4`` of its own beside it.
+
+On a trial of the stage (``STAGE_DIR=build/ctstrial``, placement
+parasitics, slow corner)::
+
+    [INFO FLW-0066] 14 falling-edge clock inverters moved to 2 branch buffers
+    [INFO FLW-0063] falling edge: 14 sinks lead the registers by -0.120 ns (0.154 before, target 0.00)
+    [INFO FLW-0067] 3 register clock pins over 0.14 ns of slew at the slow corner buffered
+    [INFO FLW-0060] cts slow: setup WNS -0.044 TNS -0.044, hold WNS 0.141 ns
+    [INFO FLW-0060] cts fast: setup WNS 2.834 TNS 0.000, hold WNS 0.049 ns
+
+The falling-edge registers then arrive 2.76 to 2.84 ns after the clock edge
+against a mean of 2.653 ns over the 4,431 rising-edge ``core_clk`` registers,
+and the launch registers of the rising edge at 2.61 to 2.75 ns. The two slow
+pins read 0.041 and 0.048 ns. The worst ``frame_d`` output setup at the slow
+corner is 1.197 ns and the worst output hold 2.312 ns. The 14th register is
+the divider flop of ``frame_clk`` on the falling edge, so the forwarded clock
+and the data launched on that edge moved together. These figures use
+placement parasitics; sign-off's figures on the routed design are in the run
+table.

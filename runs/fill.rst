@@ -183,3 +183,49 @@ Metal4 now stand at 54 to 55% against the 60% maximum, which leaves room
 but not much. The timing sign-off reads the routed database without fill,
 so the coupling of the denser fill in the logic to its wires is not in the
 parasitics.
+
+Whole sign-off run: poly over active fill and the grid
+------------------------------------------------------
+
+The first whole sign-off run (build of 6693837) failed ``drc`` on fill rules
+only::
+
+    GFil.j     13,399  Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18
+    Metal2 filler off the 5 nm grid  12,088
+    Metal3 filler off the 5 nm grid   7,374
+    TM1Fil.c      212  (fill near pad TopMetal1; the 3 um keep-out above)
+    M4Fil.h 1, M5Fil.h 2  (windows under 25%; the bands on every layer above)
+
+Cause. The poly fill (5 x 1.4 um boxes every 6 x 2.4 um) and the active
+fill (3.4 um boxes every 5 um) were drawn on grids of their own, and each
+only kept clear of the drawn layers, not of the other's fill. Wherever a
+poly box ended on an active fill box it covered part of it with no end cap.
+The band fill split long free stretches into equal pieces whose width was
+any whole number of nanometres, so that pieces of uneven stretches fell off
+the 5 nm grid.
+
+Fix, in ``scripts/fill_gds.py``. Poly fill boxes are 4.0 um squares on the
+active fill's grid, each centred on an active box position, so that where
+both are drawn the poly covers the active box with 0.3 um all round; the
+boxes of the two grids never meet otherwise. Split widths are rounded down
+to the 5 nm grid. A check of the filled GDS (every fill box's corners on the
+grid, and every active fill box that touches poly fill inside the poly
+shrunk by 0.18 um) found 3,887 Metal2 shapes off the grid and 26,587 partly
+covered active boxes on the old GDS, and none on the new fill.
+
+Result on the cells GDS of the first routed database (the flow's newer one
+above), with the new fill (112 s on four workers)::
+
+    Activ      Density % = 38.93%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 19.36%  [Min = 15.00%]
+    Metal1     Density % = 45.29%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 36.30%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 54.46%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 54.84%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 50.47%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 48.49%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 39.46%  [Min = 25.00%,  Max = 70.00%]
+
+The kit's density deck gave no marker (418 s on three threads). The kit's
+main deck, limited to the tables activfiller, gatpolyfiller, metalnfiller,
+topmetal1filler and topmetal2filler, gave no marker either.
