@@ -10,7 +10,7 @@ set step $::env(ECO_STEP)
 # The rules give nominal capacitance. The slow corner takes 12% more and the
 # fast one 12% less, as sign-off's max and min RC corners do: with nominal
 # wires the worst slow path read 0.6 ns better than sign-off.
-set capacitance_spread {slow 1.12 fast 0.88}
+set capacitance_spread {slow 1.12 fast 0.88 slow_margin 1.25}
 
 proc extract_database {name} {
     global stage_dir rcx_rules capacitance_spread
@@ -36,11 +36,12 @@ proc extract_database {name} {
 # estimates a changed net from its placement. Without the source set it takes
 # wire-load models, which give a new net no wire at all. The routed source
 # stopped on a net whose stored guides reach only some of its pins (RSZ-0074).
-proc read_extracted {name} {
+# The limits session reads the slow corner with 25% more capacitance than
+# nominal (slow_margin), about 12% over sign-off's maximum RC.
+proc read_extracted {name {slow_file slow}} {
     global stage_dir
-    foreach corner {slow fast} {
-        read_spef -corner $corner $stage_dir/${name}_$corner.spef
-    }
+    read_spef -corner slow $stage_dir/${name}_$slow_file.spef
+    read_spef -corner fast $stage_dir/${name}_fast.spef
     est::set_parasitics_src placement
 }
 
@@ -63,6 +64,7 @@ proc start_global_route {} {
 # driver gets a strong buffer beside it, and an SRAM input, whose limit is
 # far tighter, gets its own buffer beside the pin.
 set strong_buffer sg13g2_buf_4
+set eco_max_slew 2.25
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 
 proc odb_name {name} {
@@ -93,7 +95,9 @@ proc net_driver {net} {
     return NULL
 }
 
-proc strengthen_drivers {} {
+# skip_clocks leaves the drivers of clock nets alone, whose trees the
+# limits session must not change.
+proc strengthen_drivers {{skip_clocks 0}} {
     global strong_buffer weak_buffers
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -108,7 +112,7 @@ proc strengthen_drivers {} {
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         set net [$iterm getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || ($skip_clocks && [$net getSigType] eq "CLOCK")} {
             continue
         }
         if {[$iterm isOutputSignal]} {
@@ -308,18 +312,24 @@ if {$step eq "extract"} {
     read_extracted route
     report_corners eco_flow_start
 
+    # Sign-off's extraction read up to 1.2% more slew than this session's at
+    # two pins that the first make round left at 2.536 ns against the
+    # Liberty limit of 2.507 ns, so the session repairs to 90% of that limit
+    # and keeps a 10% margin on every other limit.
+    set_max_transition $eco_max_slew [current_design]
+
     set masters_before [cell_masters]
     set pins_before [net_pins]
     start_global_route
     strengthen_drivers
-    repair_design -verbose
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
 
     # Few endpoints fail after routing, so every one is repaired.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -max_passes $setup_passes -verbose
     # Setup repair left two buffers of its own with 12 and 9 loads in the
     # trial, over the fanout limit of 8, so the limits are repaired again.
-    repair_design -verbose
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     report_corners eco_flow_repaired
     finish_repair $masters_before $pins_before
@@ -348,6 +358,32 @@ if {$step eq "extract"} {
     delay_hold_endpoints 8
     repair_timing -hold -hold_margin $hold_margin -verbose
     report_corners eco_shift_repaired
+    finish_repair $masters_before $pins_before
+    write_db $stage_dir/eco_shift.odb
+} elseif {$step eq "limits"} {
+    # Limit misses made by the two rounds of routing
+    # Each detailed route of changed nets also moved wires of their
+    # neighbours. On the database of the second make round sign-off found
+    # net10497 at 341.6 fF against 300 (a buf_1 whose net had read 284 fF on
+    # the routed database and 340 fF after the repair rounds) and an SRAM
+    # BIST address pin at 0.603 ns of slew against 0.595, with this session's
+    # extraction giving the same figures. The drivers of every net that
+    # misses a limit with 25% more capacitance than nominal at the slow
+    # corner are strengthened, and hold is repaired again under the flow
+    # constraints.
+    open_stage $stage_dir/eco_shift.odb
+    read_built_constraints
+    set_frame_ports_aside
+    read_extracted eco_shift slow_margin
+    set_max_transition $eco_max_slew [current_design]
+    report_corners eco_limits_start
+
+    set masters_before [cell_masters]
+    set pins_before [net_pins]
+    start_global_route
+    strengthen_drivers 1
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    report_corners eco_limits_repaired
     finish_repair $masters_before $pins_before
     write_db $stage_dir/eco.odb
 } elseif {$step eq "report"} {

@@ -18,8 +18,9 @@ $(FLOW)/route.odb: $(FLOW)/cts.odb $(call stamp,flow/route.tcl $(BACKEND_TCL))
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 # ECO on the extracted parasitics of the routed database: repair under the
-# flow constraints, then scan-in hold under the shift constraints, each
-# session with its own extraction.
+# flow constraints, then scan-in hold under the shift constraints, then the
+# limit misses that the two rounds of routing made, each session with its own
+# extraction.
 ECO_REPORTS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW)/reports/eco_$(mode)_$(corner).done))
 
 $(FLOW)/eco.odb: $(FLOW)/route.odb $(call stamp,flow/eco.tcl $(BACKEND_TCL) $(CONSTRAINTS)) $(STAMPS)/sdc.settings
@@ -27,6 +28,8 @@ $(FLOW)/eco.odb: $(FLOW)/route.odb $(call stamp,flow/eco.tcl $(BACKEND_TCL) $(CO
 	$(call run_stage,eco_flow,ECO_STEP=flow $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_flow,ECO_STEP=extract ECO_DB=eco_flow $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_shift,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract_shift,ECO_STEP=extract ECO_DB=eco_shift $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_limits,ECO_STEP=limits $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract,ECO_STEP=extract ECO_DB=eco $(OPENROAD) flow/eco.tcl)
 
 $(FLOW)/reports/eco_%.done: $(FLOW)/eco.odb

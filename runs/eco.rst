@@ -138,3 +138,38 @@ Open points
   timed here, since the flow loads only the slow and fast views.
 - The trial ran on the routed database of 20:36. The stage has not been run
   through ``make`` on the routed database of 22:05.
+
+Second round, through make
+--------------------------
+
+The stage then ran through ``make gds`` on the routed database of the
+clock tree with the falling-edge branch, with two changes from the trial.
+The delay cells in front of a shift hold endpoint now aim at 0.3 ns of
+slack, not 0.05 ns, since the extracted delay came out up to 0.2 ns short of
+the estimate. The endpoints are still those under the flow's 0.05 ns margin:
+a first make run that also took every endpoint under 0.3 ns put 3,100 delay
+cells on 3,000 scan paths that already met hold, and was stopped during its
+routing. ``repair_design`` also runs again after setup repair, which in the
+trial left two buffers of its own with 12 and 9 loads.
+
+Tool lines::
+
+    [INFO FLW-0060] eco_flow_start slow: setup WNS -1.627 TNS -5.502, hold WNS 0.209 ns
+    [INFO FLW-0060] eco_flow_start fast: setup WNS 3.025 TNS 0.000, hold WNS 0.028 ns
+    [INFO FLW-0095] 31 weak buffers resized and 17 buffers inserted at limit misses
+    [INFO RSZ-0094] Found 52 endpoints with setup violations.
+    [INFO FLW-0060] eco_flow_repaired slow: setup WNS 0.056 TNS 0.000, hold WNS 0.240 ns
+    [INFO FLW-0060] eco_flow_repaired fast: setup WNS 3.006 TNS 0.000, hold WNS 0.055 ns
+    [INFO FLW-0091] 132 changed nets unrouted
+    [INFO FLW-0060] eco_shift_start slow: setup WNS 5.532 TNS 0.000, hold WNS -1.996 ns
+    [INFO FLW-0060] eco_shift_start fast: setup WNS 7.436 TNS 0.000, hold WNS -0.873 ns
+    [INFO FLW-0096] 140 delay cells in front of 39 hold endpoints
+    [INFO FLW-0060] eco_shift_repaired slow: setup WNS 5.532 TNS 0.000, hold WNS 0.235 ns
+    [INFO FLW-0060] eco_shift_repaired fast: setup WNS 7.436 TNS 0.000, hold WNS 0.057 ns
+    [INFO FLW-0091] 32 changed nets unrouted
+
+The flow session took 949 s and the shift session 711 s. The stopped make
+run had already finished the flow session, so the shift session and the last
+extraction of this round ran by hand with the same commands as the make rule,
+after the rule's stamp of ``flow/eco.tcl`` was renewed; ``make gds`` then
+took the result to the GDS.

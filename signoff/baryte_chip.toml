@@ -5,10 +5,14 @@ design = "design.json"
 # a flat die of about 31,000 cells and eight SRAMs
 patience = 4
 
+# The layout's folder; a trial build elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -74,6 +78,17 @@ reason = "each lane's word toggle, flipped once per word event"
 scheme = "qualified"
 from = ["u_core.g_input*.u_input.held_status", "u_core.g_input*.u_input.held_channel", "u_core.g_input*.u_input.held_tag", "u_core.g_input*.u_input.held_period"]
 reason = "held word, stable for eight crossings and captured in the cycle after the synchronized toggle changes"
+
+# lane pins into their sampling flops
+# The lane pins are system-synchronous to xing_clk and are timed into
+# pin_sample by their input delays (interface document, Ports). lane_d[0]
+# to lane_d[7] also carry scan-in data, and the bound on their paths to the
+# chains' first scan inputs makes the command take them as asynchronous.
+[[crossing]]
+scheme = "other"
+from = ["lane_d"]
+to = ["u_core.g_input*.u_input.pin_sample"]
+reason = "system-synchronous lane pins, timed into their sampling flops against xing_clk by their input delays; lane_d[0] to lane_d[7] count as asynchronous only because their scan-in paths to the chains' first scan inputs carry a maximum delay"
 
 # register ring
 [[crossing]]
