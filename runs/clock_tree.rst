@@ -133,5 +133,8 @@ pins read 0.041 and 0.048 ns. The worst ``frame_d`` output setup at the slow
 corner is 1.197 ns and the worst output hold 2.312 ns. The 14th register is
 the divider flop of ``frame_clk`` on the falling edge, so the forwarded clock
 and the data launched on that edge moved together. These figures use
-placement parasitics; sign-off's figures on the routed design are in the run
-table.
+placement parasitics. On the routed design the third whole sign-off run
+read the worst port register 0.158 ns from its clock's mean (limit 0.5 ns
+for core_clk) and a worst clock pin slew of 79 ps at the typical corner
+(limit 150 ps); the falling-edge frame registers stood 0.11 ns from the
+core_clk mean at the slow corner in the second run.

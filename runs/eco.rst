@@ -173,3 +173,58 @@ run had already finished the flow session, so the shift session and the last
 extraction of this round ran by hand with the same commands as the make rule,
 after the rule's stamp of ``flow/eco.tcl`` was renewed; ``make gds`` then
 took the result to the GDS.
+
+Sign-off on the second round, and the limits session
+----------------------------------------------------
+
+The second whole sign-off run read the GDS of the second make round. It
+passed ``slack`` (setup +0.142 ns, hold +0.021 ns over all modes and
+corners), ``clocks``, ``constrained``, ``parasitics``, ``equiv``, ``rtl``,
+``gatesim``, ``power``, ``ir``, ``drc`` and ``lvs``, and failed
+``electrical`` on two pins::
+
+    slew/func/slow_1p08V_125C: 2 pins over; worst _27811_/B1 2.536 ns (at most 2.507),
+        _27810_/Y 2.533 ns (at most 2.507)
+
+These read just under the limit on the flow's own extraction. A first fix
+put margins into the flow session: slew judged at 2.25 ns
+(``set_max_transition`` in the session only) and ``repair_design
+-slew_margin 10 -cap_margin 10``. Run on the same routed database in a
+separate folder, it cleared those two pins but left three others, which
+``signoff run --only electrical`` found::
+
+    capacitance/func/slow_1p08V_125C: 2 pins over; worst place10497/X 341.6 fF (at most 300),
+        place10448/X 301 fF (at most 300)
+    slew/func/slow_1p08V_125C: 1 pins over;
+        worst u_core.g_group[3].u_rate.u_sram.u_macro/B_BIST_ADDR[0] 0.6026 ns (at most 0.5952)
+
+Cause. The flow's extraction of that database gave the same figures
+(net10497 at 341.4 fF, the SRAM pin at 0.605 ns), so the extraction was not
+at fault. The net of ``place10497`` (an ``sg13g2_buf_1`` driving 907 um of
+wire to another ``sg13g2_buf_1``) read 284 fF on the routed database and
+340 fF after the flow session's routing round. Whether the session rerouted
+this net itself or only its neighbours was not traced; the detailed router
+is known to move neighbours' wires when it reroutes changed nets. Either
+way, a limit judged before a routing round does not hold after it.
+
+Fix. A third session, ``limits``, follows the shift session. It reads the
+shift session's extraction with 25% more capacitance than nominal at the
+slow corner (12% over sign-off's maximum RC), strengthens the driver of
+every net that misses a limit there, leaving clock nets alone, repairs hold
+under the flow constraints and reroutes the changed nets::
+
+    [INFO FLW-0060] eco_limits_start slow: setup WNS -0.422 TNS -11.470, hold WNS 0.241 ns
+    [INFO FLW-0095] 4 weak buffers resized and 7 buffers inserted at limit misses
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0091] 15 changed nets unrouted
+
+The setup figure is read with the extra capacitance and is not a sign-off
+figure. The session took 934 s. ``signoff run --only
+electrical,slack,clocks,crossings`` on the result passed all four (setup
++0.158 ns, hold +0.021 ns).
+
+These sessions ran in ``build/eco2`` from a copy of the routed database, with
+the committed scripts and the make rule's commands (``STAGE_DIR``), since the
+whole run of the second round was still reading ``build/flow``. Their
+databases and GDS were then copied into ``build/flow`` after the rule's
+stamps were renewed, and ``make gds`` found nothing to rebuild.

@@ -94,6 +94,42 @@ The records named in the last column give the cause and the fix.
      - 0
      - not measured
      - Timing ECO on the routed database
+   * - second whole sign-off run
+     - layout of 7e48325: falling-edge clock branch, clock pin buffers,
+       ECO flow and shift sessions, new fill
+     - GDS with seal ring and fill, whole ``signoff run``
+     - +0.142 (sign-off, all modes)
+     - 0
+     - +0.021 (sign-off, all modes)
+     - 0
+     - 0
+     - 668,225 (sign-off)
+     - Timing ECO on the routed database; Clock trees and the early SRAM
+       clock; Metal, poly and active fill. Failed only ``electrical`` (2 slew
+       pins at 2.536 ns against 2.507) and ``crossings`` (lane_d[0:7]
+       unlisted), besides stale pending rows
+   * - ECO with margins in the flow session
+     - routed database of the run above, ``build/eco2``
+     - post-route repair, ``signoff run --only``
+     - +0.158 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0
+     - not measured
+     - Timing ECO on the routed database: 3 other limit misses
+       (341.6 fF, 301 fF, 0.603 ns at an SRAM pin)
+   * - third whole sign-off run
+     - layout of c9128ae: ECO limits session added (sessions run in
+       ``build/eco2``, then copied to ``build/flow``)
+     - GDS with seal ring and fill, whole ``signoff run``
+     - +0.158 (sign-off, all modes)
+     - 0
+     - +0.021 (sign-off, all modes)
+     - 0
+     - 0
+     - 668,483 (sign-off)
+     - Timing ECO on the routed database. SIGNOFF OPEN: 28 checks passed, the only open item the tool row for signals above Metal5 (runs/signoff.txt)
 
 Placement timing at the frozen outline
 --------------------------------------
