@@ -121,8 +121,11 @@ Setup TNS at the slow corner went from -9.103 ns to 0. At the slow corner the
 core pins missed 51 slew, 33 capacitance and 9 fanout limits before, as
 sign-off counted, and 1, 1 and 2 after.
 
-Open points
------------
+Open points of the trial
+------------------------
+
+These were the open points after the trial. The sections below close them:
+shift hold, setup and the limits all passed in the third whole sign-off run.
 
 - Shift hold still misses at a few endpoints (-0.159 ns slow, -0.100 ns
   fast, ``lane_d[0]`` to ``chain[106]/SCD`` the worst). The delay was sized

@@ -176,6 +176,10 @@ TRANS layer, so MFil.d cannot apply.
 Open points
 ~~~~~~~~~~~
 
+(Since then the fill has run through ``make gds`` on two later layouts, and
+the second and third whole sign-off runs passed ``drc`` with the kit's
+density rules; see the last section.)
+
 The final fill was checked on a copy of the flow's newer routed GDS, not
 through the make target, and not on the old GDS. The flow's own final.gds
 predates the last two changes, so its fill step must run again. Metal3 and
@@ -229,3 +233,9 @@ above), with the new fill (112 s on four workers)::
 The kit's density deck gave no marker (418 s on three threads). The kit's
 main deck, limited to the tables activfiller, gatpolyfiller, metalnfiller,
 topmetal1filler and topmetal2filler, gave no marker either.
+
+The second and third whole sign-off runs read GDS files filled by this
+version through ``make gds``, and both passed ``drc`` (863 rules of the
+kit's deck with its density rules; 4,187 s and 4,254 s). ``make density`` on
+the layout of the third run gave no marker, with Metal2 at 36.22%, Metal4
+at 54.78% and GatPoly at 19.34%.
