@@ -662,9 +662,13 @@ each ``frame_clk`` edge. Data and ``frame_clk`` leave through the same
 4.4 ns to rise at 10 pF at the slow corner, so the pad delay cancels but for
 the difference between a rising and a falling output, at most about 0.5 ns.
 The ``core_clk`` input pad delays a falling edge 0.55 to 1.06 ns more than a
-rising one, depending on the clock's transition at the pin. That delays
-``frame_clk``'s falling edge against the next slot 0, which starts on a
-rising edge.
+rising one, depending on the clock's transition at the pin. On the register
+tree that would delay ``frame_clk``'s falling edge against the next slot 0,
+which starts on a rising edge. The clock tree therefore gives the
+falling-edge registers (slot 1 and the divider's falling half) a shorter
+branch of their own, aligned so that their falling-edge clock arrives near
+the mean of the rising-edge registers; in the third whole sign-off run they
+stood within 0.16 ns of it at every corner.
 
 .. list-table::
    :header-rows: 1
