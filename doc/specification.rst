@@ -667,8 +667,9 @@ tree that would delay ``frame_clk``'s falling edge against the next slot 0,
 which starts on a rising edge. The clock tree therefore gives the
 falling-edge registers (slot 1 and the divider's falling half) a shorter
 branch of their own, aligned so that their falling-edge clock arrives near
-the mean of the rising-edge registers; in the third whole sign-off run they
-stood within 0.16 ns of it at every corner.
+the mean of the rising-edge registers; in the third whole sign-off run the
+check of registers on port paths read at most 0.16 ns for ``core_clk`` at
+every corner.
 
 .. list-table::
    :header-rows: 1
