@@ -67,8 +67,12 @@ marked open is not covered yet, and results are kept with the runs.
      - serious
      - The horizon is valid only while the lane's queue and refill are
        empty.
-     - burst run at the built ``HEAD_DEPTH`` of 3; depths 1, 2 and 4 are
-       not run, since the bench cannot override the parameter (open)
+     - burst run at the built ``HEAD_DEPTH`` of 3 in sign-off's bench.
+       ``make head-depths`` runs all nine bench runs with copies of the core
+       at depths 1, 2 and 4: depths 2 and 4 pass all nine; depth 1 fails
+       the burst run (3,357 hits lost, 21,333 errors) and the errors run
+       (hits in slots where the model has none from 118.9 us, 53,395
+       errors), so depth 1 is open and the design is built at 3 (open)
    * - DR6
      - An older-than matrix updated one lane a cycle compared four heads
        arriving together with stale empty heads, and put lane 0 (tag +5)

@@ -119,3 +119,37 @@ $(IR_DIR)/passed: $(IR_DIR)/workload.vcd $(IR_DIR)/bist.vcd $(call own_stamp,scr
 four-state: $(FOUR_STATE)/passed
 bist-sim: $(OWN)/bist_sim/passed
 ir-loads: $(IR_DIR)/passed
+
+# lane head depths (review DR5)
+# The bench runs at the built HEAD_DEPTH of 3, and sign-off's bench has no
+# way to set the parameter. This target builds the bench with a copy of
+# baryte_core.sv whose default depth is 1, 2 or 4 (the copy differs from the
+# RTL in that one line, which the recipe checks) and runs all nine runs of
+# the bench at each depth with Verilator.
+VERILATOR ?= verilator
+HEAD_DEPTHS := 1 2 4
+BENCH_TESTS := workload latency resets bist masked burst errors ring phase
+BENCH_MODELS := tb/own/pad_models.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_CORE_MODEL)
+DEPTH_RTL = $(filter-out rtl/baryte_core.sv,$(RTL_FILES)) $(OWN)/head_depth_$(1)/baryte_core.sv
+
+$(OWN)/head_depth_%/passed: $(call own_stamp,tb/baryte_tb.sv tb/own/pad_models.sv $(RTL_FILES) $(SRAM_CORE_MODEL)) $(OWN_STAMPS)/models.settings
+	@rm -f $@
+	@mkdir -p $(OWN)/head_depth_$*
+	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$*/' rtl/baryte_core.sv > $(OWN)/head_depth_$*/baryte_core.sv
+	@test "$$(diff rtl/baryte_core.sv $(OWN)/head_depth_$*/baryte_core.sv | grep -c '^[<>]')" = 2
+	@grep -q "^    parameter int HEAD_DEPTH = $*$$" $(OWN)/head_depth_$*/baryte_core.sv
+	$(call own_stage,head_depth_$*_build,$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --Mdir $(OWN)/head_depth_$*/obj --binary --top-module baryte_tb -o bench --x-initial unique --x-assign unique \
+	    -j 4 -Itb -Irtl $(BENCH_MODELS) $(call DEPTH_RTL,$*) tb/baryte_tb.sv)
+	@for test in $(BENCH_TESTS); do \
+	    $(OWN)/head_depth_$*/obj/bench +verilator+seed+1 +test=$$test +period_ns=8.3167 \
+	        > $(OWN)/logs/head_depth_$*_$$test.log 2>&1; \
+	    echo "HEAD_DEPTH $* $$test: $$(grep -m1 '^BENCH ' $(OWN)/logs/head_depth_$*_$$test.log || echo 'no verdict')"; \
+	done | tee $(OWN)/head_depth_$*/verdicts.txt
+	@! grep -qv "BENCH PASS$$" $(OWN)/head_depth_$*/verdicts.txt
+	@touch $@
+
+.PHONY: head-depths
+head-depths: $(foreach depth,$(HEAD_DEPTHS),$(OWN)/head_depth_$(depth)/passed)

@@ -48,3 +48,30 @@ Not covered: one placement per depth (no seed spread), no clock tree, no hold
 repair (the worst hold slack is about -0.59 ns at the SRAM write data inputs,
 for the tree's early macro clock and hold cells), and frame_d, which is not
 judged against the ideal forwarded clock before the tree.
+
+Bench runs at each depth
+------------------------
+
+Sign-off's bench builds the RTL as it stands, at depth 3. ``make
+head-depths`` (mk/own.mk) builds the same bench with Verilator against a
+copy of ``baryte_core.sv`` whose default ``HEAD_DEPTH`` is 1, 2 or 4, the only
+line that differs (the recipe checks it), with behavioral pad and
+clock-gate models of our own (tb/own/pad_models.sv), and runs all nine runs
+at each depth with seed 1. Each build took about 55 s.
+
+=========== ======== ======= ======== ====== ====== ====== ====== ===== =====
+depth       workload latency resets   bist   masked burst  errors ring  phase
+=========== ======== ======= ======== ====== ====== ====== ====== ===== =====
+1           pass     pass    pass     pass   pass   FAIL   FAIL   pass  pass
+2           pass     pass    pass     pass   pass   pass   pass   pass  pass
+4           pass     pass    pass     pass   pass   pass   pass   pass  pass
+=========== ======== ======= ======== ====== ====== ====== ====== ===== =====
+
+At depth 1 the burst run lost 3,357 hits between groups 657 and 1343, with
+255 counted late and 70 queue drops (21,333 bench errors), and the errors
+run put hits in slots where the model had none from 118,936 ns and lost
+9,842 hits with no counter to show them (53,395 errors). Depth 1 is
+therefore not a working configuration of this RTL; the cause has not been
+traced. The design is built and signed off at depth 3, which passes all
+nine runs in sign-off's bench, and nothing in the RTL stops a build at
+depth 1. The failing runs stay in the target as listed misses.

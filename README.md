@@ -83,8 +83,12 @@ Open:
   at the frozen outline (-0.70 ns); the clock tree stage repairs those paths
   and sign-off timing is met. The cause is in runs/runs.rst.
 - In the review table (doc/design_review.rst), a drop at a full queue has no
-  bench run, since it cannot be reached from the pins, and head depths 1, 2
-  and 4 are not benched, since the bench may not override the parameter.
+  bench run, since it cannot be reached from the pins.
+- `make head-depths` runs the nine bench runs with the lane head at depths
+  1, 2 and 4 (the design is built at 3). Depths 2 and 4 pass all nine;
+  depth 1 fails the burst and errors runs (lost and misplaced hits), a
+  listed miss whose cause has not been traced (runs/head_depth.rst). The
+  target therefore fails.
 - The lane sampling flops are not placed beside their pads, as the plan
   intends (specification, Floorplan).
 - Equivalence of the RTL with the netlists is not a full proof at two of
@@ -124,6 +128,7 @@ and the floorplan check script. It took 10.5 minutes on a clean clone of c9128ae
 | `make scan-sim` | shift simulation through every scan chain |
 | `make gds` | clock tree, routing, post-route ECO, fill cells, GDS with seal ring and fill |
 | `make outline` | the core side that gives 56% utilization on the placed database |
+| `make head-depths` | the nine bench runs with the lane head at depths 1, 2 and 4 (depth 1 fails two runs, a listed miss) |
 | `make signoff` | the layout from a clean checkout, the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density, signal layers) and the whole `signoff run` |
 | `make ci` | the CI checks above |
 
