@@ -243,9 +243,11 @@ Head buffers and watchdog
 
 Each lane holds ``HEAD_DEPTH`` entries (channel and tag) in flip-flops, a
 first-in first-out buffer whose oldest entry is the lane's head. The depth
-is 3. Depths 1 to 4 give the same throughput, and 3 was chosen at the first
-synthesis as the depth that comes nearest the estimate of 31,000 placed
-cells (the run record Lane head depth gives the counts).
+is 3, chosen at the first synthesis as the depth that comes nearest the
+estimate of 31,000 placed cells (the run record Lane head depth gives the
+counts). Depths 2 and 4 pass all nine bench runs as well. Depth 1 loses
+and misplaces hits in the burst and errors runs (same record), for a cause
+not yet traced, so it is not a working depth.
 
 The watchdog counter is reloaded with the ring's ``watchdog_reload`` (27 by
 default) by every word event at the input unit's synchronizer output, where
@@ -541,7 +543,7 @@ Time base and queues
        reload (27 cycles by default, 255 at most)
    * - head buffer
      - one hit per lane per word period, refill in flight for 2 cycles
-     - depth 1 carries full rate, depth 3 built (see below)
+     - depth 3 built; depth 1 fails two bench runs (see below)
    * - register ring
      - 48 configuration bits and 402 status bits
      - 450 bits, 45 us a pass at 10 MHz
@@ -550,8 +552,9 @@ Time base and queues
      - about 3,100 core cycles (26 us)
 
 A lane gets at most one hit per word period, and at full rate a group's four
-hits reach their heads in four consecutive cycles, so a single head entry
-carries the full rate. With one entry, though, a lane whose queue is backed
+hits reach their heads in four consecutive cycles, so by rate alone a single
+head entry would carry the load; the depth-1 bench runs above fail all the
+same. With one entry, a lane whose queue is backed
 up has no head and no valid horizon for at least the two cycles of each
 refill, and it holds the merge back that long after every pop. A second
 entry keeps the lane's next hit in flip-flops while the refill runs, and a
