@@ -119,7 +119,7 @@ The test command, which CI runs on a clean checkout, is
 It calls `make ci`: the function checks of sign-off (lock, design, bench,
 coverage, mutants), the flow from synthesis to global placement with its
 constraint, macro and supply checks, `signoff run --early` on that placement
-and the floorplan check script. It took 10.5 minutes on a clean clone of c9128ae.
+and the floorplan check script. It took 9 to 11 minutes on clean clones of c9128ae and 87c5af4.
 
 | target | result |
 |---|---|
