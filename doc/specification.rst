@@ -234,9 +234,22 @@ full is dropped and counted. A refill reads only an entry written in an
 earlier cycle, so the ports never address one word in one cycle.
 
 Every word event reaches its lane in order with the hits. It records its
-period as the lane's latest period. The lane's horizon is ``8 * latest
-period`` and is valid only while the lane's queue is empty and no refill is
-in flight, so the merge never passes a hit that is still in the queue.
+period as the lane's latest period, and the lane's event horizon is ``8 *
+latest period``. The event horizon is valid only while the lane's queue is
+empty and no refill is in flight, so the merge never passes a hit that is
+still in the queue.
+
+While the queue holds a hit or a refill is in flight, the lane shows its
+refill horizon instead, ``8 * (p + 1)``, where ``p`` is the tag period of
+the last hit that the merge popped from the lane. A lane accepts at most one
+hit a word period, and the tag periods of its hits step with its period
+count, so every hit still queued, in flight or yet to come belongs to a
+later period than the one just popped. A lane that has popped nothing since
+reset or since it last died has no refill horizon and holds the merge back
+while its queue is busy, as before. For example, a lane that pops its hit of
+period 5 and has its period 6 hit in the queue lets the merge pop every
+other lane's period 5 hit while its refill is in flight, and holds back the
+period 6 hits until its own is in its head buffer.
 
 Head buffers and watchdog
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,9 +258,7 @@ Each lane holds ``HEAD_DEPTH`` entries (channel and tag) in flip-flops, a
 first-in first-out buffer whose oldest entry is the lane's head. The depth
 is 3, chosen at the first synthesis as the depth that comes nearest the
 estimate of 31,000 placed cells (the run record Lane head depth gives the
-counts). Depths 2 and 4 pass all nine bench runs as well. Depth 1 loses
-and misplaces hits in the burst and errors runs (same record), for a cause
-not yet traced, so it is not a working depth.
+counts). Depths 1, 2 and 4 pass all nine bench runs as well.
 
 The watchdog counter is reloaded with the ring's ``watchdog_reload`` (27 by
 default) by every word event at the input unit's synchronizer output, where
@@ -543,7 +554,7 @@ Time base and queues
        reload (27 cycles by default, 255 at most)
    * - head buffer
      - one hit per lane per word period, refill in flight for 2 cycles
-     - depth 3 built; depth 1 fails two bench runs (see below)
+     - depth 3 built, depths 1 to 4 drain a backlog (see below)
    * - register ring
      - 48 configuration bits and 402 status bits
      - 450 bits, 45 us a pass at 10 MHz
@@ -553,13 +564,20 @@ Time base and queues
 
 A lane gets at most one hit per word period, and at full rate a group's four
 hits reach their heads in four consecutive cycles, so by rate alone a single
-head entry would carry the load; the depth-1 bench runs above fail all the
-same. With one entry, a lane whose queue is backed
-up has no head and no valid horizon for at least the two cycles of each
-refill, and it holds the merge back that long after every pop. A second
-entry keeps the lane's next hit in flip-flops while the refill runs, and a
-third absorbs a pop and a refill that meet. Each entry is 13 bits (tag and
-channel) and a valid flag, so depth 3 costs 672 flip-flops over 16 lanes.
+head entry carries the load. A pop empties a one-entry head for three
+cycles: the free entry shows in ``head_free`` one cycle after the pop, the
+refill read is issued in that cycle, and the data reaches the head through
+the registered DOUT three cycles after the pop. Were the lane's horizon
+simply invalid for those three cycles, a backed-up depth-1 lane would hold
+the merge back after every pop, and 16 backed-up lanes would drain only one
+hit every four cycles, six a word period against 16 arriving. The refill
+horizon removes that stall. At depth 1, 16 backed-up lanes pop their hits
+of one period on 16 consecutive cycles, and the next period's hits follow
+once the last of those lanes has its refill, about 20 cycles a period
+against the 24 of a word period, so a backlog drains. A second entry keeps
+the lane's next hit in flip-flops while the refill runs, and a third absorbs
+a pop and a refill that meet. Each entry is 13 bits (tag and channel) and a
+valid flag, so depth 3 costs 672 flip-flops over 16 lanes.
 
 Latency
 ~~~~~~~
