@@ -7,7 +7,9 @@ concrete cases through it (area and pads against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans and the
 design's own hazards) and reported only faults they could show with a
 failing case. Findings DR1 to DR18 come from that review, and R1 to R6 are
-further cases worked through the specification in the same way. Every
+further cases worked through the specification in the same way. R7 to R14
+were worked through the refill horizon of the lane queues, given the
+requirements and the changed sections alone, before its RTL. Every
 finding is covered by a bench run (``+test=NAME``) or a flow run. A run
 marked open is not covered yet, and results are kept with the runs.
 
@@ -65,14 +67,12 @@ marked open is not covered yet, and results are kept with the runs.
        with that tag was still being read from the queue, and the merge
        popped lane 9's 8n+6 first.
      - serious
-     - The horizon is valid only while the lane's queue and refill are
-       empty.
-     - burst run at the built ``HEAD_DEPTH`` of 3 in sign-off's bench.
-       ``make head-depths`` runs all nine bench runs with copies of the core
-       at depths 1, 2 and 4: depths 2 and 4 pass all nine; depth 1 fails
-       the burst run (3,357 hits lost, 21,333 errors) and the errors run
-       (hits in slots where the model has none from 118.9 us, 53,395
-       errors), so depth 1 is open and the design is built at 3 (open)
+     - The event horizon is valid only while the lane's queue and refill
+       are empty. While they are busy the lane shows its refill horizon,
+       the period after its last popped hit.
+     - burst run at the built ``HEAD_DEPTH`` of 3 in sign-off's bench, and
+       ``make head-depths``, all nine bench runs with copies of the core at
+       depths 1 to 4 (run record Lane head depth)
    * - DR6
      - An older-than matrix updated one lane a cycle compared four heads
        arriving together with stale empty heads, and put lane 0 (tag +5)
@@ -240,3 +240,71 @@ marked open is not covered yet, and results are kept with the runs.
      - One idle cycle separates March elements, and each SRAM wrapper
        asserts that its two ports never address one word in one cycle.
      - bist run with the wrapper assertions
+   * - R7
+     - A dead lane never blocked, so a dead lane whose queue was busy let
+       the other lanes pass the hit its refill was bringing in. At depth 1
+       group m+1 carried lane 1's +5, lane 4's +3 and lane 0's +0 in that
+       order.
+     - serious
+     - A lane blocks while its queue is busy, dead or not, showing its
+       refill horizon if it has one.
+     - horizons run, lanes killed by a crossing soft reset in the tail of a
+       backlog, every slot compared with the model
+   * - R8
+     - A ``watchdog_reload`` under 26 makes live lanes die between their
+       events, 23 to 25 cycles apart. At 5, lane 0's tag 8(k-1)+7 popped
+       ahead of lane 1's 8(k-1)+0.
+     - minor
+     - Not changed. The interface document states that reloads under 26
+       are not supported, though the ring accepts them.
+     - open, no bench run at reloads under 26
+   * - R9
+     - A chip running 7 or more periods ahead shows an event horizon that
+       reads as not past the other heads, every head stays within one
+       period, no forced pop comes and the merge waits as long as the lane
+       lives.
+     - minor
+     - Not changed. A chip whose period count runs ahead of the others'
+       breaks the common reset of the front end. The watchdog does not
+       remove a lane that keeps sending words.
+     - open, no bench run with a chip ahead by more than the burst run's
+       lead
+   * - R10
+     - The refill horizon holds only if a refill is in flight from its
+       read to its write into the head, a read claims its head entry, the
+       reads go to the asking lanes in turn, and ``p`` takes effect in the
+       cycle after the pop. A hit arriving in a read's issue or landing
+       cycle would otherwise overtake it.
+     - minor
+     - The specification states each of the four, as the RTL does.
+     - burst run at depths 1 and 2 (``make head-depths``), and the
+       horizons run, with the last refill landing in every cycle around
+       the lane's next hit
+   * - R11
+     - Pops while a lane is dead set ``p``, and ``p`` survives a relock
+       without death, so a lane whose chip count jumps back could show a
+       refill horizon past its own new hits.
+     - minor
+     - The rule assumes the chip's count runs on. If it jumps back only
+       that lane's own hits are misordered, and they are late and counted.
+     - horizons run, a relock with the count moved back, the other lanes
+       compared with the model slot for slot
+   * - R12
+     - A stale ``p`` could wrap modulo 16 periods.
+     - none
+     - ``p`` is used only between a pop and the refill that follows it, a
+       few cycles, so it cannot go stale.
+     - errors run at depth 1, the 255-cycle stall
+   * - R13
+     - A forced pop followed by a refill.
+     - none
+     - The lane's later hits are later still, and its refill horizon holds
+       the others for at most three cycles.
+     - errors run at depths 1 to 4, the three heads spread over more than
+       half the tag range
+   * - R14
+     - A core reset with a refill in flight.
+     - none
+     - A core reset clears the heads, the queue pointers and the refills
+       in flight, and the first hit after it goes straight to its head.
+     - resets run at depths 1 to 4

@@ -174,7 +174,9 @@ Configuration
      - 8
      - 27
      - core
-     - watchdog reload value, in core cycles
+     - watchdog reload value, in core cycles. Under 26 a live lane dies
+       between its events, 23 to 25 cycles apart, and the merge may pass
+       its hits, so such values are not supported
    * - 14:10
      - ``group_offset``
      - 5

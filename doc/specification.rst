@@ -244,9 +244,19 @@ refill horizon instead, ``8 * (p + 1)``, where ``p`` is the tag period of
 the last hit that the merge popped from the lane. A lane accepts at most one
 hit a word period, and the tag periods of its hits step with its period
 count, so every hit still queued, in flight or yet to come belongs to a
-later period than the one just popped. A lane that has popped nothing since
-reset or since it last died has no refill horizon and holds the merge back
-while its queue is busy, as before. For example, a lane that pops its hit of
+later period than the one just popped, as long as the chip's count runs on.
+A lane that has popped nothing since reset or since it last died has no
+refill horizon and holds the merge back while its queue is busy. A pop
+while the lane is dead sets ``p`` as well.
+
+The rule depends on four details. A refill is in flight from the cycle its
+read is issued to the cycle its data is written into the head, and the
+queue counts the entry until the read is issued. A read is issued only when
+the head has an entry free for it after the reads and bypasses already in
+flight. The reads go to the lanes that ask, in turn after the last lane
+served. ``p`` is registered at the pop and counts from the next cycle. A
+core reset cancels every refill in flight along with the queue pointers
+and heads. For example, a lane that pops its hit of
 period 5 and has its period 6 hit in the queue lets the merge pop every
 other lane's period 5 hit while its refill is in flight, and holds back the
 period 6 hits until its own is in its head buffer.
@@ -278,10 +288,12 @@ Merge
 ~~~~~
 
 Each cycle the merge pops the head with the oldest tag, the lowest lane first
-on a tie, provided that every live lane without a head has a valid horizon
-past that tag (horizon minus tag, modulo 128, is between 1 and 63). A live
-lane with a head never blocks the pop, since its head is no older. A dead
-lane never blocks, and its head still takes part. The first design compares
+on a tie, provided that every live lane without a head, and every lane
+without a head whose queue is busy, has a valid horizon past that tag
+(horizon minus tag, modulo 128, is between 1 and 63). A live lane with a
+head never blocks the pop, since its head is no older. A dead
+lane blocks only while its queue is busy, so that its refill is never
+overtaken, and its head still takes part. The first design compares
 all 120 pairs of registered heads in parallel, and compares every horizon with
 every head in parallel, so that the pop, the one-hot head update and the
 output register complete in one cycle and the next cycle sees the new heads.
