@@ -121,13 +121,13 @@ bist-sim: $(OWN)/bist_sim/passed
 ir-loads: $(IR_DIR)/passed
 
 # lane head depths (review DR5)
-# The bench runs at the built HEAD_DEPTH of 3, and sign-off's bench has no
-# way to set the parameter. This target builds the bench with a copy of
-# baryte_core.sv whose default depth is 1, 2 or 4 (the copy differs from the
-# RTL in that one line, which the recipe checks) and runs all nine runs of
-# the bench at each depth with Verilator.
+# Sign-off's bench runs at the built HEAD_DEPTH of 3 and has no way to set
+# the parameter. This target builds the bench with a copy of baryte_core.sv
+# whose default depth is 1, 2, 3 or 4 (the copy differs from the RTL in that
+# one line, or not at all at 3, which the recipe checks) and runs all nine
+# runs of the bench at each depth with Verilator.
 VERILATOR ?= verilator
-HEAD_DEPTHS := 1 2 4
+HEAD_DEPTHS := 1 2 3 4
 BENCH_TESTS := workload latency resets bist masked burst errors ring phase
 BENCH_MODELS := tb/own/pad_models.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_CORE_MODEL)
@@ -137,7 +137,7 @@ $(OWN)/head_depth_%/passed: $(call own_stamp,tb/baryte_tb.sv tb/own/pad_models.s
 	@rm -f $@
 	@mkdir -p $(OWN)/head_depth_$*
 	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$*/' rtl/baryte_core.sv > $(OWN)/head_depth_$*/baryte_core.sv
-	@test "$$(diff rtl/baryte_core.sv $(OWN)/head_depth_$*/baryte_core.sv | grep -c '^[<>]')" = 2
+	@test "$$(diff rtl/baryte_core.sv $(OWN)/head_depth_$*/baryte_core.sv | grep -c '^[<>]')" = $(if $(filter 3,$*),0,2)
 	@grep -q "^    parameter int HEAD_DEPTH = $*$$" $(OWN)/head_depth_$*/baryte_core.sv
 	$(call own_stage,head_depth_$*_build,$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \

@@ -130,6 +130,8 @@ module baryte_core #(
     wire [111:0] head_tag;
     wire [15:0]  horizon_valid;
     wire [111:0] horizon_tag;
+    wire [15:0]  refill_horizon_valid;
+    wire [111:0] refill_horizon_tag;
     wire [15:0]  live;
     wire [47:0]  head_free;
     wire [15:0]  pop;
@@ -233,13 +235,14 @@ module baryte_core #(
                 .push_tag        (push_tag[7*lane +: 7]),
                 .event_valid     (queue_event_valid[lane]),
                 .event_period    (queue_event_period[4*lane +: 4]),
-                .horizon_hold    (horizon_hold[lane]),
                 .pop             (pop[lane]),
                 .head_valid      (head_valid[lane]),
                 .head_channel    (head_channel[6*lane +: 6]),
                 .head_tag        (head_tag[7*lane +: 7]),
                 .horizon_valid   (horizon_valid[lane]),
                 .horizon_tag     (horizon_tag[7*lane +: 7]),
+                .refill_horizon_valid (refill_horizon_valid[lane]),
+                .refill_horizon_tag   (refill_horizon_tag[7*lane +: 7]),
                 .live            (live[lane]),
                 .head_free       (head_free[3*lane +: 3])
             );
@@ -260,6 +263,9 @@ module baryte_core #(
         .head_channel  (head_channel),
         .horizon_valid (horizon_valid),
         .horizon_tag   (horizon_tag),
+        .horizon_hold  (horizon_hold),
+        .refill_horizon_valid (refill_horizon_valid),
+        .refill_horizon_tag   (refill_horizon_tag),
         .live          (live),
         .pop           (pop),
         .hit_valid     (hit_valid),

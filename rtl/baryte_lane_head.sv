@@ -1,11 +1,12 @@
-// Lane head buffer, horizon and watchdog
+// Lane head buffer, horizons and watchdog
 //
 // A lane's oldest hits wait here in a small flop FIFO whose entry 0 is the head
 // seen by the merge. Entry 0 drives the head outputs with no logic in between,
 // and a pop shifts the entries down while a push fills the first free entry, both
 // in one cycle. The lane also keeps the period of its latest word event as its
-// horizon and a watchdog that declares the lane dead when its events stop. A lane
-// that dies also loses its horizon.
+// event horizon, the period after its last popped hit as its refill horizon, and
+// a watchdog that declares the lane dead when its events stop. A lane that dies
+// loses both horizons.
 module baryte_lane_head #(
     parameter int HEAD_DEPTH = 2
 ) (
@@ -18,13 +19,14 @@ module baryte_lane_head #(
     input  wire  [6:0] push_tag,
     input  wire        event_valid,
     input  wire  [3:0] event_period,
-    input  wire        horizon_hold,
     input  wire        pop,
     output logic       head_valid,
     output logic [5:0] head_channel,
     output logic [6:0] head_tag,
     output logic       horizon_valid,
     output logic [6:0] horizon_tag,
+    output logic       refill_horizon_valid,
+    output logic [6:0] refill_horizon_tag,
     output logic       live,
     output logic [2:0] head_free
 );
@@ -132,9 +134,10 @@ module baryte_lane_head #(
         end
     end
 
-    // Horizon. It is dropped when the lane dies, because a horizon from before a long
-    // silence can look past new tags modulo 128, and a revived lane must hold the merge
-    // until its own new event arrives. An event in the cycle of death still counts.
+    // Horizons. Both are dropped when the lane dies, because a horizon from before a
+    // long silence can look past new tags modulo 128, and a revived lane must hold the
+    // merge until its own new event arrives. An event in the cycle of death still counts,
+    // a pop does not.
     logic [3:0] latest_period;
     logic       event_seen;
 
@@ -150,9 +153,27 @@ module baryte_lane_head #(
         end
     end
 
-    // The hold is used as it arrives and never registered here, because a horizon that
-    // stays valid one cycle after a hit enters the queue would let the merge pass that hit.
-    assign horizon_valid = event_seen && !horizon_hold;
+    assign horizon_valid = event_seen;
     assign horizon_tag = {latest_period, 3'b000};
+
+    // A lane takes at most one hit a word period, in period order, so every hit still
+    // queued or in flight is at least one period younger than the one just popped.
+    logic [3:0] popped_period;
+    logic       popped_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            popped_period <= '0;
+            popped_seen <= 1'b0;
+        end else if (dying) begin
+            popped_seen <= 1'b0;
+        end else if (pop) begin
+            popped_period <= entry_data[0][12:9] + 4'd1;
+            popped_seen <= 1'b1;
+        end
+    end
+
+    assign refill_horizon_valid = popped_seen;
+    assign refill_horizon_tag = {popped_period, 3'b000};
 
 endmodule

@@ -1,7 +1,8 @@
 // Oldest-of-sixteen merge
 //
 // Every cycle the merge pops the lane head with the oldest tag, the lowest lane on a
-// tie, once every live lane without a head has a horizon past that tag. All 120 lane
+// tie, once every live lane without a head, and every lane whose queue is busy, has a
+// horizon past that tag. All 120 lane
 // pairs are compared in parallel on the registered heads, and every horizon is
 // checked against every tag period in parallel, so each pop is a shallow AND and the
 // lane heads update in the same cycle. The popped hit is registered for the packer.
@@ -15,6 +16,9 @@ module baryte_merge (
     input  wire  [95:0]   head_channel,
     input  wire  [15:0]   horizon_valid,
     input  wire  [111:0]  horizon_tag,
+    input  wire  [15:0]   horizon_hold,
+    input  wire  [15:0]   refill_horizon_valid,
+    input  wire  [111:0]  refill_horizon_tag,
     input  wire  [15:0]   live,
     output logic [15:0]   pop,
     output logic          hit_valid,
@@ -27,11 +31,13 @@ module baryte_merge (
 
     logic [6:0] tag [LANES];
     logic [3:0] horizon_period [LANES];
+    logic [3:0] refill_period [LANES];
 
     always_comb begin
         for (int i = 0; i < LANES; i++) begin
             tag[i] = head_tag[7*i +: 7];
             horizon_period[i] = horizon_tag[7*i+3 +: 4];
+            refill_period[i] = refill_horizon_tag[7*i+3 +: 4];
         end
     end
 
@@ -67,10 +73,12 @@ module baryte_merge (
 
     // Horizon against head. Because a horizon sits on a period boundary, horizon minus
     // tag is in 1..63 exactly when the period difference is in 1..7, or in 1..8 for a
-    // tag inside its period. Each lane's horizon is decoded into both masks over the
-    // sixteen tag periods, away from the head registers, and the masks of all lanes
-    // that could block are ANDed per period. A lane that pops has a head and blocks
-    // nothing, so its own horizon may stay in the AND.
+    // tag inside its period. Each lane's event and refill horizons are decoded into
+    // both masks over the sixteen tag periods, away from the head registers, and the
+    // queue's hold only selects between them, because it arrives late from the queue
+    // pointers. The masks of all lanes that could block are then ANDed per period. A
+    // lane that pops has a head and blocks nothing, so its own horizon may stay in the
+    // AND.
     logic [LANES-1:0] blocking;
     logic [15:0]      pass_boundary [LANES];
     logic [15:0]      pass_inside [LANES];
@@ -78,15 +86,29 @@ module baryte_merge (
     logic [15:0]      clear_inside;
     logic [LANES-1:0] horizon_ok;
 
-    assign blocking = live & ~head_valid;
+    // A dead lane blocks only while its queue is busy, so a refill it has in flight
+    // is never overtaken.
+    assign blocking = (live | horizon_hold) & ~head_valid;
 
     always_comb begin
         for (int j = 0; j < LANES; j++) begin
             for (int q = 0; q < 16; q++) begin
-                logic [3:0] period_difference;
-                period_difference = horizon_period[j] - 4'(q);
-                pass_boundary[j][q] = horizon_valid[j] && period_difference != 4'd0 && !period_difference[3];
-                pass_inside[j][q] = horizon_valid[j] && period_difference != 4'd0 && (!period_difference[3] || period_difference == 4'd8);
+                logic [3:0] event_difference;
+                logic [3:0] refill_difference;
+                logic       event_boundary;
+                logic       event_inside;
+                logic       refill_boundary;
+                logic       refill_inside;
+                event_difference = horizon_period[j] - 4'(q);
+                refill_difference = refill_period[j] - 4'(q);
+                event_boundary = horizon_valid[j] && event_difference != 4'd0 && !event_difference[3];
+                event_inside = horizon_valid[j] && event_difference != 4'd0
+                    && (!event_difference[3] || event_difference == 4'd8);
+                refill_boundary = refill_horizon_valid[j] && refill_difference != 4'd0 && !refill_difference[3];
+                refill_inside = refill_horizon_valid[j] && refill_difference != 4'd0
+                    && (!refill_difference[3] || refill_difference == 4'd8);
+                pass_boundary[j][q] = horizon_hold[j] ? refill_boundary : event_boundary;
+                pass_inside[j][q] = horizon_hold[j] ? refill_inside : event_inside;
             end
         end
     end
