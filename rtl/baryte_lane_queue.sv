@@ -93,7 +93,6 @@ module baryte_lane_queue #(
             room[lane] = head_free[3*lane +: 3] > {1'b0, reserved[lane]};
             eligible[lane] = (stored[lane] > {7'd0, writing[lane]}) && room[lane];
             queue_empty[lane] = (write_pointer[lane] == read_pointer[lane]);
-            horizon_hold[lane] = !queue_empty[lane] || refill1_here[lane] || refill2_here[lane];
         end
     end
 
@@ -162,6 +161,30 @@ module baryte_lane_queue #(
         end
     end
 
+    // Horizon hold. The merge needs it early in the cycle, so it is computed a cycle
+    // ahead from the next pointers and refills and registered. It is exactly the
+    // hold of the current queue state, which the assertion below checks.
+    logic [3:0] next_hold;
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            logic [7:0] next_write;
+            logic [7:0] next_read;
+            next_write = write_pointer[lane] + 8'(enqueue && in_lane == 2'(lane));
+            next_read = read_pointer[lane] + 8'(refill_issue && refill_lane == 2'(lane));
+            next_hold[lane] = (next_write != next_read) || (refill_issue && refill_lane == 2'(lane))
+                || refill1_here[lane];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            horizon_hold <= 4'd0;
+        end else begin
+            horizon_hold <= next_hold;
+        end
+    end
+
     // pushes and events to the heads
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -208,6 +231,8 @@ module baryte_lane_queue #(
 
     // head credit
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane_check
+        hold_matches_queue: assert property (@(posedge clk) disable iff (!rst_n)
+            horizon_hold[lane] == (!queue_empty[lane] || refill1_here[lane] || refill2_here[lane]));
         head_free_in_range: assert property (@(posedge clk)
             head_free[3*lane +: 3] <= 3'(HEAD_DEPTH));
         push_has_room: assert property (@(posedge clk)

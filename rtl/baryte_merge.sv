@@ -75,10 +75,9 @@ module baryte_merge (
     // tag is in 1..63 exactly when the period difference is in 1..7, or in 1..8 for a
     // tag inside its period. Each lane's event and refill horizons are decoded into
     // both masks over the sixteen tag periods, away from the head registers, and the
-    // queue's hold only selects between them, because it arrives late from the queue
-    // pointers. The masks of all lanes that could block are then ANDed per period. A
-    // lane that pops has a head and blocks nothing, so its own horizon may stay in the
-    // AND.
+    // queue's registered hold only selects between them. The masks of all lanes that
+    // could block are then ANDed per period. A lane that pops has a head and blocks
+    // nothing, so its own horizon may stay in the AND.
     logic [LANES-1:0] blocking;
     logic [15:0]      pass_boundary [LANES];
     logic [15:0]      pass_inside [LANES];
