@@ -68,7 +68,7 @@ $(FLOW)/floorplan.odb: $(call stamp,$(FLOW)/synth.v flow/floorplan.tcl flow/conf
 $(FLOW)/pdn.odb: $(FLOW)/floorplan.odb $(call stamp,flow/pdn.tcl flow/config.tcl)
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW)/global_place.odb: $(FLOW)/pdn.odb $(call stamp,flow/place.tcl flow/config.tcl $(CONSTRAINTS)) $(STAMPS)/sdc.settings
+$(FLOW)/global_place.odb: $(FLOW)/pdn.odb $(call stamp,flow/place.tcl flow/pin_flops.tcl flow/config.tcl $(CONSTRAINTS)) $(STAMPS)/sdc.settings
 	$(call run_stage,global_place,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 
 $(FLOW)/place.odb: $(FLOW)/scan.odb

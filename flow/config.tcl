@@ -110,6 +110,13 @@ set channel_mouth_depth 30.0
 set scan_max_chains 8
 set scan_exclude_pattern {\.stage1[^.]*$}
 
+# The lane pins' first xing_clk flops are moved to the free row nearest their
+# pad after global placement and fixed there, so the board's input budget does
+# not depend on placement. The floorplan check holds each within
+# pin_flop_reach of the row nearest its pad.
+set pin_flop_pattern {g_input\\?\[[0-9]+\\?\]\.u_input\.pin_sample}
+set pin_flop_reach 10.0
+
 # power grid
 set core_ring_width 5.0
 set core_ring_spacing 2.0

@@ -179,6 +179,9 @@ if {$step eq "global"} {
         global_placement -density $place_density -routability_driven
     }
 
+    source [file join [file dirname [info script]] pin_flops.tcl]
+    place_pin_flops
+
     # electrical repair
     set kept [kept_cells]
     estimate_parasitics -placement

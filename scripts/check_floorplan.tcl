@@ -91,7 +91,10 @@ if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ne ""} {
     exit 0
 }
 
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# The final database holds the tree and the repair cells as well, so its
+# utilization is reported but not judged.
+set final_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+if {!$final_stage && abs($utilization - $target_utilization) > $utilization_tolerance} {
     fail [format "utilization %.1f%% is outside the planned %.0f%% +-%.0f points" [expr {100 * $utilization}] \
         [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
@@ -133,6 +136,89 @@ dict for {side names} $side_rows {
     if {$placed_order ne [lrange $names 0 end]} {
         fail "$side pads are out of order: $placed_order"
     }
+}
+
+# lane pin flops
+# Each must lie within pin_flop_reach of the row nearest the middle of its
+# pad's inner edge. The pad is found back through any buffers on the D net.
+proc driving_pad {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[[$driver getMaster] isPad]} {
+            return $driver
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    return NULL
+}
+
+proc point_box_distance {x y box} {
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    return [expr {$dx + $dy}]
+}
+
+set pin_flops 0
+set worst_excess {}
+foreach inst [$block getInsts] {
+    if {![regexp $pin_flop_pattern [$inst getName]]} {
+        continue
+    }
+    incr pin_flops
+    set name [$inst getName]
+    set pad [driving_pad $inst]
+    if {$pad eq "NULL"} {
+        fail "$name: no pad drives its D pin"
+        continue
+    }
+    set pad_box [$pad getBBox]
+    set px [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set py [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    if {[$pad_box xMax] <= [$core xMin]} {
+        set px [$pad_box xMax]
+    } elseif {[$pad_box xMin] >= [$core xMax]} {
+        set px [$pad_box xMin]
+    } elseif {[$pad_box yMax] <= [$core yMin]} {
+        set py [$pad_box yMax]
+    } else {
+        set py [$pad_box yMin]
+    }
+    set nearest {}
+    foreach row [$block getRows] {
+        set distance [point_box_distance $px $py [$row getBBox]]
+        if {![llength $nearest] || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    set box [$inst getBBox]
+    set distance [point_box_distance $px $py $box]
+    set excess [expr {$distance - $nearest}]
+    if {![llength $worst_excess] || $excess > [lindex $worst_excess 0]} {
+        set worst_excess [list $excess $name]
+    }
+    if {$excess > [dbu $pin_flop_reach]} {
+        fail "$name lies [microns $distance] um from its pad [$pad getName], [microns $excess] um beyond the nearest row"
+    }
+}
+if {$pin_flops != 32} {
+    fail "$pin_flops lane pin flops, planned 32"
+} elseif {[llength $worst_excess]} {
+    puts "lane pin flops: 32, farthest [microns [lindex $worst_excess 0]] um beyond the row nearest its pad ([lindex $worst_excess 1])"
 }
 
 # macros
@@ -323,8 +409,9 @@ if {$legalized} {
 if {$signal_layers ne "Metal1-Metal5"} {
     fail "signal layers are $signal_layers, planned Metal1-Metal5"
 }
+# Routed wires are judged by scripts/check_signal_layers.py on the final DEF.
 set top_signal_level [[$tech findLayer Metal5] getRoutingLevel]
-foreach net [$block getNets] {
+foreach net [expr {$final_stage ? {} : [$block getNets]}] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
     }
