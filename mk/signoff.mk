@@ -7,11 +7,18 @@ $(FLOW)/reports/signal_layers.txt: $(FLOW)/final.odb scripts/check_signal_layers
 	@mv $@.new $@
 	@tail -1 $@
 
-.PHONY: signal-layers own-checks signoff
+# floorplan, lane pin flops and scan on the final database
+$(FLOW)/reports/floorplan_final.txt: $(FLOW)/final.odb scripts/check_floorplan.tcl flow/config.tcl
+	CHECK_DB=$< CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl > $@.new
+	@mv $@.new $@
+	@tail -1 $@
+
+.PHONY: signal-layers floorplan-final own-checks signoff
 signal-layers: $(FLOW)/reports/signal_layers.txt
+floorplan-final: $(FLOW)/reports/floorplan_final.txt
 
 # Each script stops make on its own failure; -k runs the rest before the verdict.
-own-checks: gds finish density signal-layers four-state bist-sim ir-loads
+own-checks: gds finish density signal-layers floorplan-final four-state bist-sim ir-loads head-depths
 	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb
 
 signoff:
