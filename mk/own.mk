@@ -133,7 +133,8 @@ BENCH_MODELS := tb/own/pad_models.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_25
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_CORE_MODEL)
 DEPTH_RTL = $(filter-out rtl/baryte_core.sv,$(RTL_FILES)) $(OWN)/head_depth_$(1)/baryte_core.sv
 
-$(OWN)/head_depth_%/passed: $(call own_stamp,tb/baryte_tb.sv tb/own/pad_models.sv $(RTL_FILES) $(SRAM_CORE_MODEL)) $(OWN_STAMPS)/models.settings
+$(OWN)/head_depth_%/passed: $(call own_stamp,tb/baryte_tb.sv tb/own/pad_models.sv mk/own.mk $(RTL_FILES) $(SRAM_CORE_MODEL) \
+    $(wildcard tests/cases/*)) $(OWN_STAMPS)/models.settings
 	@rm -f $@
 	@mkdir -p $(OWN)/head_depth_$*
 	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$*/' rtl/baryte_core.sv > $(OWN)/head_depth_$*/baryte_core.sv
@@ -153,3 +154,25 @@ $(OWN)/head_depth_%/passed: $(call own_stamp,tb/baryte_tb.sv tb/own/pad_models.s
 
 .PHONY: head-depths
 head-depths: $(foreach depth,$(HEAD_DEPTHS),$(OWN)/head_depth_$(depth)/passed)
+
+# Merge throughput by 100 word periods (pops, stalls, stalls held by a lane
+# with a busy queue and no head) in the burst and errors runs at one depth.
+# A diagnostic for the record Lane head depth, with no verdict of its own.
+PROBE_DEPTH ?= 1
+PROBE_DIR := $(OWN)/merge_probe_$(PROBE_DEPTH)
+
+.PHONY: merge-probe
+merge-probe:
+	@mkdir -p $(PROBE_DIR) $(OWN)/logs
+	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$(PROBE_DEPTH)/' rtl/baryte_core.sv > $(PROBE_DIR)/baryte_core.sv
+	$(call own_stage,merge_probe_build,$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --Mdir $(PROBE_DIR)/obj --binary --top-module baryte_tb -o bench --x-initial unique --x-assign unique \
+	    -j 4 -Itb -Irtl $(BENCH_MODELS) $(filter-out rtl/baryte_core.sv,$(RTL_FILES)) $(PROBE_DIR)/baryte_core.sv \
+	    tb/baryte_tb.sv tb/own/merge_probe.sv)
+	@for test in burst errors; do \
+	    $(PROBE_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=8.3167 > $(PROBE_DIR)/$$test.log 2>&1; \
+	    echo "$$test: $$(tail -1 $(PROBE_DIR)/$$test.log)"; \
+	    grep '^PROBE' $(PROBE_DIR)/$$test.log; \
+	done
+

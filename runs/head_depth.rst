@@ -54,24 +54,101 @@ Bench runs at each depth
 
 Sign-off's bench builds the RTL as it stands, at depth 3. ``make
 head-depths`` (mk/own.mk) builds the same bench with Verilator against a
-copy of ``baryte_core.sv`` whose default ``HEAD_DEPTH`` is 1, 2 or 4, the only
-line that differs (the recipe checks it), with behavioral pad and
-clock-gate models of our own (tb/own/pad_models.sv), and runs all nine runs
-at each depth with seed 1. Each build took about 55 s.
+copy of ``baryte_core.sv`` whose default ``HEAD_DEPTH`` is 1, 2, 3 or 4,
+the only line that differs (the recipe checks it), with behavioral pad and
+clock-gate models of our own (tb/own/pad_models.sv), and runs every bench
+run at each depth with seed 1. Each build takes about 20 to 55 s, and the
+target runs in CI.
+
+Before the refill horizon (RTL of the frozen netlist) depth 1 failed two
+runs. At depth 1 the burst run lost 3,357 hits between groups 657 and
+1343, with 255 counted late and 70 queue drops (21,333 bench errors), and
+the errors run put hits in slots where the model had none from 118,936 ns
+and lost 9,842 hits with no counter to show them (53,395 errors).
 
 =========== ======== ======= ======== ====== ====== ====== ====== ===== =====
-depth       workload latency resets   bist   masked burst  errors ring  phase
+depth, RTL  workload latency resets   bist   masked burst  errors ring  phase
 =========== ======== ======= ======== ====== ====== ====== ====== ===== =====
-1           pass     pass    pass     pass   pass   FAIL   FAIL   pass  pass
-2           pass     pass    pass     pass   pass   pass   pass   pass  pass
-4           pass     pass    pass     pass   pass   pass   pass   pass  pass
+1, before   pass     pass    pass     pass   pass   FAIL   FAIL   pass  pass
+2, before   pass     pass    pass     pass   pass   pass   pass   pass  pass
+4, before   pass     pass    pass     pass   pass   pass   pass   pass  pass
+1, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
+2, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
+3, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
+4, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
 =========== ======== ======= ======== ====== ====== ====== ====== ===== =====
 
-At depth 1 the burst run lost 3,357 hits between groups 657 and 1343, with
-255 counted late and 70 queue drops (21,333 bench errors), and the errors
-run put hits in slots where the model had none from 118,936 ns and lost
-9,842 hits with no counter to show them (53,395 errors). Depth 1 is
-therefore not a working configuration of this RTL; the cause has not been
-traced. The design is built and signed off at depth 3, which passes all
-nine runs in sign-off's bench, and nothing in the RTL stops a build at
-depth 1. The failing runs stay in the target as listed misses.
+Cause at depth 1
+~~~~~~~~~~~~~~~~
+
+``make merge-probe PROBE_DEPTH=1`` binds a small probe into the core
+(tb/own/merge_probe.sv) and prints, every 100 word periods of the burst and
+errors runs, the pops, the cycles with a head but no pop, how many of those
+were held by a lane with a busy queue and no head, and lane 0's queue
+fill in each group. Full rate is 1,600 pops per 100 word periods. Before
+the change, both runs went the same way once a stall had left every lane a
+few hits behind.
+
+.. code-block:: text
+
+   burst   PROBE 239 us: 921 pops, 1300 cycles with heads and no pop, 1119 of them held by a busy lane with no head, queue 0 of each group 41 41 41 41
+   burst   PROBE 259 us: 600 pops, 1800 cycles with heads and no pop, 1800 of them held by a busy lane with no head, queue 0 of each group 103 103 103 103
+   burst   PROBE 279 us: 600 pops, 1800 cycles with heads and no pop, 1800 of them held by a busy lane with no head, queue 0 of each group 128 128 128 128
+   errors  PROBE 139 us: 372 pops, 2028 cycles with heads and no pop, 1118 of them held by a busy lane with no head, queue 0 of each group 92 92 93 93
+   errors  PROBE 179 us: 600 pops, 1800 cycles with heads and no pop, 1800 of them held by a busy lane with no head, queue 0 of each group 128 127 127 128
+
+A pop empties a one-entry head for three cycles while its refill is read,
+and the lane's horizon was invalid for as long as its queue was busy. Every
+such lane held every other pop back, so the merge popped one hit every
+four cycles, 6 a word period against 16 arriving. The queues filled to 128
+entries, the 70 drops were counted, and the hits still queued waited far
+longer than the 16 word periods of the tag range. Their tags then wrapped
+into the groups being sent, which put hits into slots where the model had
+none, and the packer took the rest as hits for a later group, so they were
+lost without a count. The refill loop (pop, free entry seen, port A read,
+registered DOUT, head) is four cycles, well inside a lane's word period of
+24 cycles, so one lane at its full word rate was never the limit. The
+limit was the merge waiting on every lane whose refill was in flight.
+
+Fix
+~~~
+
+While a lane's queue is busy it now shows a refill horizon, the period
+after its last popped hit (specification, Lane queues). A lane takes at
+most one hit a period in period order, so nothing it still holds is older
+than that. The merge lets the other lanes' hits of the popped period pass
+and waits only for the next period's hits, so a backlog of 16 lanes drains
+one period in about 19 cycles. A review of the new rule (design review R7
+to R14) found that a dead lane with a busy queue never blocked, so a lane
+now blocks while its queue is busy whether it is live or not. The same
+probe after the change:
+
+.. code-block:: text
+
+   burst   PROBE 239 us: 1563 pops, 369 cycles with heads and no pop, 33 of them held by a busy lane with no head, queue 0 of each group 0 0 0 0
+   burst   PROBE 459 us: 1428 pops, 957 cycles with heads and no pop, 68 of them held by a busy lane with no head, queue 0 of each group 0 0 6 0
+   errors  PROBE 119 us: 1442 pops, 469 cycles with heads and no pop, 67 of them held by a busy lane with no head, queue 0 of each group 0 0 0 0
+   errors  PROBE 139 us: 1438 pops, 419 cycles with heads and no pop, 51 of them held by a busy lane with no head, queue 0 of each group 0 0 0 0
+
+The refill horizon added a select between two masks on the merge loop, and
+the queue's hold drove it from the pointer compare, which took ``core_clk``
+at global placement from +0.09 ns to -0.38 ns (path from
+``g_group[2].u_queue.refill1_lane[1]`` through the hold and the masks to a
+head entry). The hold is now registered, computed a cycle ahead from the
+next pointers and refills, so it is the same value from a flop. An assertion
+in the lane queue (``hold_matches_queue``) checks it against the queue state
+in every bench run. With the refill issue left out of the next hold, it
+failed the burst run at 33.2 us and the errors run at 126.9 us at depth 2.
+
+Depth 3
+~~~~~~~
+
+The same cause needs a lane whose head runs empty while its queue is busy.
+At depth 3 that takes three pops of one lane within the four cycles of a
+refill, so only a lane far older than all the others can do it, and then
+for one cycle in four. In the burst and errors runs at depth 3 the probe
+finds no cycle held that way, before or after the change (``make
+merge-probe PROBE_DEPTH=3``).
+
+Not covered: seed 1 alone at each depth, and the probe counts lane 0 of
+each group only for the queue fill.
