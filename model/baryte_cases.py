@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from baryte_model import (  # noqa: E402
     Case, Config, Model, Stream, Timeline, FIELDS, LANES, DROP_STEP, align_lane, hit_word,
-    lane_events, load_time, marker_word, word_good, word_period, write_case,
+    lane_events, load_time, marker_word, word_good, word_period, word_type, write_case, TYPE_HIT,
     OP_SHIFT, OP_LOAD, OP_LOAD2, OP_READ, OP_EXPECT, OP_RSTN, OP_BIST, OP_PHASE,
     OP_BALANCE, OP_FIGURE_RATE, OP_FIGURE_LATENCY, OP_PHASES, OP_TEST, OP_END,
     PLACE_CORE, PLACE_CROSSING, PLACE_NOW, RING_SHIFT_PERIODS,
@@ -80,6 +80,7 @@ def finish(case, directory):
     case.periods = end + 6
     del case.words[case.periods:]
     del case.delays[case.periods:]
+    final = final_snapshot(case)
     model = Model(case)
     if model.false_locks():
         event = model.false_locks()[0]
@@ -109,6 +110,7 @@ def finish(case, directory):
                 ops.append(type(op)(op.period, OP_EXPECT, which << 32 | lsb << 8 | width,
                                     (low & 0xFFFF) << 16 | (high & 0xFFFF)))
     case.ops = ops
+    check_queue_drops(case, final)
     for op in case.ops:
         if op.code == OP_BALANCE:
             first, last = op.b >> 16, op.b & 0xFFFF
@@ -117,6 +119,26 @@ def finish(case, directory):
             op.a |= len(absent) << 32
     write_case(case, expected, directory, GENERATOR)
     return model, expected
+
+
+def final_snapshot(case):
+    """Markers only from just before the last read, whose second readout then holds every drop"""
+    reads = [op for op in case.ops if op.code == OP_READ]
+    if not reads:
+        raise SystemExit("%s: no read of the counters" % case.name)
+    final = reads[-1]
+    markers(case, final.period - 3, case.periods)
+    return final
+
+
+def check_queue_drops(case, final):
+    """A full queue cannot be reached from the pins, so every readout expects no queue drop"""
+    for group in range(4):
+        lsb, width = FIELDS["queue_drops%d" % group]
+        found = [op for op in case.ops if op.code == OP_EXPECT and op.a == (1 << 32 | lsb << 8 | width)
+                 and op.period == final.period]
+        if len(found) != 1 or found[0].b != 0:
+            raise SystemExit("%s: the last readout does not expect queue_drops%d to be zero" % (case.name, group))
 
 
 def check_balance_edges(case, expected, first, last):
@@ -155,8 +177,9 @@ def case_latency(rng):
     case.op(4, OP_FIGURE_LATENCY, 40, 250)
     reset_pin(case, 80, 2, 1)
     reset_pin(case, 160, 2, 2)
-    case.op(254, OP_PHASES, 3)
-    case.op(256, OP_END)
+    period = read_at(case, 163 + RING_SHIFT_PERIODS + 1)
+    case.op(period, OP_PHASES, 3)
+    case.op(period + 2, OP_END)
     return case
 
 
@@ -268,6 +291,10 @@ def case_masked(rng):
     rated = Config(rate_window=128, rate_threshold=10)
     period = write_config(case, 30, rated.copy(core_soft_reset=1))
     period = write_config(case, period, rated, PLACE_CORE << 8)
+
+    # a revived lane holds the merge until its own hit is in its head
+    revival_episode(case, REVIVAL_START, keep=(9, 13))
+    case.checks.append(lambda model: check_revival(model, case.name, REVIVAL_START))
     period = read_at(case, 720)
     balance(case, 720, 301, 720, True)
     case.op(period, OP_END)
@@ -281,7 +308,7 @@ QUEUE_EPISODES = [((9,), [11]), ((8, 9), [10, 11]), ((8,), [10]), ((9,), [11])]
 
 
 def case_burst(rng):
-    case = Case("burst", SIZE, "reversed tag order, lanes ahead in time, and stalled merges")
+    case = Case("burst", 4096, "reversed tag order, lanes ahead in time, and stalled merges")
     full_rate(case, rng, 0, case.periods)
     for period in range(0, case.periods):
         pattern = period % 4
@@ -311,6 +338,15 @@ def case_burst(rng):
     period = read_at(case, second_load)
     balance(case, second_load, first_load, second_load)
 
+    # One lane backed up alone behind a stall of 255 cycles, at lanes 5 and 14.
+    # The merge pops it on consecutive cycles until its head entries run out.
+    period = write_config(case, period, Config(watchdog_reload=255))
+    for index, (lane, stop_lane) in enumerate(BACKLOG_EPISODES):
+        backlog_episode(case, period + 2 + 80 * index, lane, stop_lane)
+    third_load = period + RING_SHIFT_PERIODS + 1
+    period = read_at(case, third_load)
+    balance(case, third_load, second_load, third_load)
+
     # Group 2 lanes ahead in time keep their queues filled while a stall drains,
     # and a new hit must wait behind them even when another lane's queue is empty
     period = write_config(case, period, Config(watchdog_reload=80))
@@ -323,8 +359,64 @@ def case_burst(rng):
         for index in range(start + 40, start + 70):
             case.words[index][STOP_LANE] = 0
         start += 150
-    case.op(start, OP_END)
+    period = read_at(case, start)
+    case.op(period, OP_END)
     return case
+
+
+BACKLOG_EPISODES = [(5, 3), (14, 9)]
+BACKLOG_HITS = 5
+REVIVAL_LANE = 6
+REVIVAL_START = 640
+REVIVAL_DEAD = (2, 3, 7, 10, 11, 14, 15)
+
+
+def backlog_episode(case, start, lane, stop_lane):
+    """A stopped lane blocks the merge while lane alone sends hits
+
+    The stopped lane's last event is its fourth bad word, in period start + 3, so
+    it blocks tags from that period on. The lane's hits of periods start + 7 to
+    start + 11 are late when the watchdog expires and still within 63 crossings
+    of the other horizons, so the merge pops them on consecutive cycles. Older
+    ones would wait for the tags to wrap. The other lanes send markers meanwhile
+    and their first hits after the stall reach their heads just after that drain.
+    """
+    quiet = [other for other in range(LANES) if other not in (lane, stop_lane)]
+    for period in range(start, start + 40):
+        case.words[period][stop_lane] = 0
+    markers(case, start + 1, start + 14, quiet)
+    markers(case, start + 4, start + 12 - BACKLOG_HITS, [lane])
+    markers(case, start + 12, start + 15, [lane])
+
+
+def revival_episode(case, start, keep=()):
+    """Every lane after the revived one in its rate group's read order is dead
+
+    So when the revived lane's word event is read, no live lane but the revived one
+    can still block the merge, and its hit with the oldest tag of the period must
+    still be popped first. The lanes in keep go on with their own hits.
+    """
+    for period in range(start, start + 46):
+        for lane in REVIVAL_DEAD:
+            case.words[period][lane] = 0
+    for period in range(start, start + 20):
+        case.words[period][REVIVAL_LANE] = 0
+    for period in range(start + 18, start + 46):
+        for lane in range(LANES):
+            if lane not in REVIVAL_DEAD and lane not in keep:
+                low = 0 if lane == REVIVAL_LANE else 7
+                case.words[period][lane] = hit(period, (5 * lane + period) % 64, low)
+
+
+def check_revival(model, name, start):
+    locks = [event for event in model.lanes[REVIVAL_LANE].certain
+             if event.lock and start + 20 <= event.completion // 8 < start + 46]
+    if len(locks) != 1 or word_type(locks[0].word) != TYPE_HIT:
+        raise SystemExit("%s: lane %d does not relock on a certain hit" % (name, REVIVAL_LANE))
+    group = locks[0].completion // 8 - 1
+    entries = model.expected.entries[group]
+    if not entries or entries[0].lane != REVIVAL_LANE or len(entries) < 2 or model.expected.unordered[group]:
+        raise SystemExit("%s: group %d does not start with the revived lane" % (name, group))
 
 
 PARITY_LANE = 2

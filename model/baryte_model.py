@@ -381,6 +381,13 @@ class Timeline:
                 second = load_time(op.b)
                 self.loads.append(("read", first))
                 self.loads.append(("read", second))
+
+                # a read writes the chain's configuration and loads it too
+                if vars(chain) != vars(config):
+                    if chain.core_soft_reset != config.core_soft_reset or chain.xing_soft_reset != config.xing_soft_reset:
+                        raise ValueError("a read that changes a soft reset")
+                    config = chain.copy()
+                    self.configs.append((first + 1.0, config))
             elif op.code == OP_TEST:
                 test_mode = bool(op.a)
                 if not test_mode and (config.core_soft_reset or config.xing_soft_reset):
@@ -483,12 +490,15 @@ class Hit:
         self.masked = False
         self.mask_maybe = False
         self.stall = False
+        self.late = False
+        self.late_from = 0.0
+        self.late_to = 0.0
 
     def address(self):
         return self.lane << 6 | self.channel
 
     def absent(self):
-        return self.cleared or self.masked
+        return self.cleared or self.masked or self.late
 
     def mandatory(self):
         return (self.sure and not self.absent() and not self.edge
@@ -683,8 +693,17 @@ class Model:
                     continue
                 if following is None and completion > 8 * self.case.periods - 40:
                     continue
-                # the backlog drains at eight hits a period once the lane is dead
                 reload = self.timeline.config_at(completion).watchdog_reload
+                exact = self.held_past_groups(lane_result, completion, reload)
+                if exact is not None:
+                    held, first, last = exact
+                    for hit in held:
+                        hit.late = True
+                        hit.late_from = first
+                        hit.late_to = last
+                    continue
+
+                # the backlog drains at eight hits a period once the lane is dead
                 period = completion // 8
                 stall_periods = (max(0, reload - 24) + 23) // 24
                 last = period + 3 * stall_periods + 2
@@ -707,6 +726,66 @@ class Model:
         for hit in self.hits:
             if hit.group in stalled:
                 hit.stall = True
+
+    # A stopped lane blocks every tag from its last period on until its watchdog
+    # expires, one reload after its last event. When every hit held back by then
+    # belongs to a group that has already ended, the merge pops them all as late
+    # hits, oldest first, and the stall is exact. A lane refills one head entry a
+    # cycle, and an entry reaches the head three cycles after the pop that freed
+    # it, so a lane of three entries pops at least three hits in four cycles. The
+    # next hits are untouched when they reach their heads after that drain.
+    def held_past_groups(self, lane_result, completion, reload):
+        last_events = [event for event in lane_result.possible if event.completion == completion]
+        if len(last_events) != 1:
+            return None
+        stop = last_events[0]
+        period = completion // 8
+        if stop.period != period % 16 or stop.key() not in set(event.key() for event in lane_result.certain):
+            return None
+        arrival = completion + 3
+        first = arrival + reload / 3.0
+        dead = arrival + (reload + 2) / 3.0
+        if self.timeline.in_core_reset(arrival, 16.0) or self.timeline.in_core_reset(dead, 16.0):
+            return None
+        held = [hit for hit in self.hits if hit.group >= period and hit.arrival <= dead + 1 and not hit.absent()]
+        offset = self.timeline.config_at(arrival).group_offset
+        for hit in held:
+            group_end = 8 * hit.group + 16 + (offset + 7) / 3.0 + 8
+            if hit.arrival < arrival - 1 or hit.group > period + 7 or not hit.sure or hit.edge:
+                return None
+            if group_end + 1 > first:
+                return None
+        # The live lanes' horizons must still pass every held tag, within 63 crossings.
+        # A tag further behind them waits for the tags to wrap, 16 periods on.
+        latest = [event.completion // 8 for other in self.lanes if other is not lane_result
+                  for event in other.possible if event.completion + 3 <= dead + 1]
+        settled = [event.completion // 8 for other in self.lanes if other is not lane_result
+                   for event in other.certain if event.completion + 3 <= first - 1]
+        if not latest or not settled:
+            return None
+        for hit in held:
+            tag = 8 * hit.group + hit.tag % 8
+            if 8 * max(latest) - tag > 63 or 8 * max(settled) - tag < 1:
+                return None
+        last = dead + ((4 * len(held) + 2) // 3 + 1) / 3.0
+        for hit in self.hits:
+            if hit in held or hit.absent():
+                continue
+            if arrival + 0.5 < hit.arrival and hit.arrival + 7 / 3.0 < last:
+                return None
+        window = range(period - 1, int(last) // 8 + 2)
+        if any(any(self.case.delays[min(index, self.case.periods - 1)]) for index in window):
+            return None
+        for other in self.lanes:
+            if other is lane_result:
+                continue
+            periods = set(event.completion // 8 for event in other.possible)
+            if any(event.lock and event.completion // 8 in window for event in other.possible):
+                return None
+            inside = [index in periods for index in window]
+            if any(inside) and not all(inside):
+                return None
+        return held, first, last
 
     # counters behind a snapshot taken at a load
     def counters_at(self, time):
@@ -739,7 +818,9 @@ class Model:
                 continue
             group = hit.lane // 4
             sure = hit.sure and hit.arrival < early and not hit.edge
-            if hit.cleared:
+            if hit.late:
+                add("late_hits", 1 if hit.late_to < early else 0, 1 if hit.late_from < late else 0)
+            elif hit.cleared:
                 add("clear_drops%d" % group, 1 if sure else 0, 1)
             elif hit.clear_maybe or hit.edge:
                 add("clear_drops%d" % group, 0, 1)

@@ -165,6 +165,42 @@ class Merge(unittest.TestCase):
         self.assertTrue(all(expected.unordered[group] for group in range(304, 330)))
         self.assertFalse(any(expected.unordered[group] for group in range(250, 290)))
 
+    def test_lone_backlog_behind_a_stall_is_late_and_exact(self):
+        case = traffic(400)
+        case.ops = []
+        case.op(1, OP_RSTN, 2, PLACE_CORE << 8)
+        period = cases.write_config(case, 4, Config(watchdog_reload=255))
+        cases.backlog_episode(case, period + 10, 5, 3)
+        case.op(396, OP_END)
+        model = Model(case)
+        expected = model.run()
+        late = [hit for hit in model.hits if hit.late]
+        self.assertEqual(sorted(hit.lane for hit in late), [5] * cases.BACKLOG_HITS)
+        self.assertEqual([hit.group for hit in late], list(range(period + 16, period + 21)))
+        after = expected.entries[period + 23]
+        self.assertEqual(len(after), LANES - 2)
+        self.assertTrue(all(hit.mandatory() for hit in after))
+        self.assertEqual(model.counters_at(8 * (period + 40))["late_hits"][0], 5)
+
+    def test_older_backlog_is_not_exact(self):
+        case = traffic(400)
+        case.ops = []
+        case.op(1, OP_RSTN, 2, PLACE_CORE << 8)
+        period = cases.write_config(case, 4, Config(watchdog_reload=255))
+        cases.backlog_episode(case, period + 10, 5, 3)
+        case.words[period + 15][5] = cases.hit(period + 15, 9, 0)
+        case.op(396, OP_END)
+        model = Model(case)
+        model.run()
+        self.assertFalse(any(hit.late for hit in model.hits))
+
+    def test_revived_lane_leads_its_group(self):
+        case = traffic(200)
+        cases.revival_episode(case, 100)
+        model = Model(case)
+        model.run()
+        cases.check_revival(model, "test", 100)
+
 
 class TestMode(unittest.TestCase):
     def test_soft_resets_do_nothing(self):
