@@ -10,7 +10,7 @@ from baryte_model import (  # noqa: E402
     Case, Config, Model, Stream, Timeline, FIELDS, LANES, DROP_STEP, align_lane, hit_word,
     lane_events, load_time, marker_word, word_good, word_period, word_type, write_case, TYPE_HIT,
     OP_SHIFT, OP_LOAD, OP_LOAD2, OP_READ, OP_EXPECT, OP_RSTN, OP_BIST, OP_PHASE,
-    OP_BALANCE, OP_FIGURE_RATE, OP_FIGURE_LATENCY, OP_PHASES, OP_TEST, OP_END,
+    OP_BALANCE, OP_FIGURE_RATE, OP_FIGURE_LATENCY, OP_PHASES, OP_TEST, OP_DELTA, OP_END,
     PLACE_CORE, PLACE_CROSSING, PLACE_NOW, RING_SHIFT_PERIODS,
 )
 
@@ -110,7 +110,9 @@ def finish(case, directory):
                 ops.append(type(op)(op.period, OP_EXPECT, which << 32 | lsb << 8 | width,
                                     (low & 0xFFFF) << 16 | (high & 0xFFFF)))
     case.ops = ops
-    check_queue_drops(case, final)
+    if model.holds:
+        queue_drop_deltas(case, final, model, readouts[-1])
+    check_queue_drops(case, final, model)
     for op in case.ops:
         if op.code == OP_BALANCE:
             first, last = op.b >> 16, op.b & 0xFFFF
@@ -122,23 +124,51 @@ def finish(case, directory):
 
 
 def final_snapshot(case):
-    """Markers only from just before the last read, whose second readout then holds every drop"""
+    """Markers only from just before the last read, whose second readout then holds every drop
+
+    Lanes that hold every head keep their own markers, so the hold lasts to the end.
+    """
     reads = [op for op in case.ops if op.code == OP_READ]
     if not reads:
         raise SystemExit("%s: no read of the counters" % case.name)
     final = reads[-1]
-    markers(case, final.period - 3, case.periods)
+    held = getattr(case, "hold_lanes", ())
+    markers(case, final.period - 3, case.periods, [lane for lane in range(LANES) if lane not in held])
     return final
 
 
-def check_queue_drops(case, final):
-    """A full queue cannot be reached from the pins, so every readout expects no queue drop"""
+def queue_drop_deltas(case, final, model, readout):
+    """Drops of each group between the two snapshots of the last read, all of them sure"""
+    before, after = readout
+    for hit in model.hits:
+        near = abs(hit.arrival - before) < 16 or abs(hit.arrival - after) < 16
+        inside = before < hit.arrival < after
+        if (near or inside and not hit.queue_drop) and (hit.held or hit.queue_drop or hit.queue_drop_maybe):
+            raise SystemExit("%s: lane %d's hit in group %d is not surely dropped between the snapshots"
+                             % (case.name, hit.lane, hit.group))
+    index = case.ops.index(final)
+    for group in range(4):
+        lsb, width = FIELDS["queue_drops%d" % group]
+        count = sum(1 for hit in model.hits if hit.queue_drop and hit.lane // 4 == group
+                    and before < hit.arrival < after)
+        case.ops.insert(index + 1, type(final)(final.period, OP_DELTA, lsb << 8 | width, count))
+        print("%-9s queue_drops%d rises by %d between the snapshots" % (case.name, group, count))
+
+
+def check_queue_drops(case, final, model):
+    """The last readout expects exactly the drops of a full-queue hold, and none without one"""
     for group in range(4):
         lsb, width = FIELDS["queue_drops%d" % group]
         found = [op for op in case.ops if op.code == OP_EXPECT and op.a == (1 << 32 | lsb << 8 | width)
                  and op.period == final.period]
-        if len(found) != 1 or found[0].b != 0:
-            raise SystemExit("%s: the last readout does not expect queue_drops%d to be zero" % (case.name, group))
+        dropped = sum(1 for hit in model.hits if hit.queue_drop and hit.lane // 4 == group)
+        maybe = sum(1 for hit in model.hits if hit.queue_drop_maybe and hit.lane // 4 == group)
+        wanted = min(dropped, 255) << 16 | min(dropped + maybe, 255)
+        if len(found) != 1 or found[0].b != wanted:
+            raise SystemExit("%s: the last readout does not expect queue_drops%d of %d to %d"
+                             % (case.name, group, dropped, dropped + maybe))
+        if model.holds:
+            print("%-9s queue_drops%d %d to %d" % (case.name, group, dropped, dropped + maybe))
 
 
 def check_balance_edges(case, expected, first, last):
@@ -295,10 +325,94 @@ def case_masked(rng):
     # a revived lane holds the merge until its own hit is in its head
     revival_episode(case, REVIVAL_START, keep=(9, 13))
     case.checks.append(lambda model: check_revival(model, case.name, REVIVAL_START))
+    case.op(700, OP_SHIFT, rated.copy(watchdog_reload=TIE_RELOAD).pack())
     period = read_at(case, 720)
     balance(case, 720, 301, 720, True)
+
+    # Lane 1's refill horizon holds lane 2's tie until lane 1's own hit is back in its
+    # head, and lane 1 revived after ten silent periods holds the merge without the
+    # horizon it had before its death
+    refill_tie_episode(case, TIE_STOP)
+    case.checks.append(lambda model: check_tie(model, case.name, TIE_STOP))
+    revival_episode(case, SECOND_REVIVAL_START, lane=1, dead=SECOND_REVIVAL_DEAD, silent=10)
+    case.checks.append(lambda model: check_revival(model, case.name, SECOND_REVIVAL_START, 1, 10))
+
+    # Two marker lanes eight periods apart hold every head until the end of the run.
+    # A load with the same configuration takes a snapshot once every queue is full, so
+    # the last read gives the drops between two snapshots, which no head depth changes.
+    full_queue_episode(case, HOLD_START, HOLD_LANES)
+    period = write_config(case, period, rated)
+    full_queue_trickle(case, period + 3, period + RING_SHIFT_PERIODS - 6, HOLD_LANES)
+    period = read(case, period)
     case.op(period, OP_END)
     return case
+
+
+TIE_RELOAD = 136
+TIE_STOP = 779
+TIE_LANES = (1, 2)
+TIE_STOP_LANE = 3
+SECOND_REVIVAL_START = 830
+SECOND_REVIVAL_DEAD = (2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15)
+HOLD_START = 1000
+HOLD_LANES = (0, 4)
+HOLD_FILL = 140
+HOLD_STEP = 12
+
+
+def refill_tie_episode(case, stop):
+    """Lane 1 drains three held hits and then ties with lane 2 in the group being sent
+
+    The stop lane's fourth bad word, its last event, falls in period stop (11 modulo
+    16), so it holds lane 1's hits of tag periods 11 to 13 until its watchdog expires,
+    which TIE_RELOAD places after both lanes' hits tagged 8 * 15 have arrived. Lane 1
+    pops its three late hits on consecutive cycles and refills the tie while the head
+    is empty, so its refill horizon of period 14 must hold lane 2's tie. The other
+    lanes send markers meanwhile.
+    """
+    first, second = TIE_LANES
+    quiet = [lane for lane in range(LANES) if lane not in (first, second, TIE_STOP_LANE)]
+    for period in range(stop - 3, stop + 37):
+        case.words[period][TIE_STOP_LANE] = 0
+    markers(case, stop - 2, stop + 7, quiet + [first, second])
+    for period in range(stop + 1, stop + 4):
+        case.words[period][first] = hit(period, 3 * period % 64, period % 8)
+    for lane in TIE_LANES:
+        case.words[stop + 5][lane] = hit(stop + 5, 10 + lane, 0)
+
+
+def check_tie(model, name, stop):
+    group = stop + 4
+    lanes = [hit.lane for hit in model.expected.entries[group]]
+    if lanes != list(TIE_LANES) or model.expected.unordered[group]:
+        raise SystemExit("%s: group %d holds lanes %s, not the ordered tie" % (name, group, lanes))
+
+
+def full_queue_episode(case, start, lanes):
+    """Lane B's count jumps eight periods ahead of lane A's, both sending markers
+
+    B loses its lock on the jump and locks again about twelve periods later. From
+    then on the two horizons are 64 crossings apart, every head is held and every
+    other lane's queue fills at one entry a word period. The other lanes send markers
+    until B is back, so no hit waits when the hold begins.
+    """
+    steady, ahead = lanes
+    others = [lane for lane in range(LANES) if lane not in lanes]
+    markers(case, start - 20, case.periods, [steady])
+    markers(case, start - 20, start, [ahead])
+    for period in range(start, case.periods):
+        case.words[period][ahead] = marker_word(period + 8)
+    markers(case, start - 2, start + 17, others)
+    markers(case, start + 17 + HOLD_FILL, case.periods, others)
+    case.hold_lanes = lanes
+
+
+def full_queue_trickle(case, first, last, lanes):
+    """One hit every HOLD_STEP periods on the lanes whose queues are full"""
+    for period in range(first, last, HOLD_STEP):
+        for lane in range(LANES):
+            if lane not in lanes:
+                case.words[period][lane] = hit(period, (7 * lane + period) % 64, lane % 8)
 
 
 LEAD_LANE = 10
@@ -343,6 +457,13 @@ def case_burst(rng):
     period = write_config(case, period, Config(watchdog_reload=255))
     for index, (lane, stop_lane) in enumerate(BACKLOG_EPISODES):
         backlog_episode(case, period + 2 + 80 * index, lane, stop_lane)
+
+    # Lane 5 stopped with its horizon in period 2 must hold a lone hit tagged 8 * 6,
+    # four periods past it, until its watchdog expires
+    start = period + 162 + (15 - (period + 162)) % 16
+    backlog_episode(case, start, BOUNDARY_LANE, BOUNDARY_STOP_LANE)
+    case.words[start + 7][BOUNDARY_LANE] = marker_word(start + 7)
+    case.words[start + 8][BOUNDARY_LANE] = hit(start + 8, 21, 0)
     third_load = period + RING_SHIFT_PERIODS + 1
     period = read_at(case, third_load)
     balance(case, third_load, second_load, third_load)
@@ -366,6 +487,8 @@ def case_burst(rng):
 
 BACKLOG_EPISODES = [(5, 3), (14, 9)]
 BACKLOG_HITS = 5
+BOUNDARY_LANE = 12
+BOUNDARY_STOP_LANE = 5
 REVIVAL_LANE = 6
 REVIVAL_START = 640
 REVIVAL_DEAD = (2, 3, 7, 10, 11, 14, 15)
@@ -389,7 +512,7 @@ def backlog_episode(case, start, lane, stop_lane):
     markers(case, start + 12, start + 15, [lane])
 
 
-def revival_episode(case, start, keep=()):
+def revival_episode(case, start, keep=(), lane=REVIVAL_LANE, dead=REVIVAL_DEAD, silent=20):
     """Every lane after the revived one in its rate group's read order is dead
 
     So when the revived lane's word event is read, no live lane but the revived one
@@ -397,26 +520,27 @@ def revival_episode(case, start, keep=()):
     still be popped first. The lanes in keep go on with their own hits.
     """
     for period in range(start, start + 46):
-        for lane in REVIVAL_DEAD:
-            case.words[period][lane] = 0
-    for period in range(start, start + 20):
-        case.words[period][REVIVAL_LANE] = 0
-    for period in range(start + 18, start + 46):
-        for lane in range(LANES):
-            if lane not in REVIVAL_DEAD and lane not in keep:
-                low = 0 if lane == REVIVAL_LANE else 7
-                case.words[period][lane] = hit(period, (5 * lane + period) % 64, low)
+        for other in dead:
+            case.words[period][other] = 0
+    for period in range(start, start + silent):
+        case.words[period][lane] = 0
+    for period in range(start + silent - 2, start + 46):
+        for other in range(LANES):
+            if other not in dead and other not in keep:
+                low = 0 if other == lane else 7
+                case.words[period][other] = hit(period, (5 * other + period) % 64, low)
 
 
-def check_revival(model, name, start):
-    locks = [event for event in model.lanes[REVIVAL_LANE].certain
-             if event.lock and start + 20 <= event.completion // 8 < start + 46]
+def check_revival(model, name, start, lane=REVIVAL_LANE, silent=20):
+    locks = [event for event in model.lanes[lane].certain
+             if event.lock and start + silent <= event.completion // 8 < start + 46]
     if len(locks) != 1 or word_type(locks[0].word) != TYPE_HIT:
-        raise SystemExit("%s: lane %d does not relock on a certain hit" % (name, REVIVAL_LANE))
+        raise SystemExit("%s: lane %d does not relock on a certain hit" % (name, lane))
     group = locks[0].completion // 8 - 1
     entries = model.expected.entries[group]
-    if not entries or entries[0].lane != REVIVAL_LANE or len(entries) < 2 or model.expected.unordered[group]:
+    if not entries or entries[0].lane != lane or len(entries) < 2 or model.expected.unordered[group]:
         raise SystemExit("%s: group %d does not start with the revived lane" % (name, group))
+    return group
 
 
 PARITY_LANE = 2

@@ -26,6 +26,7 @@ OP_FIGURE_RATE = 10
 OP_FIGURE_LATENCY = 11
 OP_PHASES = 12
 OP_TEST = 13
+OP_DELTA = 14
 OP_END = 15
 
 # load placement kinds
@@ -493,12 +494,18 @@ class Hit:
         self.late = False
         self.late_from = 0.0
         self.late_to = 0.0
+        self.held = False
+        self.queue_drop = False
+        self.queue_drop_maybe = False
 
     def address(self):
         return self.lane << 6 | self.channel
 
     def absent(self):
-        return self.cleared or self.masked or self.late
+        return self.cleared or self.masked or self.late or self.queue_drop
+
+    def sent(self):
+        return not self.absent() and not self.held and not self.queue_drop_maybe
 
     def mandatory(self):
         return (self.sure and not self.absent() and not self.edge
@@ -576,8 +583,9 @@ class Model:
             self.run_epoch(epoch_start, epoch_end, expected)
         self.rate_monitor()
         self.stalls()
+        self.full_queue_holds()
         for hit in self.hits:
-            if 0 <= hit.group < periods and not hit.absent():
+            if 0 <= hit.group < periods and hit.sent():
                 expected.entries[hit.group].append(hit)
         for group in range(periods):
             entries = expected.entries[group]
@@ -727,6 +735,54 @@ class Model:
             if hit.group in stalled:
                 hit.stall = True
 
+    # Two live lanes without heads whose horizons lie 64 crossings apart hold every
+    # tag, since for any tag one of the two horizons is not past it. Two lanes that
+    # send only markers with counts eight periods apart do that for as long as they
+    # stay so. Every other lane then keeps its first HEAD_DEPTH hits in its head and
+    # the next 128 in its queue, and drops the rest. The depth may be 1 to 4, so the
+    # 129th to 132nd held hits of a lane may be held or dropped. We model a hold only
+    # when it lasts to the end of the run and no hit is waiting when it begins.
+    def full_queue_holds(self):
+        self.holds = []
+        periods = self.case.periods
+        marker_periods = []
+        for lane_result in self.lanes:
+            found = {}
+            for event in lane_result.certain:
+                if event.status == GOOD and word_type(event.word) == TYPE_MARKER:
+                    found[event.completion // 8] = event.period
+            marker_periods.append(found)
+        held_periods = []
+        for period in range(periods):
+            values = [found[period] for found in marker_periods if period in found]
+            if any((first - second) % 16 == 8 for first in values for second in values):
+                held_periods.append(period)
+        if not held_periods:
+            return
+        start = held_periods[-1]
+        while start - 1 in held_periods:
+            start -= 1
+        if held_periods[0] < start or held_periods[-1] < periods - 8:
+            raise SystemExit("%s: a hold of every head that ends is not modelled" % self.case.name)
+        if any(end > 8 * start - 16 for begin, end, kind in self.timeline.core_resets):
+            raise SystemExit("%s: a core reset inside a hold of every head" % self.case.name)
+        candidates = [hit for hit in self.hits if hit.arrival >= 8 * start - 16 and not hit.cleared and not hit.masked]
+        for hit in candidates:
+            if hit.arrival < 8 * start + 1 or not hit.sure or hit.edge or hit.clear_maybe or hit.mask_maybe:
+                raise SystemExit("%s: lane %d's hit in group %d is not surely held" % (self.case.name, hit.lane, hit.group))
+        for lane in range(LANES):
+            queued = sorted((hit for hit in candidates if hit.lane == lane), key=lambda hit: hit.arrival)
+            for index, hit in enumerate(queued):
+                hit.stall = False
+                hit.late = False
+                if index < 1 + 128:
+                    hit.held = True
+                elif index < 4 + 128:
+                    hit.queue_drop_maybe = True
+                else:
+                    hit.queue_drop = True
+        self.holds.append(start)
+
     # A stopped lane blocks every tag from its last period on until its watchdog
     # expires, one reload after its last event. When every hit held back by then
     # belongs to a group that has already ended, the merge pops them all as late
@@ -818,6 +874,11 @@ class Model:
                 continue
             group = hit.lane // 4
             sure = hit.sure and hit.arrival < early and not hit.edge
+            if hit.held:
+                continue
+            if hit.queue_drop or hit.queue_drop_maybe:
+                add("queue_drops%d" % group, 1 if sure and hit.queue_drop else 0, 1)
+                continue
             if hit.late:
                 add("late_hits", 1 if hit.late_to < early else 0, 1 if hit.late_from < late else 0)
             elif hit.cleared:

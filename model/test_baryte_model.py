@@ -201,6 +201,31 @@ class Merge(unittest.TestCase):
         model.run()
         cases.check_revival(model, "test", 100)
 
+    def test_marker_lanes_eight_periods_apart_hold_every_head(self):
+        case = traffic(260)
+        cases.full_queue_episode(case, 40, (0, 4))
+        model = Model(case)
+        expected = model.run()
+        self.assertEqual(len(model.holds), 1)
+        start = model.holds[0]
+        self.assertTrue(all(not expected.entries[group] for group in range(start, 250)))
+        for lane in (1, 8, 15):
+            queued = sorted((hit for hit in model.hits if hit.lane == lane and hit.group >= start - 1),
+                            key=lambda hit: hit.arrival)
+            self.assertEqual([hit.held for hit in queued[127:130]], [True, True, False])
+            self.assertEqual([hit.queue_drop_maybe for hit in queued[128:133]], [False, True, True, True, False])
+            self.assertTrue(all(hit.queue_drop for hit in queued[132:]))
+        drops = model.counters_at(8 * 250)["queue_drops2"]
+        dropped = sum(1 for hit in model.hits if hit.queue_drop and hit.lane // 4 == 2)
+        self.assertEqual(drops, (dropped, dropped + 12))
+
+    def test_hold_that_ends_is_refused(self):
+        case = traffic(260)
+        cases.full_queue_episode(case, 40, (0, 4))
+        cases.markers(case, 200, 260, [4])
+        with self.assertRaises(SystemExit):
+            Model(case).run()
+
 
 class TestMode(unittest.TestCase):
     def test_soft_resets_do_nothing(self):
