@@ -539,6 +539,15 @@ def absolute_group(period, word_period_value):
     return base + offset
 
 
+def horizon_period(event):
+    """Absolute period of the horizon that a lane event sets"""
+    word = event.completion // 8
+    offset = (event.period - word) % 16
+    if offset >= 8:
+        offset -= 16
+    return word + offset
+
+
 EDGE = 2.5
 
 
@@ -701,7 +710,15 @@ class Model:
                     continue
                 if following is None and completion > 8 * self.case.periods - 40:
                     continue
+
+                # A lane whose count runs ahead can relock before the others reach its
+                # horizon. If it stays live meanwhile, it holds nothing back.
                 reload = self.timeline.config_at(completion).watchdog_reload
+                if following is not None and 3 * (following - completion) + 3 < reload and all(
+                        horizon_period(event) >= following // 8 - 1
+                        for event in lane_result.possible if event.completion == completion):
+                    continue
+
                 exact = self.held_past_groups(lane_result, completion, reload)
                 if exact is not None:
                     held, first, last = exact
