@@ -128,7 +128,7 @@ ir-loads: $(IR_DIR)/passed
 # runs of the bench at each depth with Verilator.
 VERILATOR ?= verilator
 HEAD_DEPTHS := 1 2 3 4
-BENCH_TESTS := workload latency resets bist masked burst errors ring phase
+BENCH_TESTS := workload latency resets bist masked burst errors ring phase horizons
 BENCH_MODELS := tb/own/pad_models.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_CORE_MODEL)
 DEPTH_RTL = $(filter-out rtl/baryte_core.sv,$(RTL_FILES)) $(OWN)/head_depth_$(1)/baryte_core.sv

@@ -746,8 +746,77 @@ def case_phase(rng):
     return case
 
 
+HORIZON_RELOADS = (40, 50, 60)
+HORIZON_STOPS = (3, 12, 6, 9, 0, 15, 5, 10, 2, 14)
+HORIZON_SPACING = 40
+BACKLOG_LANE = 4
+AHEAD_LANES = ((0, 3), (1, 4), (2, 4), (8, 4), (9, 3), (10, 4), (11, 2))
+RELOCK_LANE = 13
+
+
+def case_horizons(rng):
+    case = Case("horizons", SIZE, "refill horizons: backlogs that end in every cycle around a lane's next hit, "
+                "dead lanes with busy queues, and a relock with the count moved back")
+    full_rate(case, rng, 0, case.periods)
+    markers(case, 0, 24)
+    reset_pin(case, 1)
+
+    # Each stopped chip sends five bad words, and its lane holds the merge until its
+    # watchdog expires. At each reload the backlogs behind it end at other cycles.
+    def stop_chips(first, last):
+        for index, start in enumerate(range(first, last - 20, HORIZON_SPACING)):
+            lane = HORIZON_STOPS[index % len(HORIZON_STOPS)]
+            for period in range(start, start + 5):
+                case.words[period][lane] = 0
+
+    period = 30
+    window = 30
+    for reload in HORIZON_RELOADS:
+        stop_chips(window + 10, period + RING_SHIFT_PERIODS + 1)
+        period = write_config(case, period, Config(watchdog_reload=reload))
+        window = period
+    first = period + RING_SHIFT_PERIODS + 1
+    period = read_at(case, first)
+    stop_chips(window + 10, first + RING_SHIFT_PERIODS + 1)
+    balance(case, first + RING_SHIFT_PERIODS + 1, 1, first, True)
+
+    # Lanes ahead in time keep hits queued, and a stopped chip leaves a backlog. A
+    # crossing soft reset in its tail stops every lane, so the lanes die with their
+    # queues busy and drain while dead.
+    period = write_config(case, period, Config(watchdog_reload=100))
+    reset_load = period + RING_SHIFT_PERIODS + 1
+    for index in range(reset_load - 30, reset_load + 10):
+        for lane, lead in AHEAD_LANES:
+            case.words[index][lane] = hit(index + lead, rng.randrange(64), rng.randrange(8))
+    for index in range(reset_load - 10, reset_load - 5):
+        case.words[index][BACKLOG_LANE] = 0
+    period = write_config(case, period, Config(watchdog_reload=100, xing_soft_reset=1))
+
+    # The relocking lane comes back seven periods ahead with its queue busy, then its
+    # chip moves the count back by three periods. With the long reload it stays live.
+    period = write_config(case, period, Config(watchdog_reload=230), PLACE_CROSSING << 8 | 3)
+    moved = period + 40
+    for index in range(reset_load, moved):
+        case.words[index][RELOCK_LANE] = hit(index + 7, rng.randrange(64), rng.randrange(8))
+
+    # The search must lock on the first eight words after the drop, so that the lane's
+    # old horizon covers the others' tags until its new count arrives.
+    for attempt in range(100):
+        for index in range(moved, case.periods):
+            case.words[index][RELOCK_LANE] = hit(index + 4, rng.randrange(64), rng.randrange(8))
+        events = lane_events(case, Timeline(case), Stream(case.words, case.delays), RELOCK_LANE)
+        relock = [event.completion // 8 for event in events.possible if event.lock and event.completion > 8 * moved]
+        if relock and max(relock) == moved + 11:
+            break
+    else:
+        raise SystemExit("%s: no early relock of lane %d" % (case.name, RELOCK_LANE))
+    period = read(case, period)
+    case.op(period, OP_END)
+    return case
+
+
 CASES = [case_workload, case_latency, case_resets, case_bist, case_masked,
-         case_burst, case_errors, case_ring, case_phase]
+         case_burst, case_errors, case_ring, case_phase, case_horizons]
 
 
 def main():
