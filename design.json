@@ -60,7 +60,8 @@
       "+test=burst",
       "+test=errors",
       "+test=ring",
-      "+test=phase"
+      "+test=phase",
+      "+test=horizons"
     ]
   },
   "spec": "doc/specification.rst",
