@@ -58,10 +58,10 @@ marked open is not covered yet, and results are kept with the runs.
      - serious
      - Every word event reaches its lane in order with the hits and moves
        the horizon.
-     - masked run, masked strips at full rate with no loss on other lanes.
-       A full queue cannot be reached from the pins, since the 64-crossing
-       tag window and the 255-cycle watchdog limit a lane's backlog to about
-       ten entries, so the drop at a full queue has no bench run (open)
+     - masked run, masked strips at full rate with no loss on other lanes,
+       and two marker lanes eight periods apart that fill every other
+       queue, with ``queue_drops`` read exactly. Every other run expects no
+       drop (specification, Queue depth)
    * - DR5
      - With one head entry, lane 5's horizon passed tag 8n+1 while its hit
        with that tag was still being read from the queue, and the merge
@@ -71,8 +71,10 @@ marked open is not covered yet, and results are kept with the runs.
        are empty. While they are busy the lane shows its refill horizon,
        the period after its last popped hit.
      - burst run at the built ``HEAD_DEPTH`` of 3 in sign-off's bench, and
-       ``make head-depths``, all nine bench runs with copies of the core at
-       depths 1 to 4 (run record Lane head depth)
+       ``make head-depths``, every bench run with copies of the core at
+       depths 1 to 4 (run record Lane head depth). Depth 1 fails the burst
+       run, where a lane revived seven periods ahead of a backlog spreads
+       the heads past half the tag range (open)
    * - DR6
      - An older-than matrix updated one lane a cycle compared four heads
        arriving together with stale empty heads, and put lane 0 (tag +5)
@@ -267,8 +269,9 @@ marked open is not covered yet, and results are kept with the runs.
      - Not changed. A chip whose period count runs ahead of the others'
        breaks the common reset of the front end. The watchdog does not
        remove a lane that keeps sending words.
-     - open, no bench run with a chip ahead by more than the burst run's
-       lead
+     - masked run, two marker lanes eight periods apart hold every head to
+       the end of the run and the queues fill. The merge is not changed, so
+       the hold stays (open)
    * - R10
      - The refill horizon holds only if a refill is in flight from its
        read to its write into the head, a read claims its head entry, the

@@ -268,7 +268,10 @@ Each lane holds ``HEAD_DEPTH`` entries (channel and tag) in flip-flops, a
 first-in first-out buffer whose oldest entry is the lane's head. The depth
 is 3, chosen at the first synthesis as the depth that comes nearest the
 estimate of 31,000 placed cells (the run record Lane head depth gives the
-counts). Depths 1, 2 and 4 pass all nine bench runs as well.
+counts). Depths 2 and 4 pass every bench run as well. Depth 1 passes every
+run but burst, where a backlog left when a lane revives seven periods ahead
+spreads the heads past half the tag range and some hits leave 16 periods
+late without a count (run record Surviving mutants and the bench).
 
 The watchdog counter is reloaded with the ring's ``watchdog_reload`` (27 by
 default) by every word event at the input unit's synchronizer output, where
@@ -303,10 +306,19 @@ Comparison modulo 128 is an order only while the heads lie within half the
 tag range. Heads that spread wider (a lane far behind the others after a
 stall) can each be younger than another, and then no head is oldest. A
 register notes that case, and in the next cycle the merge pops the lowest
-lane's head without waiting for horizons, so it can never stall for good.
-The packer counts that hit as late unless its group is still open. While
-no head is oldest, a newly arrived head cannot be older than all of them, so
-the registered condition is still true when the pop happens.
+lane's head without waiting for horizons. While no head is oldest, a newly
+arrived head cannot be older than all of them, so the registered condition
+is still true when the pop happens. The breaker pops at most every other
+cycle, and a forced pop whose group has closed is counted late.
+
+Two faults of the front end still defeat the modulo order. A head left more
+than 63 crossings behind the horizons reads as younger than every new head
+and waits until the tags wrap, so it leaves 16 periods late in a group that
+is open again and no counter shows it. And two live lanes without heads
+whose horizons lie 64 crossings apart hold every head for as long as both
+stay so, since one of them is never past any tag. Both need a chip whose
+period count runs seven or more periods away from the others', which the
+common reset of the front end rules out. A core reset clears either.
 
 Packer
 ~~~~~~
@@ -566,7 +578,8 @@ Time base and queues
        reload (27 cycles by default, 255 at most)
    * - head buffer
      - one hit per lane per word period, refill in flight for 2 cycles
-     - depth 3 built, depths 1 to 4 drain a backlog (see below)
+     - depth 3 built, depths 1 to 4 drain a backlog (see below), depth 1
+       more slowly
    * - register ring
      - 48 configuration bits and 402 status bits
      - 450 bits, 45 us a pass at 10 MHz
@@ -586,10 +599,48 @@ hit every four cycles, six a word period against 16 arriving. The refill
 horizon removes that stall. At depth 1, 16 backed-up lanes pop their hits
 of one period on 16 consecutive cycles, and the next period's hits follow
 once the last of those lanes has its refill, about 20 cycles a period
-against the 24 of a word period, so a backlog drains. A second entry keeps
+against the 24 of a word period, so a backlog drains, though more slowly
+than at depth 3, where the pops run one a cycle. A second entry keeps
 the lane's next hit in flip-flops while the refill runs, and a third absorbs
 a pop and a refill that meet. Each entry is 13 bits (tag and channel) and a
 valid flag, so depth 3 costs 672 flip-flops over 16 lanes.
+
+Queue depth
+~~~~~~~~~~~
+
+A lane gets at most one hit a word period, so its queue grows by one entry
+for every word period in which the merge holds its head. While every live
+lane keeps its period count in step with the others, a head is held for a
+bounded time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - derivation
+     - longest hold
+   * - a lane stops making events
+     - its horizon stays put until its watchdog expires, 256 cycles at most
+     - 10.7 word periods
+   * - a held head more than 63 crossings behind the live horizons
+     - the horizons pass it again once the tags have wrapped
+     - 8 word periods
+   * - a live lane whose count is ``k`` periods behind the others (``k`` up
+       to 7)
+     - its horizon passes each tag ``k`` word periods late
+     - 7 word periods
+
+Added up, a head waits at most about 26 word periods, so a queue holds at
+most about 26 of its 128 entries. For example, with ``watchdog_reload`` at
+255, a lane that backs up alone behind a stopped lane holds about 11 hits.
+The bound fails only when two live lanes without heads show horizons 64
+crossings apart (see Merge). Every other lane then fills at one entry a word
+period, keeps ``HEAD_DEPTH`` hits in its head and 128 in its queue, and its
+next hit is the first dropped and counted in ``queue_drops``, 131 word
+periods (26.1 us) after the hold began at depth 3. The masked run holds two
+marker lanes eight periods apart and reads ``queue_drops`` rising by exactly
+57 (three live lanes) and 76 (four) between two snapshots taken once the
+queues are full, and every other run expects no drop.
 
 Latency
 ~~~~~~~
