@@ -41,14 +41,16 @@ if {$step eq "fill"} {
     set hold_tns [format %.3f [sta::total_negative_slack -min]]
     utl::info FLW 80 "final $mode $corner: setup WNS $setup TNS $tns, hold WNS $hold TNS $hold_tns ns"
 
-    # lane pins into their sampling flops, the board's input budget
+    # lane pins into their sampling flops, the board's input budget; the
+    # scan-in paths from lane_d[7:0] are max delays in their own group
     foreach {delay label} {max setup min hold} {
-        set paths [find_timing_paths -from [get_ports lane_d*] -path_delay $delay -group_path_count 1]
+        set paths [find_timing_paths -from [get_ports lane_d*] -path_group xing_clk -path_delay $delay \
+            -group_path_count 1]
         set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
         utl::info FLW 82 "final $mode $corner: lane_d input $label slack $slack ns"
     }
-    report_checks -from [get_ports lane_d*] -path_delay min_max -format full_clock_expanded \
-        -digits 3 > $report_dir/final_${mode}_${corner}_lane.rpt
+    report_checks -from [get_ports lane_d*] -path_group xing_clk -path_delay min_max \
+        -format full_clock_expanded -digits 3 > $report_dir/final_${mode}_${corner}_lane.rpt
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 > $report_dir/final_${mode}_${corner}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \

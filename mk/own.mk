@@ -124,8 +124,8 @@ ir-loads: $(IR_DIR)/passed
 # Sign-off's bench runs at the built HEAD_DEPTH of 3 and has no way to set
 # the parameter. This target builds the bench with a copy of baryte_core.sv
 # whose default depth is 1, 2, 3 or 4 (the copy differs from the RTL in that
-# one line, or not at all at 3, which the recipe checks) and runs all nine
-# runs of the bench at each depth with Verilator.
+# one line, or not at all at 3, which the recipe checks) and runs every
+# run of the bench at each depth with Verilator.
 VERILATOR ?= verilator
 HEAD_DEPTHS := 1 2 3 4
 BENCH_TESTS := workload latency resets bist masked burst errors ring phase horizons

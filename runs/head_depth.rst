@@ -66,17 +66,28 @@ runs. At depth 1 the burst run lost 3,357 hits between groups 657 and
 the errors run put hits in slots where the model had none from 118,936 ns
 and lost 9,842 hits with no counter to show them (53,395 errors).
 
-=========== ======== ======= ======== ====== ====== ====== ====== ===== =====
-depth, RTL  workload latency resets   bist   masked burst  errors ring  phase
-=========== ======== ======= ======== ====== ====== ====== ====== ===== =====
-1, before   pass     pass    pass     pass   pass   FAIL   FAIL   pass  pass
-2, before   pass     pass    pass     pass   pass   pass   pass   pass  pass
-4, before   pass     pass    pass     pass   pass   pass   pass   pass  pass
-1, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
-2, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
-3, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
-4, after    pass     pass    pass     pass   pass   pass   pass   pass  pass
-=========== ======== ======= ======== ====== ====== ====== ====== ===== =====
+=========== ======== ======= ======== ====== ====== ====== ====== ===== ===== ========
+depth, RTL  workload latency resets   bist   masked burst  errors ring  phase horizons
+=========== ======== ======= ======== ====== ====== ====== ====== ===== ===== ========
+1, before   pass     pass    pass     pass   pass   FAIL   FAIL   pass  pass  no run
+2, before   pass     pass    pass     pass   pass   pass   pass   pass  pass  no run
+4, before   pass     pass    pass     pass   pass   pass   pass   pass  pass  no run
+1, after    pass     pass    pass     pass   pass   FAIL   pass   pass  pass  pass
+2, after    pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
+3, after    pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
+4, after    pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
+=========== ======== ======= ======== ====== ====== ====== ====== ===== ===== ========
+
+The rows before are the nine runs of the bench as it stood at RTL freeze.
+The rows after are the bench of this landing, whose burst and masked runs
+gained episodes (lone-lane backlogs, a full queue) and which has a tenth
+run, horizons. With the refill horizon, depth 1 passed all nine runs of the
+earlier bench. The extended burst run fails at depth 1 with 4,188 errors
+from group 2962: a lane revived seven periods ahead of a backlog that depth
+1 drains more slowly than depth 3 spreads the heads past half the tag
+range, and some hits leave 16 periods late without a count. The cycle trace
+and cause are in the run record Surviving mutants and the bench. That is a
+listed miss, and the merge is not changed for it in this landing.
 
 Cause at depth 1
 ~~~~~~~~~~~~~~~~

@@ -64,7 +64,7 @@ New checks
        expected 76 and 57), and an expected rise of 75 for 76
    * - a read after the last hit of every run expects the model's
        ``queue_drops``, zero in every run without a hold
-     - all nine
+     - all ten
      - a hit dropped at a full queue anywhere before that read
      - a trial with two marker lanes 64 crossings apart read 148 and 255
        against the expected 0
@@ -151,7 +151,7 @@ the second revival and the full queue.
 Depth 1 burst miss
 ------------------
 
-``make head-depths`` passes all nine runs at depths 2, 3 and 4. At depth 1
+``make head-depths`` passes all ten runs at depths 2, 3 and 4. At depth 1
 the burst run fails with 4,188 errors from ``group 2962 slot 6 holds lane 3
 channel 2, not expected there`` on, in its first queue episode (lane 9 seven
 periods ahead, lane 3 stopped later, ``watchdog_reload`` 80). A trace of the
