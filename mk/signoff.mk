@@ -1,4 +1,5 @@
-# whole sign-off: the layout from a clean checkout, the project's own scripts, then the command
+# whole sign-off: the layout from a clean checkout, the project's own scripts and
+# the hand-off views, then the command
 
 # signal wiring on Metal1 to Metal5, which stands in for sign-off's top-layer
 # item while that item counts the bond pads
@@ -18,7 +19,8 @@ signal-layers: $(FLOW)/reports/signal_layers.txt
 floorplan-final: $(FLOW)/reports/floorplan_final.txt
 
 # Each script stops make on its own failure; -k runs the rest before the verdict.
-own-checks: gds finish density signal-layers floorplan-final four-state bist-sim ir-loads head-depths
+own-checks: gds finish density signal-layers floorplan-final four-state bist-sim ir-loads head-depths \
+    views views-check
 	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb
 
 signoff:

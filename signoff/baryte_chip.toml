@@ -115,3 +115,8 @@ reason = "scan chains are stitched after global placement: scan_en reaches every
 workload = "test=bist"
 from_ns = 163500
 to_ns = 188000
+
+# hand-off views
+[[rebuilt]]
+committed = "doc/pinout.csv"
+built = "build/views/baryte_chip_pinout.csv"

@@ -127,9 +127,11 @@ and the floorplan check script. It took 9 to 11 minutes on clean clones of c9128
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching, detailed placement |
 | `make scan-sim` | shift simulation through every scan chain |
 | `make gds` | clock tree, routing, post-route ECO, fill cells, GDS with seal ring and fill |
+| `make views` | the hand-off views of the final layout in build/views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pinout |
+| `make views-check` | reads each view back once with a tool that uses it |
 | `make outline` | the core side that gives 56% utilization on the placed database |
 | `make head-depths` | the nine bench runs with the lane head at depths 1, 2 and 4 (depth 1 fails two runs, a listed miss) |
-| `make signoff` | the layout from a clean checkout, the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density, signal layers) and the whole `signoff run` |
+| `make signoff` | the layout from a clean checkout, the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density, signal layers), the hand-off views and the whole `signoff run` |
 | `make ci` | the CI checks above |
 
 Each stage saves a database in build/flow and restarts from the stage whose
