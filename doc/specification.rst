@@ -488,7 +488,9 @@ Floorplan
 ---------
 
 The core is a square of 1,701 um, fixed at RTL freeze from 56%
-utilization (see RTL freeze below), inside a ring of 18 pads on each side. The eight macros form
+utilization (see RTL freeze below), and is built as 1,700.64 x 1,701.0 um
+on the site grid. With a ring of 18 pads on each side, bond pads and seal
+ring it makes a die of 2,381.2 um square. The eight macros form
 four quadrant pairs around a central cross of logic, one pair per group:
 group 0 (lanes 0 to 3) in the north-west, group 1 (lanes 4 to 7) in the
 south-west, group 2 (lanes 8 to 11) in the south-east and group 3 (lanes 12
@@ -500,7 +502,8 @@ with their pin edges across a shared channel of about 200 um, where the
 group's rate monitor and queue controller are placed. The macros sit flush
 with the west and east core edges. The vertical spine between the west and
 east pairs and the horizontal band between the north and south pairs take
-what is left of the core. The head buffers, merge and packer are placed in
+what is left of the core, 295.0 um and 587.5 um as the floorplan stage
+reports them. The head buffers, merge and packer are placed in
 the band, with the packer and the frame output stage at its east end beside
 the frame pads.
 
@@ -680,6 +683,11 @@ plus ``1.5 i`` cycles, so every pop is ahead of its slot.
 Core and die
 ~~~~~~~~~~~~
 
+The outline was frozen at RTL freeze from the placed database (see RTL
+freeze below) and is the one built. Sizes follow the kit's grids: the core
+is 3,543 sites of 0.48 um wide and 450 rows of 3.78 um high, and its lower
+left corner is the first grid point at least 340 um from the die edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -692,37 +700,47 @@ Core and die
    * - queue macros
      - 4 x 685.49 x 219.77 um2
      - 0.603 mm2
-   * - standard cells after scan
-     - about 31,000 placed cells (estimate)
-     - about 0.58 mm2
-   * - core area
-     - (0.58 + 0.988) / 0.56
-     - 2.80 mm2
+   * - standard cells after scan and placement repair
+     - placed database at RTL freeze
+     - 0.626 mm2
+   * - core area at 56%
+     - (0.626 + 0.988) / 0.56
+     - 2.882 mm2, a square of 1,697.7 um
    * - core side
-     - square root of the core area
-     - 1,673 um
+     - rounded up to 450 rows of 3.78 um
+     - 1,701.0 um nominal
+   * - core as built
+     - 3,543 sites of 0.48 um by 450 rows
+     - 1,700.64 x 1,701.0 um, 2.893 mm2
    * - spine
-     - 1,673 - 2 x 702.83 between the rate macros (302 um between the
+     - 1,700.64 - 2 x 702.83 between the rate macros (329.7 um between the
        queue macros)
-     - 267 um
+     - 295.0 um
    * - band
-     - 1,673 - 2 x (219.77 + 200 + 136.97)
-     - 560 um
+     - 1,701.0 - 2 x (219.77 + 200 + 136.97)
+     - 587.5 um
    * - core edge to die edge
-     - I/O cell 180 + bond pad 70 + seal ring 70 + margin 20 um
-     - 340 um
+     - I/O cell 180 + bond pad 70 + seal ring 70 + margin 20 um, the core
+       corner on the site and row grid
+     - 340 um (340.32 west, 340.24 east, 340.2 south, 340.0 north)
    * - die side
-     - 1,673 + 2 x 340
-     - 2,353 um
+     - 340.2 + 1,701.0 + 340
+     - 2,381.2 um, 5.670 mm2
    * - pad row
      - 18 pads of 80 um between two 180 um corners, plus bond pad and seal
        ring at both ends
-     - 2,080 um needed against the 2,353 um die side
+     - 2,080 um needed against the 2,381.2 um die side
 
-The I/O row between the corner cells is as long as the core side, so each
-side's 18 pads fill 1,440 um of its 1,673 um, and the die is core-limited.
-A core under about 1,600 um would bring the spine under 200 um, and the
-macro pairs would have to be rearranged before freeze.
+The I/O row between the corner cells is 1,741.2 um, the core side and its
+20 um margins, so each side's 18 pads fill 1,440 um of it and the die is
+core-limited. The pads are spread at a pitch of 95 um. A core under about
+1,600 um would bring the spine under 200 um, and the macro pairs would
+have to be rearranged.
+
+The pre-freeze plan sized the core from the estimate of 31,000 placed cells
+(about 0.58 mm2), which gave a core of 2.80 mm2, a side of 1,673 um and a
+die of 2,353 um. The frozen outline replaced it, and no figure above rests
+on it.
 
 Supply
 ~~~~~~
@@ -826,14 +844,13 @@ again.
    * - figure
      - value
    * - core
-     - 1,701.0 um square, 2.893 mm2
+     - 1,701.0 um nominal, 1,700.64 x 1,701.0 um as built, 2.893 mm2
    * - core edge to die edge
      - 340 um (I/O row 180 um, bond pads 70 um, seal ring offset 70 um,
        core margin 20 um)
    * - die
-     - 2,381 um square, 5.67 mm2
+     - 2,381.2 um square, 5.670 mm2
    * - spine between the west and east macro pairs
-     - 1,701.0 - 2 x 702.83 = 295.3 um
+     - 1,700.64 - 2 x 702.83 = 295.0 um
    * - band between the north and south rate macros
-     - about 587 um
-
+     - 1,701.0 - 2 x (219.77 + 200 + 136.97) = 587.5 um
