@@ -1,33 +1,77 @@
 Integration notes
 =================
 
-Baryte is a complete die in IHP SG13G2 with 72 pads, about 2,353 um square
-with its seal ring. It takes the reports of sixteen front-end chips on 32
-lane pins and sends at most two strip addresses per crossing on a 13-bit
-double data rate frame with a forwarded clock. The word and frame formats
-are given in the specification, and the ports and the register ring in the
-interface document.
+Baryte is a complete die in IHP SG13G2 with 72 pads. It takes the reports of
+sixteen front-end chips on 32 lane pins and sends at most two strip
+addresses per crossing on a 13-bit double data rate frame with a forwarded
+clock. The word and frame formats are given in the specification, and the
+ports and the register ring in the interface document.
+
+The die is 2,381.2 um square with its seal ring. The core inside the pad
+ring is 1,700.64 x 1,701.0 um, and its lower left corner lies at (340.32,
+340.2) um from the die's. Both sizes are frozen and are those of the built
+layout.
 
 Hand-off views
 --------------
+
+``make views`` writes the views into build/views from the final database of
+the sign-off build, and ``make views-check`` reads each of them back once
+with a tool that uses it. The timing and parasitic views cover the kit's
+three corners, each on its own RC corner.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
+     - read back by
    * - GDS
-     - the die with pads, bond pads, seal ring and fill
+     - ``baryte_chip.gds``
+     - the die with pads, bond pads, seal ring and fill, the GDS that
+       sign-off judges
+     - KLayout: one top cell ``baryte_chip``, 2,381.2 um square
    * - LEF
-     - the die's outline and its pad pins
+     - ``baryte_chip.lef``
+     - the die's outline, the 72 bond pads as pins on TopMetal2 under their
+       signal and supply names, and obstructions on every layer, on
+       TopMetal2 outside the bond pad row
+     - OpenROAD: size, 56 signal and 4 supply pins on 72 pads
    * - Liberty
-     - the die's interface timing at the slow and fast corners
+     - ``baryte_chip_func_slow.lib``, ``_typ``, ``_fast``
+     - the die's interface timing in the func mode, written by OpenSTA from
+       the final netlist with the SPEF of the corner's RC, one corner a
+       session
+     - OpenSTA: the cell and its 60 pins
    * - netlist
-     - the final Verilog netlist with scan chains and pads
+     - ``baryte_chip.v``, ``baryte_chip_power.v``, ``baryte_chip_synth.v``
+     - the final netlist without supplies (no bond pads, which have no
+       model), the final netlist with supply connections and bond pads, and
+       the synthesized netlist
+     - Yosys: every cell a kit cell with its pins
    * - SPEF
-     - the extracted parasitics of the final netlist, per corner
+     - ``baryte_chip_max.spef``, ``_nom``, ``_min``
+     - parasitics of the final layout, extracted with the kit's maximum,
+       nominal and minimum rules
+     - OpenSTA with the final netlist: no loaded driver left out
    * - SDC
-     - the constraints of each mode (func, bist and shift)
+     - ``baryte_chip_func.sdc``, ``_bist``, ``_shift``
+     - each mode's constraints as sign-off reads them, with the sourced
+       files written in place
+     - OpenSTA on the final database: every object found, four clocks
+   * - pinout
+     - ``baryte_chip_pinout.csv``, kept as doc/pinout.csv
+     - pad instance, signal, direction, side, order, pad cell and bond pad
+       centre of every pad
+     - sign-off compares it with the kept copy
+
+The slow corner (1.08 V, 125 C) uses the maximum RC, the typical corner (1.2
+V, 25 C) the nominal and the fast corner (1.32 V, -40 C) the minimum. The
+Liberty views give ``frame_clk`` arcs from ``core_clk``, its rising edge on
+a rising and its falling edge on a falling ``core_clk`` edge. OpenSTA relates
+them to ``frame_clk`` itself, which a reader drops, so the view script
+relates them to ``core_clk``.
 
 The final GDS goes with the BIST and scan shift simulations of the final
 netlist and the IR drop and density figures of the same run.
@@ -149,6 +193,51 @@ Supplies
    on the west, south and east sides. Every supply pad must be bonded,
    because the IR drop figures assume all five core pairs.
 
+Power and board loads
+---------------------
+
+The core draws more in BIST than in function. The figures below are of the
+previous layout (the third whole sign-off run, layout of commit c9128ae, in
+the run table of Runs), with activity from the netlist simulations of that
+layout, at the typical corner and without the pads. They will be taken
+again from the final build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - core power
+     - static IR drop at 1.25 times the load
+     - source
+   * - full-rate hits on every lane, nothing suppressed
+     - 40.1 mW
+     - 0.64% VDD, 0.52% VSS
+     - ``make ir-loads``
+   * - BIST on all eight macros at once
+     - 69.8 mW (73.8 mW with the pads, sign-off power)
+     - 0.85% VDD, 0.67% VSS, against the limit of 2%
+     - ``make ir-loads``, sign-off power
+
+The timing of the die assumes these board conditions at its pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - assumed
+   * - every output
+     - 10 pF of load
+   * - ``lane_d``, ``rst_n``, ``ring_din``, ``ring_load``, ``test_mode``,
+       ``scan_en``, ``bist_mode``
+     - 1.0 ns transition at the pad
+   * - ``core_clk``, ``xing_clk``, ``ring_clk``
+     - 0.5 ns transition at the pad
+   * - ``frame_d``
+     - receiver needs 4.5 ns of setup before each ``frame_clk`` edge and no
+       hold
+   * - ``ring_din``, ``ring_load``, ``ring_dout``
+     - 40 ns of input and output delay against ``ring_clk``
+
 Clocks and reset
 ----------------
 
@@ -173,8 +262,7 @@ The phase between ``core_clk`` and ``xing_clk`` is free but must stay fixed
 while the frame schedule is in use, because the schedule is set once from
 the first word event after a core reset and then runs on ``core_clk``
 alone. A phase step is counted in ``window_errors``, and a core soft reset
-sets the schedule again. The clock pins are timed with a 0.5 ns transition
-at the pad. Slower edges on ``core_clk`` delay its falling edge inside the
+sets the schedule again. Edges on ``core_clk`` slower than 0.5 ns delay its falling edge inside the
 die further against its rising edge (up to about 1.06 ns at 1.2 ns), which
 comes off the hold of slot 1 of the frame.
 
@@ -217,21 +305,111 @@ Test
 ----
 
 Scan shift
-   Set ``test_mode`` and ``scan_en`` to 1. The eight chains take
-   ``scan_in[7:0]`` on ``lane_d[7:0]`` and give ``scan_out[7:0]`` on
-   ``frame_d[7:0]``, and ``test_mode`` also forces the clock gates on and
-   takes every domain reset straight from ``rst_n``. The scan clocks are
-   the three pad clocks, each at 20 MHz in shift, with 10 ns of input and
-   output delay on each side. No chain crosses a clock domain. The domains
-   are not timed against each other, so a capture pulses one domain's
-   clock at a time.
+~~~~~~~~~~
+
+Hold ``bist_mode`` low and ``rst_n`` high, and set ``test_mode`` and
+``scan_en`` to 1. ``test_mode`` forces the clock gates on, takes every domain
+reset straight from ``rst_n`` and puts the chain ends on ``frame_d[7:0]``.
+The three pad clocks are the shift clocks, each at 20 MHz from one time
+base and in phase, with 10 ns of input and output delay on each side. Each
+chain lies within one clock domain, so no chain crosses a domain. The
+domains are not timed against each other, so a capture pulses one domain's
+clock at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - shift clock
+     - flip-flops
+   * - 0
+     - ``lane_d[0]``
+     - ``frame_d[0]``
+     - ``ring_clk``
+     - 502
+   * - 1
+     - ``lane_d[1]``
+     - ``frame_d[1]``
+     - ``core_clk``
+     - 722
+   * - 2
+     - ``lane_d[2]``
+     - ``frame_d[2]``
+     - ``xing_clk``
+     - 808
+   * - 3
+     - ``lane_d[3]``
+     - ``frame_d[3]``
+     - ``core_clk``
+     - 723
+   * - 4
+     - ``lane_d[4]``
+     - ``frame_d[4]``
+     - ``core_clk``
+     - 723
+   * - 5
+     - ``lane_d[5]``
+     - ``frame_d[5]``
+     - ``core_clk``
+     - 723
+   * - 6
+     - ``lane_d[6]``
+     - ``frame_d[6]``
+     - ``core_clk``
+     - 722
+   * - 7
+     - ``lane_d[7]``
+     - ``frame_d[7]``
+     - ``core_clk``
+     - 723
+
+The chains hold 5,646 flip-flops. The 114 first stages of the synchronizers
+are left out. A bit shifted into a chain appears on its scan out after as
+many shift cycles as the chain has flip-flops, so a full load takes 808
+cycles (40.4 us). ``make scan-sim`` shifts a pattern through every chain of
+the final netlist for 888 cycles and expects every bit out intact (the
+lengths above are those of the previous layout, and the run prints them for
+each build).
 
 BIST
-   Raise ``bist_mode``. The functional core is held in reset, and the
+~~~~
+
+The sequence below is the one the BIST run of the final netlist (``make
+bist-sim``) applies.
+
+#. Start all three clocks, hold ``test_mode`` and ``scan_en`` low, pulse
+   ``rst_n`` low and release it.
+#. Raise ``bist_mode``. The functional core is held in reset, and the
    engine runs March C- on all eight macros at once in about 3,100
-   ``core_clk`` cycles (26 us). Keep ``bist_mode`` high until ``bist_done``
-   reads 1, because a shorter pulse stops the run. The fail flags of the
-   four rate macros and four queue macros and ``bist_done`` are read on the
-   ring (status bits 440 to 448), and they are kept until the next run or
-   ``rst_n``. When ``bist_mode`` falls, the core clears its rate tables and
-   sets a new frame schedule, as after any core reset.
+   ``core_clk`` cycles (26 us).
+#. Keep ``bist_mode`` high for at least that long (the run holds it for
+   3,500 cycles), because a shorter pulse stops the run and ``bist_done``
+   stays 0. Then lower it. The core clears its rate tables for 256 cycles
+   and sets a new frame schedule, as after any core reset.
+#. Read the results on the ring: two loads at least four ``ring_clk``
+   cycles apart, then 450 shifts with ``ring_dout`` fed back into
+   ``ring_din``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring bits
+     - field
+     - expected
+   * - 47:0
+     - configuration
+     - reset values, unless written
+   * - 443:440
+     - ``bist_fail_rate[3:0]``
+     - 0000
+   * - 447:444
+     - ``bist_fail_queue[3:0]``
+     - 0000
+   * - 448
+     - ``bist_done``
+     - 1
+
+A fail bit of 1 names the macro of that group that failed. The results are
+kept until the next run or ``rst_n``.
