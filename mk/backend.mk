@@ -58,10 +58,15 @@ $(FLOW)/final.gds: $(FLOW)/final_cells.gds $(FLOW)/sealring.gds $(call stamp,scr
 	$(call run_stage,fill,$(PYTHON_EXE) scripts/fill_gds.py --in $(FLOW)/final_cells.gds \
 	    --seal $(FLOW)/sealring.gds --top baryte_chip --out $@)
 
-# the kit's density deck on the filled GDS, as figures for the documents
+# the kit's density deck on the filled GDS
+# The deck exits 0 whatever it finds, so its markers are counted here.
 $(FLOW)/reports/density.lyrdb: $(FLOW)/final.gds
 	$(call run_stage,density,$(KLAYOUT) -b -r $(KIT_TECH)/tech/drc/rule_decks/density.drc \
 	    -rd input=$(abspath $(FLOW)/final.gds) -rd topcell=baryte_chip -rd report=$(abspath $@) -rd threads=4)
+	@markers=$$(grep -c "<item>" $@); \
+	if [ $$markers -ne 0 ]; then cp $@ $(FLOW)/reports/density_failed.lyrdb; \
+	    echo "DENSITY FAIL: $$markers markers, see $(FLOW)/reports/density_failed.lyrdb"; exit 1; fi; \
+	echo "DENSITY PASS: no marker"
 
 runs/route.png: $(FLOW)/final.odb scripts/route_image.py
 	$(PYTHON_EXE) scripts/route_image.py $(FLOW)/final.def $@ $(IMAGE_LEFS)

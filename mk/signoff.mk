@@ -4,9 +4,8 @@
 # signal wiring on Metal1 to Metal5, which stands in for sign-off's top-layer
 # item while that item counts the bond pads
 $(FLOW)/reports/signal_layers.txt: $(FLOW)/final.odb scripts/check_signal_layers.py
-	$(PYTHON) scripts/check_signal_layers.py $(FLOW)/final.def > $@.new
+	$(PYTHON) scripts/check_signal_layers.py $(FLOW)/final.def | tee $@.new
 	@mv $@.new $@
-	@tail -1 $@
 
 # floorplan, lane pin flops and scan on the final database
 $(FLOW)/reports/floorplan_final.txt: $(FLOW)/final.odb scripts/check_floorplan.tcl flow/config.tcl

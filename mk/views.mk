@@ -116,8 +116,9 @@ $(VIEW_CHECKS)/spef_%.passed: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scr
 $(VIEW_CHECKS)/sdc_%.passed: $(VIEWS)/$(DESIGN)_%.sdc scripts/check_views.tcl scripts/view_corners.tcl $(VIEW_STAMPS)/final.odb.built
 	$(call view_check,sdc_$*,CHECK_VIEW=sdc CHECK_FILE=$< CHECK_DB=$(FLOW)/final.odb $(CHECK_VIEW_TCL))
 
-VIEW_READS := gds lef $(foreach corner,$(VIEW_CORNERS),liberty_$(corner)) netlist netlist_power netlist_synth \
-    $(foreach rc,$(VIEW_RCS),spef_$(rc)) $(foreach mode,$(MODES),sdc_$(mode))
+# The parasitics are read back ahead of the timing models built on them.
+VIEW_READS := gds lef netlist netlist_power netlist_synth $(foreach rc,$(VIEW_RCS),spef_$(rc)) \
+    $(foreach corner,$(VIEW_CORNERS),liberty_$(corner)) $(foreach mode,$(MODES),sdc_$(mode))
 
 .PHONY: views views-check
 views: $(VIEW_FILES)

@@ -120,3 +120,99 @@ to_ns = 188000
 [[rebuilt]]
 committed = "doc/pinout.csv"
 built = "build/views/baryte_chip_pinout.csv"
+
+# faults of the project's own checks
+# Each build damages the copy's layout or views in place. A fault whose make
+# target reaches back into the flow's stages needs those databases in the
+# copy, so that make finds them up to date.
+[[fault]]
+name = "scan_chain_cut"
+build = "openroad -no_init -exit tests/cases/faults/scan_chain_cut.tcl"
+command = "make scan-sim SCAN_DB=build/flow/final.odb"
+says = "SCAN SHIFT FAIL"
+release = true
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/final.odb"]
+
+[[fault]]
+patch = "tests/cases/faults/four_state_frame_clock.patch"
+command = "make four-state"
+says = "FOUR STATE FAIL"
+
+[[fault]]
+name = "bist_stuck_bit"
+build = "openroad -no_init -exit tests/cases/faults/bist_stuck_bit.tcl"
+command = "make bist-sim"
+says = "BIST NETLIST FAIL"
+release = true
+
+[[fault]]
+name = "ir_one_feed"
+build = "openroad -no_init -exit tests/cases/faults/ir_one_feed.tcl"
+command = "make ir-loads"
+says = "IR LOADS FAIL"
+release = true
+
+[[fault]]
+name = "density_no_fill"
+build = "cp build/flow/final_cells.gds build/flow/final.gds"
+command = "make density"
+says = "DENSITY FAIL"
+release = true
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/final.odb", "build/flow/final_cells.gds", "build/flow/final.gds"]
+
+[[fault]]
+name = "signal_layer_top"
+build = "python3 tests/cases/faults/signal_layer_top.py && touch build/flow/final.odb"
+command = "make signal-layers"
+says = "signal segments above Metal5"
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/final.odb", "build/flow/final.def"]
+
+[[fault]]
+name = "floorplan_pad_swap"
+build = "openroad -no_init -exit tests/cases/faults/floorplan_pad_swap.tcl"
+command = "make check"
+says = "pads are out of order"
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb"]
+
+[[fault]]
+patch = "tests/cases/faults/head_depth_free_count.patch"
+command = "make head-depths"
+says = "BENCH FAIL"
+release = true
+
+# The view read-backs, each on a damaged view
+[[fault]]
+name = "view_gds_truncated"
+build = "truncate -s 1000000 build/views/baryte_chip.gds"
+command = "make views-check"
+says = "VIEW FAIL gds"
+
+[[fault]]
+name = "view_lef_truncated"
+build = "truncate -s 5000 build/views/baryte_chip.lef"
+command = "make views-check"
+says = "VIEW FAIL lef"
+
+[[fault]]
+name = "view_liberty_truncated"
+build = "truncate -s 20000 build/views/baryte_chip_func_slow.lib"
+command = "make views-check"
+says = "VIEW FAIL liberty"
+
+[[fault]]
+name = "view_netlist_truncated"
+build = "truncate -s 4000000 build/views/baryte_chip.v"
+command = "make views-check"
+says = "VIEW FAIL netlist"
+
+[[fault]]
+name = "view_spef_truncated"
+build = "truncate -s 20000000 build/views/baryte_chip_max.spef"
+command = "make views-check"
+says = "VIEW FAIL spef"
+
+[[fault]]
+name = "view_sdc_port"
+build = "sed -i 's/get_ports lane_d\\*/get_ports lane_data*/' build/views/baryte_chip_func.sdc"
+command = "make views-check"
+says = "VIEW FAIL sdc"
