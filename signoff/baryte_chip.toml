@@ -146,8 +146,8 @@ says = "BIST NETLIST FAIL"
 release = true
 
 [[fault]]
-name = "ir_one_feed"
-build = "openroad -no_init -exit tests/cases/faults/ir_one_feed.tcl"
+name = "ir_weak_grid"
+build = "openroad -no_init -exit tests/cases/faults/ir_weak_grid.tcl"
 command = "make ir-loads"
 says = "IR LOADS FAIL"
 release = true
