@@ -507,12 +507,15 @@ reports them. The head buffers, merge and packer are placed in
 the band, with the packer and the frame output stage at its east end beside
 the frame pads.
 
-The crossing-domain flip-flops of each lane (pin sampling, shift registers,
-alignment and held word) are meant to sit next to that lane's pads. The
-present flow leaves them to the timing-driven placer, which puts the pin
-sampling flip-flops 200 to 900 um inside the pad row, and a placement region
-per lane is still open. The lane budget (12 ns of input delay in a 25 ns
-crossing) leaves room for that wire. Lanes 12 and
+Each lane pin's sampling flip-flop sits beside its pad, so that the board's
+input budget does not depend on placement. After global placement the flow
+moves each of the 32 to the free row site nearest the middle of its pad's
+inner edge and fixes it there, and the floorplan check holds it within 10 um
+of the row nearest the pad. A pad in front of a macro gets the nearest row
+beside the macro's halo. The rest of each lane's crossing-domain logic
+(shift registers, alignment and held word) is left to the timing-driven
+placer, since the budget from the sampling flip-flop onwards is a whole
+crossing. Lanes 12 and
 13 enter on the south side but belong to the north-east group, so their held
 words cross the east half of the core. That route only has to meet a bound
 of one core cycle, because a held word is stable for eight crossings when
