@@ -134,7 +134,7 @@ BENCH_MODELS := tb/own/pad_models.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_25
 DEPTH_RTL = $(filter-out rtl/baryte_core.sv,$(RTL_FILES)) $(OWN)/head_depth_$(1)/baryte_core.sv
 
 $(OWN)/head_depth_%/passed: $(call own_stamp,tb/baryte_tb.sv tb/own/pad_models.sv mk/own.mk $(RTL_FILES) $(SRAM_CORE_MODEL) \
-    $(wildcard tests/cases/*)) $(OWN_STAMPS)/models.settings
+    $(wildcard tests/cases/*.stim tests/cases/*.expect tests/cases/*.script)) $(OWN_STAMPS)/models.settings
 	@rm -f $@
 	@mkdir -p $(OWN)/head_depth_$*
 	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$*/' rtl/baryte_core.sv > $(OWN)/head_depth_$*/baryte_core.sv
