@@ -385,6 +385,33 @@ if {$step eq "extract"} {
     repair_timing -hold -hold_margin $hold_margin -verbose
     report_corners eco_limits_repaired
     finish_repair $masters_before $pins_before
+    write_db $stage_dir/eco_limits.odb
+} elseif {$step eq "hold"} {
+    # Scan-in hold on extracted parasitics
+    # The shift session sizes its delay cells on estimates of the new nets.
+    # In the first clean build the extracted delay of lane_d[7]'s three
+    # cells came out 0.4 ns short, and the first flop of chain 7 missed hold
+    # in shift mode by 0.141 ns (slow) and 0.090 ns (fast) on the extracted
+    # database, though the session had read +0.240 and +0.055. This session
+    # reads the last database with its own extraction, so only the cells it
+    # adds are estimated.
+    read_db $stage_dir/eco_limits.odb
+    read_libraries
+    set ::clock_tree_built 1
+    read_constraints [dict get $mode_sdcs shift]
+    set_propagated_clock [all_clocks]
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+    set_dont_use $dont_use_cells
+    read_extracted eco_limits
+    report_corners eco_hold_start
+
+    set masters_before [cell_masters]
+    set pins_before [net_pins]
+    start_global_route
+    delay_hold_endpoints 8
+    report_corners eco_hold_repaired
+    finish_repair $masters_before $pins_before
     write_db $stage_dir/eco.odb
 } elseif {$step eq "report"} {
     # one corner and one mode a session, frame ports included

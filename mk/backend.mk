@@ -30,6 +30,8 @@ $(FLOW)/eco.odb: $(FLOW)/route.odb $(call stamp,flow/eco.tcl $(BACKEND_TCL) $(CO
 	$(call run_stage,eco_shift,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_shift,ECO_STEP=extract ECO_DB=eco_shift $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_limits,ECO_STEP=limits $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract_limits,ECO_STEP=extract ECO_DB=eco_limits $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_hold,ECO_STEP=hold $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract,ECO_STEP=extract ECO_DB=eco $(OPENROAD) flow/eco.tcl)
 
 $(FLOW)/reports/eco_%.done: $(FLOW)/eco.odb

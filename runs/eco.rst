@@ -231,3 +231,43 @@ the committed scripts and the make rule's commands (``STAGE_DIR``), since the
 whole run of the second round was still reading ``build/flow``. Their
 databases and GDS were then copied into ``build/flow`` after the rule's
 stamps were renewed, and ``make gds`` found nothing to rebuild.
+
+Scan-in hold on extracted parasitics
+------------------------------------
+
+The first clean ``make signoff`` (layout of commit bfc5a15) met every timing
+item but three: in shift mode the scan-in from ``lane_d[7]`` to the first
+flop of chain 7 missed hold at every corner.
+
+.. code-block:: text
+
+   fail hold/shift/slow_1p08V_125C: -0.12041 ns (at least 0), lane_d[7] to u_core.g_group[2].u_queue.u_sram.read_data[27]$_DFF_PN0_/SCD; 1 of 12333 endpoints miss
+   fail hold/shift/typ_1p20V_25C: -0.096046 ns (at least 0), lane_d[7] to ...read_data[27]$_DFF_PN0_/SCD
+   fail hold/shift/fast_1p32V_m40C: -0.078185 ns (at least 0), lane_d[7] to ...read_data[27]$_DFF_PN0_/SCD
+
+Cause. The pad of ``lane_d[7]`` is on the west side and the chain starts in
+the south-east quadrant, so the shift session put three delay cells on a
+long net. It sized them on estimates of the new nets and read +0.240 ns
+(slow) and +0.055 ns (fast) after the repair. The extraction of that same
+database gave -0.141 ns and -0.090 ns at the endpoint, so the three cells
+came out about 0.4 ns short of their estimate. The limits session that
+follows did not change the path (-0.164 and -0.098 ns on its extraction).
+
+Fix. A last session, ``hold``, reads the limits session's database with its
+own extraction and the shift constraints and adds delay cells where hold
+is still under the margin, aiming at 0.3 ns as the shift session does. Only
+the cells it adds are estimated. On a copy of the clean build's ECO
+database it added two cells and rerouted one net:
+
+.. code-block:: text
+
+   [INFO FLW-0060] eco_hold_start slow: setup WNS 5.280 TNS 0.000, hold WNS -0.164 ns
+   [INFO FLW-0060] eco_hold_start fast: setup WNS 7.425 TNS 0.000, hold WNS -0.098 ns
+   [INFO FLW-0096] 2 delay cells in front of 1 hold endpoints
+   [INFO FLW-0091] 1 changed nets unrouted
+   [INFO FLW-0092] eco shift slow: setup WNS 5.280 TNS 0.000, hold WNS 0.251 ns
+   [INFO FLW-0092] eco shift fast: setup WNS 7.425 TNS 0.000, hold WNS 0.055 ns
+
+The last two lines are read from the extraction after the session. The
+session has not yet run in a clean build, and sign-off has not judged its
+result.
