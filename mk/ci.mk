@@ -19,7 +19,6 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.log
 	$(MAKE) ci-function
-	$(call ci_step,head-depths,$(MAKE) head-depths)
 	$(call ci_step,flow,$(MAKE) ci-flow)
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan

@@ -130,6 +130,27 @@ The records named in the last column give the cause and the fix.
      - 0
      - 668,483 (sign-off)
      - Timing ECO on the routed database. SIGNOFF OPEN: 28 checks passed, the only open item the tool row for signals above Metal5 (runs/signoff.txt)
+   * - first clean ``make signoff``
+     - commit bfc5a15: refill horizon with a registered hold, lane pin flops
+       at their pads, built by make alone into an empty folder
+     - placement
+     - +0.107 (core_clk)
+     - 0
+     - 
+     - 
+     - 
+     - 638,567
+     - Lane pin flops beside their pads, Lane head depth
+   * - 
+     - same build
+     - GDS with seal ring and fill, whole ``signoff run``
+     - +0.060 (sign-off, all modes)
+     - 0
+     - -0.120 (sign-off, shift mode, one endpoint)
+     - 0
+     - 0
+     - 690,673 (sign-off)
+     - Timing ECO on the routed database (scan-in hold on extracted parasitics). SIGNOFF FAIL on the shift-mode hold items alone (runs/signoff.txt)
 
 Placement timing at the frozen outline
 --------------------------------------
@@ -151,4 +172,31 @@ unbuffered. The clock tree stage repairs the same paths to -0.044 ns, and
 repair on global-route parasitics to -0.132 ns, so the miss does not
 survive into the routed design. Placement noise between two runs of the same
 netlist was about 0.5 ns.
+
+The placement miss is gone in the first clean build. The registered
+horizon hold (run record Lane head depth) takes the queue pointer compare
+off the merge loop, and that build placed at +0.107 ns (TNS 0) on
+``core_clk``, with 32,889 cells at 56.2%.
+
+First clean build by mode and corner
+------------------------------------
+
+Worst and total negative slack in ns from the whole ``signoff run`` of the
+first clean build (its own extraction, 12% more and less capacitance at the
+slow and fast corners). The total is 0 wherever the worst slack is
+positive.
+
+======= ============= ============= ============= ============= =============
+mode    corner        setup WNS     setup TNS     hold WNS      hold TNS
+======= ============= ============= ============= ============= =============
+func    slow          +0.060        0             +0.282        0
+func    typical       +1.509        0             +0.154        0
+func    fast          +1.969        0             +0.070        0
+bist    slow          +0.060        0             +0.282        0
+bist    typical       +1.509        0             +0.154        0
+bist    fast          +1.969        0             +0.070        0
+shift   slow          +5.321        0             -0.120        -0.120
+shift   typical       +7.006        0             -0.096        -0.096
+shift   fast          +7.461        0             -0.078        -0.078
+======= ============= ============= ============= ============= =============
 
