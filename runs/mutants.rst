@@ -92,7 +92,8 @@ Mutant 94 (the ``!mode_synced`` arm of the BIST wait state never taken for
 is entered only through the wait state's other arm, and that arm sets it to 1.
 Coverage lists the same line (``baryte_bist.sv:134``) as never taken.
 
-Mutants 26 and 28 (lanes 14 and 5 with ``head_free`` wrong) turn one lane's
+Mutants 26 and 28 of that draw (lanes 14 and 5 with ``head_free`` wrong,
+25 and 27 after the horizon hold was registered) turn one lane's
 three-entry head into a one-entry head. Every order the merge makes is
 protected by horizons, so a slower lane only delays its own pops, and the
 delay shows at the pins only as slot timing that also differs between the
@@ -143,7 +144,11 @@ the refill horizon RTL, before (``build/so_tb``) and after these checks
      - 17 of 20
      - 18 of 20
 
-The new draw's survivors are 12, 24, 26, 28, 94 and 108. The runs took
+The new draw's survivors are 12, 24, 26, 28, 94 and 108. After the queue's
+horizon hold was registered, the whole run of the first clean build drew
+the same mutants under shifted numbers and caught 26 of 30 and 18 of 20,
+with the survivors 12, 24, 25, 27, 94 and 108, the bench at ten runs (with
+horizons) in 23 s. The runs took
 10.8 s of simulation against 10.0 s before, since the masked run grew from
 1,177 to 2,098 word periods (235 us to 419 us of simulated time) for the tie,
 the second revival and the full queue.
