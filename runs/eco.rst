@@ -268,6 +268,16 @@ database it added two cells and rerouted one net:
    [INFO FLW-0092] eco shift slow: setup WNS 5.280 TNS 0.000, hold WNS 0.251 ns
    [INFO FLW-0092] eco shift fast: setup WNS 7.425 TNS 0.000, hold WNS 0.055 ns
 
-The last two lines are read from the extraction after the session. The
-session has not yet run in a clean build, and sign-off has not judged its
-result.
+The last two lines are read from the extraction after the session. A
+second clean build by make alone (commit e838649, its own empty folder) ran
+the session with the same result (two cells, one net rerouted), and its
+final reports, one mode and corner a session on the final extraction, read:
+
+.. code-block:: text
+
+   [INFO FLW-0080] final shift slow: setup WNS 5.415 TNS 0.000, hold WNS 0.245 TNS 0.000 ns
+   [INFO FLW-0080] final shift fast: setup WNS 7.408 TNS 0.000, hold WNS 0.047 TNS 0.000 ns
+
+against -0.130 and -0.113 ns in the first clean build. Func and bist read
+the same as before (setup +0.347 ns slow, hold +0.047 ns fast). Sign-off has
+not yet judged this layout: its whole run did not fit in the session.

@@ -23,8 +23,9 @@ mode the scan-in from `lane_d[7]` to the first flop of chain 7 misses hold
 by 0.120 ns (slow), 0.096 ns (typical) and 0.078 ns (fast). A last ECO
 session that fixes that endpoint on extracted parasitics is committed and
 was tried on a copy of the database (+0.251 and +0.055 ns on extraction,
-runs/eco.rst), but has not yet run in a clean build or been judged by
-sign-off. Lane head depth 1 also still fails one bench run.
+runs/eco.rst). A second clean build by make alone (commit e838649) ran it,
+and its final reports read shift-mode hold at +0.245 ns (slow) and
++0.047 ns (fast), but sign-off has not yet judged that layout. Lane head depth 1 also still fails one bench run.
 
 ## Targets and results
 
@@ -100,8 +101,9 @@ passed.
 Open:
 
 - Shift-mode hold at one scan-in endpoint (above). The fix is a fourth ECO
-  session (runs/eco.rst), committed after the build; the next clean
-  `make signoff` runs it.
+  session (runs/eco.rst), committed after the build. The second clean build
+  shows it met in the flow's own reports, and the whole sign-off of that
+  build is still to run.
 - Lane head depth 1 fails the burst run. A lane that relocks seven periods
   ahead while depth 1 still drains a backlog spreads the heads past half the
   tag range, and some hits leave 16 periods late without a count (run
