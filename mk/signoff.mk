@@ -18,11 +18,14 @@ signal-layers: $(FLOW)/reports/signal_layers.txt
 floorplan-final: $(FLOW)/reports/floorplan_final.txt
 
 # Each script stops make on its own failure; -k runs the rest before the verdict.
+# The netlist, scan and view targets read the final database as it stands and
+# never start a flow stage, so signoff builds the layout first.
 own-checks: gds finish density signal-layers floorplan-final four-state bist-sim ir-loads head-depths \
     views views-check
 	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb
 
 signoff:
+	$(MAKE) gds finish; layout=$$?; \
 	$(MAKE) -k own-checks; status=$$?; \
 	signoff run signoff/baryte_chip.toml; verdict=$$?; \
-	exit $$(( status || verdict ))
+	exit $$(( layout || status || verdict ))
