@@ -9,7 +9,10 @@ design's own hazards) and reported only faults they could show with a
 failing case. Findings DR1 to DR18 come from that review, and R1 to R6 are
 further cases worked through the specification in the same way. R7 to R14
 were worked through the refill horizon of the lane queues, given the
-requirements and the changed sections alone, before its RTL. Every
+requirements and the changed sections alone, before its RTL. R15 to R17
+were worked the same way through the merge's deadlock breaker, which now
+takes the oldest tag period counted from the packer's schedule, with a
+harness of the lane queues, heads, merge and packer outside the bench. Every
 finding is covered by a bench run (``+test=NAME``) or a flow run. A run
 marked open is not covered yet, and results are kept with the runs.
 
@@ -311,3 +314,38 @@ marked open is not covered yet, and results are kept with the runs.
      - A core reset clears the heads, the queue pointers and the refills
        in flight, and the first hit after it goes straight to its head.
      - resets run at depths 1 to 4
+   * - R15
+     - With the front end in step and ``watchdog_reload`` at 255, a lane
+       stopped after period 4 holds lane 13's period 4 hit until the live
+       horizons are more than 63 crossings past it. The hit then reads as
+       younger than every new head and leaves in group 4 of the next tag
+       turn, 16 groups late, with ``late_hits`` unchanged. From about 196
+       cycles for a hit at crossing 0, 220 inside a period.
+     - serious
+     - Not changed in the RTL. The interface document and the
+       specification (Merge) no longer support reloads above 190. The
+       ring still accepts them.
+     - open, no bench run above 190 with a hit held that long. The errors
+       run's spread episode runs at 255 with its oldest held hit 7 periods
+       behind, inside the bound
+   * - R16
+     - The first breaker rule counted periods from six before the group
+       being sent. At reload 200, lane 13's period 4 head, lane 2's period
+       8 and lane 5's fresh period 13 head with group 12 being sent ranked
+       lane 13's head last, lane 2's heads went first and lane 13's 39 hits
+       left 16 periods late. The errors run's spread episode at reload 255
+       failed the same way (lane 0 channel 11 in group 2689).
+     - serious
+     - The count now starts one watchdog reload, rounded up to periods,
+       and two periods before the group being sent, so a held head is never
+       ranked after a fresh one.
+     - errors run at depths 1 to 4 (``make head-depths``)
+   * - R17
+     - The specification said a chip seven periods ahead is ruled out and
+       also that the merge handles one, and its example of the breaker had
+       lane 9 among the period 1 heads and no crossing for lane 9's head.
+     - minor
+     - The Merge section now says that the bench revives a lane seven
+       periods ahead as a front-end fault, and the example gives lane 9's
+       tag and leaves it out of the other heads.
+     - burst run at depths 1 to 4, lane 9 relocked seven periods ahead

@@ -176,7 +176,10 @@ Configuration
      - core
      - watchdog reload value, in core cycles. Under 26 a live lane dies
        between its events, 23 to 25 cycles apart, and the merge may pass
-       its hits, so such values are not supported
+       its hits, so such values are not supported. Above 190 a stopped
+       lane can hold a hit more than 63 crossings behind the live lanes'
+       horizons, and that hit leaves 16 periods late without a count, so
+       such values are not supported either
    * - 14:10
      - ``group_offset``
      - 5

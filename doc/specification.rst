@@ -268,10 +268,8 @@ Each lane holds ``HEAD_DEPTH`` entries (channel and tag) in flip-flops, a
 first-in first-out buffer whose oldest entry is the lane's head. The depth
 is 3, chosen at the first synthesis as the depth that comes nearest the
 estimate of 31,000 placed cells (the run record Lane head depth gives the
-counts). Depths 2 and 4 pass every bench run as well. Depth 1 passes every
-run but burst, where a backlog left when a lane revives seven periods ahead
-spreads the heads past half the tag range and some hits leave 16 periods
-late without a count (run record Surviving mutants and the bench).
+counts). Depths 1, 2 and 4 pass every bench run as well (run record Lane
+head depth).
 
 The watchdog counter is reloaded with the ring's ``watchdog_reload`` (27 by
 default) by every word event at the input unit's synchronizer output, where
@@ -305,11 +303,29 @@ The popped hit (lane, channel, tag) is registered on its way to the packer.
 Comparison modulo 128 is an order only while the heads lie within half the
 tag range. Heads that spread wider (a lane far behind the others after a
 stall) can each be younger than another, and then no head is oldest. A
-register notes that case, and in the next cycle the merge pops the lowest
-lane's head without waiting for horizons. While no head is oldest, a newly
-arrived head cannot be older than all of them, so the registered condition
-is still true when the pop happens. The breaker pops at most every other
-cycle, and a forced pop whose group has closed is counted late.
+register notes that case, and in the next cycle the merge pops one head
+without waiting for horizons. While no head is oldest, a newly arrived head
+cannot be older than all of them, so the registered condition is still true
+when the pop happens, and the head chosen in the cycle before is still
+there. The breaker pops at most every other cycle, and a forced pop whose
+group has closed is counted late.
+
+The breaker takes the lowest lane among the heads of the oldest tag period.
+Periods are counted in time order from a start that lies before the group
+that the packer is sending by the periods of one watchdog reload, rounded
+up, and two more (4 periods at the default reload of 27 cycles, 10 at
+190). A stopped lane holds the merge for at most one reload, so no held
+head is older than that start, and the rest of the tag range is left to a
+lane whose count runs ahead. For example, at a reload of 80 cycles (6
+periods) with group 1 being sent, lanes 0 to 8 and 10 to 15 holding
+period 1 and 2 heads after a stall and lane 9 relocked seven periods ahead
+with its head at crossing 7 of period 9 (tag 79), no head is oldest. The
+count starts at period 11, so the period 1 heads leave first, in lane
+order, and lane 9's head last. Once the heads lie within half the tag range
+again the modulo order takes over. Taking the lowest lane whatever its tag
+would let lanes 0 to 8 pop their refilled heads again and again while the
+heads of lanes 10 to 15 fall more than 64 crossings behind. The start is
+registered from ``watchdog_reload``, so a new reload takes effect one cycle after the ring updates it.
 
 Two faults of the front end still defeat the modulo order. A head left more
 than 63 crossings behind the horizons reads as younger than every new head
@@ -318,7 +334,11 @@ is open again and no counter shows it. And two live lanes without heads
 whose horizons lie 64 crossings apart hold every head for as long as both
 stay so, since one of them is never past any tag. Both need a chip whose
 period count runs seven or more periods away from the others', which the
-common reset of the front end rules out. A core reset clears either.
+common reset of the front end rules out, and the first also follows from a
+stall longer than about 190 cycles, so larger ``watchdog_reload`` values
+are not supported (interface document). A core reset clears either. The
+bench still revives a lane seven periods ahead, as a front-end fault, to
+show that the breaker drains the backlog it leaves.
 
 Packer
 ~~~~~~
@@ -581,7 +601,8 @@ Time base and queues
    * - queue
      - 128 entries filled at one hit per word period
      - 128 word periods (25.5 us), against a stall of at most one watchdog
-       reload (27 cycles by default, 255 at most)
+       reload (27 cycles by default, 190 at most
+       supported)
    * - head buffer
      - one hit per lane per word period, refill in flight for 2 cycles
      - depth 3 built, depths 1 to 4 drain a backlog (see below), depth 1

@@ -602,7 +602,7 @@ def case_errors(rng):
     period = read(case, second + 60)
 
     # Three heads behind a long stall spread over more than half the tag range,
-    # so that each is younger than another and the merge must pop the lowest lane.
+    # so that each is younger than another and the merge must force its pops.
     period = write_config(case, period, Config(watchdog_reload=255))
     first = period + RING_SHIFT_PERIODS + 1
     following = read_at(case, first)

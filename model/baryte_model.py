@@ -735,7 +735,8 @@ class Model:
                 stalled.update(range(period - 1, last + 1))
 
                 # A stall this long lets the heads spread over half the tag range. The
-                # merge then pops the lowest lane first, so these groups lose their order.
+                # merge then forces its pops by tag period alone, so these groups lose
+                # their order.
                 if reload / 3.0 + 16 > 64:
                     unordered.update(range(period - 1, last + 1))
 

@@ -254,6 +254,7 @@ module baryte_core #(
     wire [3:0] hit_lane;
     wire [5:0] hit_channel;
     wire [6:0] hit_tag;
+    wire [3:0] send_group;
 
     baryte_merge u_merge (
         .clk           (core_clk),
@@ -267,6 +268,8 @@ module baryte_core #(
         .refill_horizon_valid (refill_horizon_valid),
         .refill_horizon_tag   (refill_horizon_tag),
         .live          (live),
+        .send_group    (send_group),
+        .watchdog_reload (watchdog_reload),
         .pop           (pop),
         .hit_valid     (hit_valid),
         .hit_lane      (hit_lane),
@@ -296,7 +299,8 @@ module baryte_core #(
         .late_hits         (late_hits),
         .excess_hits       (excess_hits),
         .window_errors     (window_errors),
-        .schedule_set      (schedule_set)
+        .schedule_set      (schedule_set),
+        .send_group        (send_group)
     );
 
     // Scan chains are stitched between scan_in and scan_out after placement.

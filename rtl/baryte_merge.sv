@@ -6,8 +6,8 @@
 // pairs are compared in parallel on the registered heads, and every horizon is
 // checked against every tag period in parallel, so each pop is a shallow AND and the
 // lane heads update in the same cycle. The popped hit is registered for the packer.
-// When the heads spread too far for any to be oldest, the lowest lane is popped
-// in the next cycle.
+// When the heads spread too far for any to be oldest, the head of the oldest period
+// counted from six periods before the group being sent is popped in the next cycle.
 module baryte_merge (
     input  wire           clk,
     input  wire           rst_n,
@@ -20,6 +20,8 @@ module baryte_merge (
     input  wire  [15:0]   refill_horizon_valid,
     input  wire  [111:0]  refill_horizon_tag,
     input  wire  [15:0]   live,
+    input  wire  [3:0]    send_group,
+    input  wire  [7:0]    watchdog_reload,
     output logic [15:0]   pop,
     output logic          hit_valid,
     output logic [3:0]    hit_lane,
@@ -132,21 +134,66 @@ module baryte_merge (
     end
 
     // Deadlock breaker. Modular order is not transitive once the heads spread over
-    // more than half the tag range, and then no valid head is oldest. We then pop the
-    // lowest valid lane in the next cycle without waiting for horizons. Registering
-    // the condition keeps it out of the pop loop. It is safe because the condition
+    // more than half the tag range, and then no valid head is oldest. We then pop one
+    // head in the next cycle without waiting for horizons. Registering the condition
+    // and the choice keeps them out of the pop loop. It is safe because the condition
     // holds while nothing pops, as an arriving head can never be older than every
-    // head of a set with no oldest. After a forced pop we look again for a cycle.
-    logic [LANES-1:0] lowest_valid;
+    // head of a set with no oldest, so the chosen head is still there. After a forced
+    // pop we look again for a cycle.
+    //
+    // The choice is the lowest lane of the oldest tag period present, counted from the
+    // packer's group being sent less the periods of one watchdog reload and two more.
+    // A hold by a stopped lane lasts at most one reload, so no held head is older, and
+    // the rest of the tag range is left to a lane whose count runs ahead.
+    logic [15:0]      period_present;
+    logic [3:0]       search_start;
+    logic [3:0]       oldest_period;
+    logic [LANES-1:0] choice;
+    logic [LANES-1:0] forced_choice;
     logic             no_oldest;
     logic             deadlock;
 
     always_comb begin
-        lowest_valid = '0;
-        for (int i = LANES - 1; i >= 0; i--) begin
+        period_present = '0;
+        for (int i = 0; i < LANES; i++) begin
             if (head_valid[i]) begin
-                lowest_valid = '0;
-                lowest_valid[i] = 1'b1;
+                period_present[tag[i][6:3]] = 1'b1;
+            end
+        end
+    end
+
+    logic [3:0]       late_periods;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_periods <= 4'd4;
+        end else begin
+            late_periods <= 4'd2;
+            for (int k = 0; k < 11; k++) begin
+                if (watchdog_reload > 8'(24 * k)) begin
+                    late_periods <= 4'(k + 3);
+                end
+            end
+        end
+    end
+
+    assign search_start = send_group - late_periods;
+
+    always_comb begin
+        oldest_period = search_start;
+        for (int k = 15; k >= 0; k--) begin
+            if (period_present[search_start + 4'(k)]) begin
+                oldest_period = search_start + 4'(k);
+            end
+        end
+    end
+
+    always_comb begin
+        choice = '0;
+        for (int i = LANES - 1; i >= 0; i--) begin
+            if (head_valid[i] && tag[i][6:3] == oldest_period) begin
+                choice = '0;
+                choice[i] = 1'b1;
             end
         end
     end
@@ -160,7 +207,7 @@ module baryte_merge (
     logic [LANES-1:0] select;
 
     assign winner = head_valid & oldest;
-    assign forced = lowest_valid & {LANES{deadlock}};
+    assign forced = forced_choice & {LANES{deadlock}};
     assign pop = (winner & horizon_ok) | forced;
     assign select = winner | forced;
 
@@ -182,6 +229,7 @@ module baryte_merge (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             deadlock <= 1'b0;
+            forced_choice <= '0;
             hit_valid <= 1'b0;
             hit_lane <= '0;
             hit_channel <= '0;
@@ -191,7 +239,10 @@ module baryte_merge (
                 else $error("more than one oldest head");
             assert (!deadlock || (winner == 16'd0 && head_valid != 16'd0))
                 else $error("a head is oldest in a forced pop");
+            assert ((forced & ~head_valid) == 16'd0)
+                else $error("a forced pop of an empty head");
             deadlock <= no_oldest && !deadlock;
+            forced_choice <= choice;
             hit_valid <= |pop;
             hit_lane <= winner_lane;
             hit_channel <= winner_channel;

@@ -25,7 +25,8 @@ module baryte_packer (
     output logic [7:0]  late_hits,
     output logic [7:0]  excess_hits,
     output logic [7:0]  window_errors,
-    output logic        schedule_set
+    output logic        schedule_set,
+    output wire  [3:0]  send_group
 );
 
     localparam int LANES = 16;
@@ -79,6 +80,7 @@ module baryte_packer (
     assign decide_slot1 = frame_phase == 2'd1 && running;
     assign group_end = decide_slot1 && frame_index == 3'd7;
     assign next_slot = {frame_index, decide_slot1};
+    assign send_group = active_group;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
