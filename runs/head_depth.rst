@@ -76,9 +76,15 @@ depth, RTL  workload latency resets   bist   masked burst  errors ring  phase ho
 2, after    pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
 3, after    pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
 4, after    pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
+1, forced   pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
+2, forced   pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
+3, forced   pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
+4, forced   pass     pass    pass     pass   pass   pass   pass   pass  pass  pass
 =========== ======== ======= ======== ====== ====== ====== ====== ===== ===== ========
 
 The rows before are the nine runs of the bench as it stood at RTL freeze.
+The rows forced are the RTL with the deadlock breaker of the section Forced
+pops by period, on the same bench.
 The rows after are the bench of this landing, whose burst and masked runs
 gained episodes (lone-lane backlogs, a full queue) and which has a tenth
 run, horizons. With the refill horizon, depth 1 passed all nine runs of the
@@ -86,8 +92,9 @@ earlier bench. The extended burst run fails at depth 1 with 4,188 errors
 from group 2962: a lane revived seven periods ahead of a backlog that depth
 1 drains more slowly than depth 3 spreads the heads past half the tag
 range, and some hits leave 16 periods late without a count. The cycle trace
-and cause are in the run record Surviving mutants and the bench. That is a
-listed miss, and the merge is not changed for it in this landing.
+and cause are in the run record Surviving mutants and the bench. The
+section Forced pops by period below gives the fix and the last row of the
+table.
 
 Cause at depth 1
 ~~~~~~~~~~~~~~~~
@@ -163,3 +170,42 @@ merge-probe PROBE_DEPTH=3``).
 
 Not covered: seed 1 alone at each depth, and the probe counts lane 0 of
 each group only for the queue fill.
+
+Forced pops by period
+~~~~~~~~~~~~~~~~~~~~~
+
+The extended burst run failed at depth 1 because the deadlock breaker
+popped the lowest valid lane whenever no head was oldest. Lanes 0 to 9
+refilled and were popped again, while lanes 10 and 12 to 15 fell more than
+64 crossings behind and then read as younger than every other head. The
+breaker now takes the lowest lane among the heads of the oldest tag period,
+with periods counted from the packer's group being sent less one watchdog
+reload in periods, rounded up, and two more (specification, Merge). A held
+head is then never ranked after a fresh one, and the lanes of one period
+leave together.
+
+A first version counted from a fixed six periods before the group being
+sent. It passed the burst run at every depth but failed the errors run at
+every depth with 2 errors:
+
+.. code-block:: text
+
+   ERROR at 537499.213 ns: group 2689 slot 0 holds lane 0 channel 11, not expected there
+   ERROR at 756451.210 ns: 2 hits lost but 1 counted as dropped
+
+That is the spread episode at a reload of 255 cycles. Lane 0's hit waited
+about eight periods behind the group being sent, so the fixed start ranked
+it last, the other two heads were forced out first, and lane 0's head was
+left more than 64 crossings behind. Counting from one reload before the
+group being sent ranks it first. With that start, ``make head-depths``
+passes all ten runs at depths 1, 2, 3 and 4 (40 of 40, seed 1).
+
+A review of the new rule with a harness of its own (design review R15 to
+R17) showed that a stall longer than about 190 cycles can leave a head more
+than 63 crossings behind the live horizons without any deadlock, so that it
+leaves 16 periods late without a count. The breaker does not cover that
+case, and reloads above 190 are no longer supported. In ``make place`` of
+this RTL the breaker cost about 900 synthesized cells (30,373 against
+29,446 in the clean build of the RTL before), and placement slack on
+``core_clk`` was +0.211 ns against +0.107 ns, since its choice is
+registered and stays off the pop loop.

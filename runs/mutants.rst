@@ -195,7 +195,9 @@ specification where it says that the packer counts a forced pop as late
 unless its group is still open (Merge), that at depth 1 a backlog drains
 (Sizes and margins, Time base and queues), and that depths 1, 2 and 4 pass
 all nine bench runs (Head buffers and watchdog). So the model keeps its
-expectation, and the depth 1 burst run stays a listed miss.
+expectation. The breaker now takes the lowest lane of the oldest tag period
+instead (run record Lane head depth, section Forced pops by period), and
+depth 1 passes the burst run.
 
 Full queue
 ----------
