@@ -75,9 +75,8 @@ marked open is not covered yet, and results are kept with the runs.
        the period after its last popped hit.
      - burst run at the built ``HEAD_DEPTH`` of 3 in sign-off's bench, and
        ``make head-depths``, every bench run with copies of the core at
-       depths 1 to 4 (run record Lane head depth). Depth 1 fails the burst
-       run, where a lane revived seven periods ahead of a backlog spreads
-       the heads past half the tag range (open)
+       depths 1 to 4 (run record Lane head depth), all ten runs passing
+       at every depth since the breaker forces pops by tag period (R16)
    * - DR6
      - An older-than matrix updated one lane a cycle compared four heads
        arriving together with stale empty heads, and put lane 0 (tag +5)

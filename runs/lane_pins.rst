@@ -46,6 +46,9 @@ delay (``lane_d[7:0]`` carry the scan-in), and the flops' D pins are still
 timed there, so the shift session adds four to six ``sg13g2_dlygate4sd3_1``
 cells to each pin path, 2.7 to 3.8 ns. With the flops at the pads those
 cells replace the wire, and the board's budget now depends on them rather
-than on placement. Giving the lane pins their board's minimum input delay
-in shift mode, or taking the D pins of the pin flops out of shift-mode
-hold, would remove them. That is not done yet.
+than on placement. The specification's shift-mode port budget lets every
+input change from 0 to 10 ns after the clock edge, so the minimum input
+delay stays at 0 and the delay cells stay with it. Taking the D pins of the
+pin flops out of shift-mode hold would remove them, but it needs a proof
+that scan_en never lets those D pins capture in shift, and that is not
+done.
