@@ -70,13 +70,20 @@ $(FLOW)/reports/density.lyrdb: $(FLOW)/final.gds
 	    echo "DENSITY FAIL: $$markers markers, see $(FLOW)/reports/density_failed.lyrdb"; exit 1; fi; \
 	echo "DENSITY PASS: no marker"
 
+# global and window densities beside the deck's limits, for the record
+$(FLOW)/reports/density_windows.txt: $(FLOW)/final.gds scripts/density_report.py
+	$(call run_stage,density_report,$(PYTHON_EXE) scripts/density_report.py --gds $(FLOW)/final.gds \
+	    --top baryte_chip --out $@)
+	@cat $@
+
 runs/route.png: $(FLOW)/final.odb scripts/route_image.py
 	$(PYTHON_EXE) scripts/route_image.py $(FLOW)/final.def $@ $(IMAGE_LEFS)
 
-.PHONY: cts route eco finish gds density
+.PHONY: cts route eco finish gds density density-report
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb $(ECO_REPORTS)
 finish: $(FLOW)/final.odb $(FINAL_REPORTS) runs/route.png
 gds: $(FLOW)/final.gds
 density: $(FLOW)/reports/density.lyrdb
+density-report: $(FLOW)/reports/density_windows.txt

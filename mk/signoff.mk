@@ -20,8 +20,8 @@ floorplan-final: $(FLOW)/reports/floorplan_final.txt
 # Each script stops make on its own failure; -k runs the rest before the verdict.
 # The netlist, scan and view targets read the final database as it stands and
 # never start a flow stage, so signoff builds the layout first.
-own-checks: gds finish density signal-layers floorplan-final four-state bist-sim ir-loads head-depths \
-    views views-check
+own-checks: gds finish density density-report signal-layers floorplan-final four-state bist-sim ir-loads \
+    head-depths views views-check
 	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb
 
 signoff:

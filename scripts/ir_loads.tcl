@@ -145,6 +145,13 @@ foreach {load vcd scope} $loads {
         set reference [expr {$net eq "VDD" ? $supply_volts : 0.0}]
         analyze_power_grid -net $net -voltage_file $out_dir/$load.$net.voltage.csv
         lassign [worst_drop $out_dir/$load.$net.voltage.csv $reference $loaded] drop where
+        set worst_inst [$block findInst [string map {\\ {}} $where]]
+        if {$worst_inst eq "NULL"} {
+            utl::error FLW 95 "$load $net: worst instance $where is not in the database"
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$worst_inst getLocation] x y
+        set where [format "%s at (%.1f, %.1f) um" $where [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         set drop_pct [expr {100.0 * $drop / $supply_volts}]
         set scaled_pct [expr {$load_factor * $drop_pct}]
         lappend results [list $load $net $total_mw $drop $drop_pct $scaled_pct $where]
