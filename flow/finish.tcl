@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] backend.tcl]
 set step $::env(FINISH_STEP)
 
 if {$step eq "fill"} {
-    open_stage $stage_dir/eco.odb
+    open_stage $stage_dir/eco_clocks.odb
     read_built_constraints
     set_frame_ports_aside
 

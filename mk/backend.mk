@@ -38,7 +38,12 @@ $(FLOW)/reports/eco_%.done: $(FLOW)/eco.odb
 	$(call run_stage,report_eco_$*,ECO_STEP=report MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/eco.tcl)
 	@touch $@
 
-$(FLOW)/final.odb: $(FLOW)/eco.odb $(call stamp,flow/finish.tcl $(BACKEND_TCL))
+# register clock pins that routing left on long clock wires
+$(FLOW)/eco_clocks.odb: $(FLOW)/eco.odb $(call stamp,flow/eco_clocks.tcl $(BACKEND_TCL) $(CONSTRAINTS)) \
+    $(STAMPS)/sdc.settings
+	$(call run_stage,eco_clocks,$(OPENROAD) flow/eco_clocks.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_clocks.odb $(call stamp,flow/finish.tcl $(BACKEND_TCL))
 	$(call run_stage,finish,FINISH_STEP=fill $(OPENROAD) flow/finish.tcl)
 
 $(FLOW)/reports/final_%.done: $(FLOW)/final.odb
