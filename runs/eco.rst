@@ -281,3 +281,43 @@ final reports, one mode and corner a session on the final extraction, read:
 against -0.130 and -0.113 ns in the first clean build. Func and bist read
 the same as before (setup +0.347 ns slow, hold +0.047 ns fast). Sign-off has
 not yet judged this layout: its whole run did not fit in the session.
+
+Register clock pins on long clock wires
+---------------------------------------
+
+The build of the period-ordered deadlock breaker (commit c4aa299, made in
+an empty folder) met setup and hold in every mode, but sign-off's clock
+item failed at the typical corner:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 183.16 ps (at most 150), u_core.g_input[7].u_input.u_sync_toggle.stage1$_DFF_PN0_/CLK; 2 of 5876 pins over
+
+Cause. The tree builder hung lane 7's first synchronizer stage on
+``clknet_7_2_0_core_clk_core_regs``, a net of the tree's seventh level
+whose other loads are six leaf buffers. The flop sits 260 um from that
+net's ``sg13g2_buf_8``, at the far end of its wire. The clock stage buffers
+every register clock pin over 0.14 ns at the slow corner, but on placement
+estimates, which read this pin under that bound. The other pin was lane 8's
+``pin_sample[1]`` on a level-5 net of the ``xing_clk`` tree.
+
+Fix. A last ECO session, ``eco_clocks`` (flow/eco_clocks.tcl), reads the
+hold session's database with its nominal extraction and the typical
+Liberty, puts a ``sg13g2_buf_4`` beside every register clock pin over
+140 ps, legalizes the new cells with every other cell locked, and routes
+only the nets it split. It is a session of its own after the others, so
+that their databases stand. On a copy of that build's ECO database:
+
+.. code-block:: text
+
+   [INFO FLW-0100] u_core.g_input[7].u_input.u_sync_toggle.stage1$_DFF_PN0_/CLK: 185.1 ps on clknet_7_2_0_core_clk_core_regs
+   [INFO FLW-0100] u_core.g_input[8].u_input.pin_sample[1]$_DFF_PN0_/CLK: 172.1 ps on clknet_5_5_0_u_core.g_input[0].u_input.xing_clk
+   [INFO FLW-0101] 2 register clock pins over 140 ps at the typical corner buffered
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The session took 8 min 40 s, nearly all of it in the detailed router's
+first passes. The buffer adds about one cell delay to the two flops' clock.
+The first is a synchronizer's first stage, and the second a lane pin flop
+whose input keeps over 8 ns of setup slack, so neither path is near its
+limit.

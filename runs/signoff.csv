@@ -3,17 +3,17 @@ baryte_chip,bench_hits_per_crossing,2
 baryte_chip,bench_latency_crossings,6.9
 baryte_chip,bench_steady_end_ns,52118.3
 baryte_chip,bench_steady_start_ns,8206.1
-baryte_chip,cell_area_um2,690673
+baryte_chip,cell_area_um2,702730
 baryte_chip,core_area_um2,2.89279e+06
 baryte_chip,die_area_um2,5.67011e+06
 baryte_chip,excepted_endpoints,4790
 baryte_chip,exceptions,26
-baryte_chip,hold_slack_ns,-0.120414
+baryte_chip,hold_slack_ns,0.082017
 baryte_chip,max_delays_ns,133.267
 baryte_chip,multicycles,5
 baryte_chip,period_ns,8.3167
-baryte_chip,power_mw,74.9363
-baryte_chip,setup_slack_ns,0.059979
-baryte_chip,synth_cells,29422
-baryte_chip,timed_endpoints,48825
-baryte_chip,wire_length_um,2.14893e+06
+baryte_chip,power_mw,75.0765
+baryte_chip,setup_slack_ns,0.229551
+baryte_chip,synth_cells,30349
+baryte_chip,timed_endpoints,48985
+baryte_chip,wire_length_um,2.24519e+06
