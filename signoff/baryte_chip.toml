@@ -131,7 +131,7 @@ build = "openroad -no_init -exit tests/cases/faults/scan_chain_cut.tcl"
 command = "make scan-sim SCAN_DB=build/flow/final.odb"
 says = "SCAN SHIFT FAIL"
 release = true
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/final.odb"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb"]
 
 [[fault]]
 patch = "tests/cases/faults/four_state_frame_clock.patch"
@@ -158,14 +158,14 @@ build = "cp build/flow/final_cells.gds build/flow/final.gds"
 command = "make density"
 says = "DENSITY FAIL"
 release = true
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/final.odb", "build/flow/final_cells.gds", "build/flow/final.gds"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final_cells.gds", "build/flow/final.gds"]
 
 [[fault]]
 name = "signal_layer_top"
 build = "python3 tests/cases/faults/signal_layer_top.py && touch build/flow/final.odb"
 command = "make signal-layers"
 says = "signal segments above Metal5"
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/final.odb", "build/flow/final.def"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final.def"]
 
 [[fault]]
 name = "floorplan_pad_swap"
@@ -180,39 +180,47 @@ command = "make head-depths"
 says = "BENCH FAIL"
 release = true
 
-# The view read-backs, each on a damaged view
+# The view read-backs, each on a damaged view. A copy of a build over 3 GB
+# lacks its large files unless they are listed, and make would then write the
+# missing views again over the damaged one.
 [[fault]]
 name = "view_gds_truncated"
 build = "truncate -s 1000000 build/views/baryte_chip.gds"
 command = "make views-check"
 says = "VIEW FAIL gds"
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_lef_truncated"
 build = "truncate -s 5000 build/views/baryte_chip.lef"
 command = "make views-check"
 says = "VIEW FAIL lef"
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_liberty_truncated"
 build = "truncate -s 20000 build/views/baryte_chip_func_slow.lib"
 command = "make views-check"
 says = "VIEW FAIL liberty"
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_netlist_truncated"
 build = "truncate -s 4000000 build/views/baryte_chip.v"
 command = "make views-check"
 says = "VIEW FAIL netlist"
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_spef_truncated"
 build = "truncate -s 20000000 build/views/baryte_chip_max.spef"
 command = "make views-check"
 says = "VIEW FAIL spef"
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_sdc_port"
 build = "sed -i 's/get_ports lane_d\\*/get_ports lane_data*/' build/views/baryte_chip_func.sdc"
 command = "make views-check"
 says = "VIEW FAIL sdc"
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
