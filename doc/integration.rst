@@ -197,10 +197,9 @@ Power and board loads
 ---------------------
 
 The core draws more in BIST than in function. The figures below are of the
-previous layout (the third whole sign-off run, layout of commit c9128ae, in
-the run table of Runs), with activity from the netlist simulations of that
-layout, at the typical corner and without the pads. They will be taken
-again from the final build.
+release build (layout of commit 231d63f), with activity from the netlist
+simulations of that layout, at the typical corner and without the pads
+(``make ir-loads``, run record Hand-off figures of the release build).
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +209,12 @@ again from the final build.
      - static IR drop at 1.25 times the load
      - source
    * - full-rate hits on every lane, nothing suppressed
-     - 40.1 mW
-     - 0.64% VDD, 0.52% VSS
+     - 41.1 mW
+     - 0.63% VDD, 0.52% VSS
      - ``make ir-loads``
    * - BIST on all eight macros at once
-     - 69.8 mW (73.8 mW with the pads, sign-off power)
-     - 0.85% VDD, 0.67% VSS, against the limit of 2%
+     - 70.8 mW (75.1 mW with the pads, sign-off power)
+     - 0.86% VDD, 0.67% VSS, against the limit of 2%
      - ``make ir-loads``, sign-off power
 
 The timing of the die assumes these board conditions at its pins:
@@ -327,51 +326,51 @@ clock at a time.
    * - 0
      - ``lane_d[0]``
      - ``frame_d[0]``
-     - ``ring_clk``
-     - 502
+     - ``xing_clk``
+     - 808
    * - 1
      - ``lane_d[1]``
      - ``frame_d[1]``
      - ``core_clk``
-     - 722
+     - 742
    * - 2
      - ``lane_d[2]``
      - ``frame_d[2]``
-     - ``xing_clk``
-     - 808
+     - ``core_clk``
+     - 742
    * - 3
      - ``lane_d[3]``
      - ``frame_d[3]``
-     - ``core_clk``
-     - 723
+     - ``ring_clk``
+     - 502
    * - 4
      - ``lane_d[4]``
      - ``frame_d[4]``
      - ``core_clk``
-     - 723
+     - 742
    * - 5
      - ``lane_d[5]``
      - ``frame_d[5]``
      - ``core_clk``
-     - 723
+     - 742
    * - 6
      - ``lane_d[6]``
      - ``frame_d[6]``
      - ``core_clk``
-     - 722
+     - 742
    * - 7
      - ``lane_d[7]``
      - ``frame_d[7]``
      - ``core_clk``
-     - 723
+     - 742
 
-The chains hold 5,646 flip-flops. The 114 first stages of the synchronizers
+The chains hold 5,762 flip-flops. The 114 first stages of the synchronizers
 are left out. A bit shifted into a chain appears on its scan out after as
 many shift cycles as the chain has flip-flops, so a full load takes 808
 cycles (40.4 us). ``make scan-sim`` shifts a pattern through every chain of
-the final netlist for 888 cycles and expects every bit out intact (the
-lengths above are those of the previous layout, and the run prints them for
-each build).
+the final netlist for 888 cycles and expects every bit out intact. The
+lengths above are those of the release build, and the stitching step
+prints them for each build, since they follow placement.
 
 BIST
 ~~~~

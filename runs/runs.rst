@@ -151,6 +151,41 @@ The records named in the last column give the cause and the fix.
      - 0
      - 690,673 (sign-off)
      - Timing ECO on the routed database (scan-in hold on extracted parasitics). SIGNOFF FAIL on the shift-mode hold items alone (runs/signoff.txt)
+   * - build of the period-ordered breaker
+     - commit c4aa299: deadlock breaker by tag period, built by make alone
+       into an empty folder
+     - placement
+     - +0.211 (core_clk)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - Lane head depth
+   * - 
+     - same build
+     - GDS with seal ring and fill, ``signoff run --only`` on the figure
+       checks
+     - +0.232 (sign-off, all modes)
+     - 0
+     - +0.082 (sign-off, all modes)
+     - 0
+     - 0
+     - 702,700 (sign-off)
+     - Timing ECO on the routed database (register clock pins on long clock
+       wires): clocks failed at two register clock pins, 183 ps against 150
+       at the typical corner, so the whole run was stopped
+   * - release build
+     - same folder, ``make signoff`` again at 231d63f: the ECO session
+       ``eco_clocks`` added, later stages rebuilt by make
+     - GDS with seal ring and fill, whole ``signoff run`` and ``--release``
+     - +0.230 (sign-off, all modes)
+     - 0
+     - +0.082 (sign-off, all modes)
+     - 0
+     - 0
+     - 702,730 (sign-off)
+     - Timing ECO on the routed database; runs/signoff.txt
 
 Placement timing at the frozen outline
 --------------------------------------
@@ -200,3 +235,32 @@ shift   typical       +7.006        0             -0.096        -0.096
 shift   fast          +7.461        0             -0.078        -0.078
 ======= ============= ============= ============= ============= =============
 
+Release build by mode and corner
+--------------------------------
+
+Worst slack in ns from ``signoff run --release`` on the release build
+(layout of 231d63f, runs/signoff.txt), with sign-off's own extraction and
+12% more and less capacitance at the slow and fast corners. The total
+negative slack is 0 everywhere, since every worst slack is positive.
+
+======= ============= ============= ============= ============= =============
+mode    corner        setup WNS     setup TNS     hold WNS      hold TNS
+======= ============= ============= ============= ============= =============
+func    slow          +0.230        0             +0.220        0
+func    typical       +2.630        0             +0.134        0
+func    fast          +3.003        0             +0.082        0
+bist    slow          +0.230        0             +0.220        0
+bist    typical       +2.630        0             +0.134        0
+bist    fast          +3.003        0             +0.082        0
+shift   slow          +6.114        0             +0.220        0
+shift   typical       +6.990        0             +0.134        0
+shift   fast          +7.452        0             +0.082        0
+======= ============= ============= ============= ============= =============
+
+The worst setup path runs from a lane head's valid flag
+(``g_head[5].u_head.entry_valid[0]``) through the merge's oldest select
+to another lane's popped period (``g_head[0].u_head.popped_period[2]``).
+The worst hold path is a rate monitor's address pipeline
+(``stage1_address`` to ``stage2_address``). Against the first clean build,
+setup gained 0.170 ns and shift-mode hold went from -0.120 to +0.220 ns
+at the slow corner.
