@@ -65,19 +65,19 @@ $(FLOW)/final.gds: $(FLOW)/final_cells.gds $(FLOW)/sealring.gds $(call stamp,scr
 	$(call run_stage,fill,$(PYTHON_EXE) scripts/fill_gds.py --in $(FLOW)/final_cells.gds \
 	    --seal $(FLOW)/sealring.gds --top baryte_chip --out $@)
 
-# the kit's density deck on the filled GDS
+# the kit's density deck on the filled GDS of either release
 # The deck exits 0 whatever it finds, so its markers are counted here.
-$(FLOW)/reports/density.lyrdb: $(FLOW)/final.gds
-	$(call run_stage,density,$(KLAYOUT) -b -r $(KIT_TECH)/tech/drc/rule_decks/density.drc \
-	    -rd input=$(abspath $(FLOW)/final.gds) -rd topcell=baryte_chip -rd report=$(abspath $@) -rd threads=4)
+%/reports/density.lyrdb: %/final.gds
+	$(call run_stage,density_$(notdir $*),$(KLAYOUT) -b -r $(KIT_TECH)/tech/drc/rule_decks/density.drc \
+	    -rd input=$(abspath $*/final.gds) -rd topcell=baryte_chip -rd report=$(abspath $@) -rd threads=4)
 	@markers=$$(grep -c "<item>" $@); \
-	if [ $$markers -ne 0 ]; then cp $@ $(FLOW)/reports/density_failed.lyrdb; \
-	    echo "DENSITY FAIL: $$markers markers, see $(FLOW)/reports/density_failed.lyrdb"; exit 1; fi; \
+	if [ $$markers -ne 0 ]; then cp $@ $*/reports/density_failed.lyrdb; \
+	    echo "DENSITY FAIL: $$markers markers, see $*/reports/density_failed.lyrdb"; exit 1; fi; \
 	echo "DENSITY PASS: no marker"
 
 # global and window densities beside the deck's limits, for the record
-$(FLOW)/reports/density_windows.txt: $(FLOW)/final.gds scripts/density_report.py
-	$(call run_stage,density_report,$(PYTHON_EXE) scripts/density_report.py --gds $(FLOW)/final.gds \
+%/reports/density_windows.txt: %/final.gds scripts/density_report.py
+	$(call run_stage,density_report_$(notdir $*),$(PYTHON_EXE) scripts/density_report.py --gds $*/final.gds \
 	    --top baryte_chip --out $@)
 	@cat $@
 
@@ -90,5 +90,5 @@ route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb $(ECO_REPORTS)
 finish: $(FLOW)/final.odb $(FINAL_REPORTS) runs/route.png
 gds: $(FLOW)/final.gds
-density: $(FLOW)/reports/density.lyrdb
-density-report: $(FLOW)/reports/density_windows.txt
+density: $(LAYOUT)/reports/density.lyrdb
+density-report: $(LAYOUT)/reports/density_windows.txt

@@ -1,6 +1,5 @@
 # four-state RTL run, BIST on the routed netlist, static IR at both loads
 
-OWN := build/own
 OWN_STAMPS := $(OWN)/stamps
 OWN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
@@ -35,11 +34,12 @@ endef
 # four-state RTL run
 FOUR_STATE := $(OWN)/four_state
 
-$(FOUR_STATE)/passed: $(call own_stamp,tb/own/four_state_tb.sv $(RTL_FILES) $(SRAM_CORE_MODEL)) $(OWN_STAMPS)/models.settings
+$(FOUR_STATE)/passed: $(call own_stamp,tb/own/four_state_tb.sv $(SRC_RTL_FILES) $(SRAM_CORE_MODEL)) $(OWN_STAMPS)/models.settings \
+    $(SRC_READY)
 	@rm -f $@
 	@mkdir -p $(FOUR_STATE)
 	$(call own_stage,four_state_compile,$(IVERILOG) -g2012 -gsupported-assertions -DFUNCTIONAL -s four_state_tb \
-	    -o $(FOUR_STATE)/four_state.vvp tb/own/four_state_tb.sv $(RTL_FILES) $(OWN_MODELS) $(SRAM_CORE_MODEL))
+	    -o $(FOUR_STATE)/four_state.vvp tb/own/four_state_tb.sv $(SRC_RTL_FILES) $(OWN_MODELS) $(SRAM_CORE_MODEL))
 	$(call own_stage,four_state,(cd $(FOUR_STATE) && $(VVP) -n four_state.vvp))
 	@grep "^FAIL\|^ERROR\|^ring\|^BIST\|^FOUR STATE" $(OWN)/logs/four_state.log
 	@! grep -q "^FAIL\|^ERROR\|Assertion\|assert" $(OWN)/logs/four_state.log
@@ -50,7 +50,7 @@ $(FOUR_STATE)/passed: $(call own_stamp,tb/own/four_state_tb.sv $(RTL_FILES) $(SR
 # SIM_DB selects the database, such as an older routed one. It is read as it
 # stands and never built from here, so these targets start no flow stage, and
 # its path and checksum stand in the settings stamp.
-SIM_DB ?= $(FLOW)/final.odb
+SIM_DB ?= $(LAYOUT)/final.odb
 SIM_NETLIST := $(OWN)/netlist
 
 $(OWN_STAMPS)/sim_db.settings: FORCE
@@ -86,15 +86,15 @@ IR_DIR := $(OWN)/ir
 IR_WORKLOAD_FROM_NS ?= 12000
 IR_WORKLOAD_TO_NS ?= 20000
 
-$(SIM_NETLIST)/workload.vvp: $(SIM_NETLIST)/netlist.v $(call own_stamp,tb/baryte_tb.sv tb/own/activity_window.sv $(SRAM_CORE_MODEL)) \
-    $(OWN_STAMPS)/models.settings
+$(SIM_NETLIST)/workload.vvp: $(SIM_NETLIST)/netlist.v $(call own_stamp,$(SRC)/tb/baryte_tb.sv tb/own/activity_window.sv \
+    $(SRAM_CORE_MODEL)) $(OWN_STAMPS)/models.settings $(SRC_READY)
 	$(call own_stage,workload_compile,$(IVERILOG) -g2012 -gspecify -DFUNCTIONAL -s baryte_tb -s activity_window -o $@ \
-	    tb/baryte_tb.sv tb/own/activity_window.sv $(SIM_NETLIST)/netlist.v $(OWN_MODELS) $(SRAM_CORE_MODEL))
+	    $(SRC)/tb/baryte_tb.sv tb/own/activity_window.sv $(SIM_NETLIST)/netlist.v $(OWN_MODELS) $(SRAM_CORE_MODEL))
 
-$(IR_DIR)/workload.vcd: $(SIM_NETLIST)/workload.vvp $(wildcard tests/cases/workload.*)
+$(IR_DIR)/workload.vcd: $(SIM_NETLIST)/workload.vvp $(wildcard $(SRC)/tests/cases/workload.*)
 	@mkdir -p $(IR_DIR)
 	$(call own_stage,workload_activity,(cd $(SIM_NETLIST) && $(VVP) -n workload.vvp +test=workload \
-	    +cases=$(abspath tests/cases) +vcd=$(abspath $@) +from_ns=$(IR_WORKLOAD_FROM_NS) +to_ns=$(IR_WORKLOAD_TO_NS)))
+	    +cases=$(abspath $(SRC)/tests/cases) +vcd=$(abspath $@) +from_ns=$(IR_WORKLOAD_FROM_NS) +to_ns=$(IR_WORKLOAD_TO_NS)))
 	@grep "^ACTIVITY" $(OWN)/logs/workload_activity.log
 	@! grep -q "^SDF\|^ACTIVITY FAIL" $(OWN)/logs/workload_activity.log
 	@grep -q "^ACTIVITY WINDOW" $(OWN)/logs/workload_activity.log
@@ -128,24 +128,26 @@ ir-loads: $(IR_DIR)/passed
 # run of the bench at each depth with Verilator.
 VERILATOR ?= verilator
 HEAD_DEPTHS := 1 2 3 4
-BENCH_TESTS := workload latency resets bist masked burst errors ring phase horizons
+BENCH_TESTS := $(shell $(PYTHON) -c 'import json, re; print(" ".join(re.search(r"test=(\w+)", run).group(1) \
+    for run in json.load(open("$(SRC_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_MODELS := tb/own/pad_models.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_CORE_MODEL)
-DEPTH_RTL = $(filter-out rtl/baryte_core.sv,$(RTL_FILES)) $(OWN)/head_depth_$(1)/baryte_core.sv
+DEPTH_RTL = $(filter-out %/baryte_core.sv,$(SRC_RTL_FILES)) $(OWN)/head_depth_$(1)/baryte_core.sv
 
-$(OWN)/head_depth_%/passed: $(call own_stamp,tb/baryte_tb.sv tb/own/pad_models.sv mk/own.mk $(RTL_FILES) $(SRAM_CORE_MODEL) \
-    $(wildcard tests/cases/*.stim tests/cases/*.expect tests/cases/*.script)) $(OWN_STAMPS)/models.settings
+$(OWN)/head_depth_%/passed: $(call own_stamp,$(SRC)/tb/baryte_tb.sv tb/own/pad_models.sv mk/own.mk $(SRC_RTL_FILES) \
+    $(SRAM_CORE_MODEL) $(wildcard tests/cases/*.stim tests/cases/*.expect tests/cases/*.script)) \
+    $(OWN_STAMPS)/models.settings $(SRC_READY)
 	@rm -f $@
 	@mkdir -p $(OWN)/head_depth_$*
-	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$*/' rtl/baryte_core.sv > $(OWN)/head_depth_$*/baryte_core.sv
-	@test "$$(diff rtl/baryte_core.sv $(OWN)/head_depth_$*/baryte_core.sv | grep -c '^[<>]')" = $(if $(filter 3,$*),0,2)
+	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$*/' $(SRC)/rtl/baryte_core.sv > $(OWN)/head_depth_$*/baryte_core.sv
+	@test "$$(diff $(SRC)/rtl/baryte_core.sv $(OWN)/head_depth_$*/baryte_core.sv | grep -c '^[<>]')" = $(if $(filter 3,$*),0,2)
 	@grep -q "^    parameter int HEAD_DEPTH = $*$$" $(OWN)/head_depth_$*/baryte_core.sv
 	$(call own_stage,head_depth_$*_build,$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
 	    --Mdir $(OWN)/head_depth_$*/obj --binary --top-module baryte_tb -o bench --x-initial unique --x-assign unique \
-	    -j 4 -Itb -Irtl $(BENCH_MODELS) $(call DEPTH_RTL,$*) tb/baryte_tb.sv)
+	    -j 4 -I$(SRC)/tb -I$(SRC)/rtl $(BENCH_MODELS) $(call DEPTH_RTL,$*) $(SRC)/tb/baryte_tb.sv)
 	@for test in $(BENCH_TESTS); do \
-	    $(OWN)/head_depth_$*/obj/bench +verilator+seed+1 +test=$$test +period_ns=8.3167 \
+	    $(OWN)/head_depth_$*/obj/bench +verilator+seed+1 +test=$$test +cases=$(SRC)/tests/cases +period_ns=8.3167 \
 	        > $(OWN)/logs/head_depth_$*_$$test.log 2>&1; \
 	    echo "HEAD_DEPTH $* $$test: $$(grep -m1 '^BENCH ' $(OWN)/logs/head_depth_$*_$$test.log || echo 'no verdict')"; \
 	done | tee $(OWN)/head_depth_$*/verdicts.txt
@@ -164,14 +166,15 @@ PROBE_DIR := $(OWN)/merge_probe_$(PROBE_DEPTH)
 .PHONY: merge-probe
 merge-probe:
 	@mkdir -p $(PROBE_DIR) $(OWN)/logs
-	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$(PROBE_DEPTH)/' rtl/baryte_core.sv > $(PROBE_DIR)/baryte_core.sv
+	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$(PROBE_DEPTH)/' $(SRC)/rtl/baryte_core.sv > $(PROBE_DIR)/baryte_core.sv
 	$(call own_stage,merge_probe_build,$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
 	    --Mdir $(PROBE_DIR)/obj --binary --top-module baryte_tb -o bench --x-initial unique --x-assign unique \
-	    -j 4 -Itb -Irtl $(BENCH_MODELS) $(filter-out rtl/baryte_core.sv,$(RTL_FILES)) $(PROBE_DIR)/baryte_core.sv \
-	    tb/baryte_tb.sv tb/own/merge_probe.sv)
+	    -j 4 -I$(SRC)/tb -I$(SRC)/rtl $(BENCH_MODELS) $(filter-out %/baryte_core.sv,$(SRC_RTL_FILES)) \
+	    $(PROBE_DIR)/baryte_core.sv $(SRC)/tb/baryte_tb.sv tb/own/merge_probe.sv)
 	@for test in burst errors; do \
-	    $(PROBE_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=8.3167 > $(PROBE_DIR)/$$test.log 2>&1; \
+	    $(PROBE_DIR)/obj/bench +verilator+seed+1 +test=$$test +cases=$(SRC)/tests/cases +period_ns=8.3167 \
+	        > $(PROBE_DIR)/$$test.log 2>&1; \
 	    echo "$$test: $$(tail -1 $(PROBE_DIR)/$$test.log)"; \
 	    grep '^PROBE' $(PROBE_DIR)/$$test.log; \
 	done

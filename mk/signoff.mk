@@ -3,29 +3,29 @@
 
 # signal wiring on Metal1 to Metal5, which stands in for sign-off's top-layer
 # item while that item counts the bond pads
-$(FLOW)/reports/signal_layers.txt: $(FLOW)/final.odb scripts/check_signal_layers.py
-	$(PYTHON) scripts/check_signal_layers.py $(FLOW)/final.def | tee $@.new
+$(LAYOUT)/reports/signal_layers.txt: $(LAYOUT)/final.odb scripts/check_signal_layers.py
+	$(PYTHON) scripts/check_signal_layers.py $(LAYOUT)/final.def | tee $@.new
 	@mv $@.new $@
 
 # floorplan, lane pin flops and scan on the final database
-$(FLOW)/reports/floorplan_final.txt: $(FLOW)/final.odb scripts/check_floorplan.tcl flow/config.tcl
+$(LAYOUT)/reports/floorplan_final.txt: $(LAYOUT)/final.odb scripts/check_floorplan.tcl flow/config.tcl
 	CHECK_DB=$< CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl > $@.new
 	@mv $@.new $@
 	@tail -1 $@
 
 .PHONY: signal-layers floorplan-final own-checks signoff
-signal-layers: $(FLOW)/reports/signal_layers.txt
-floorplan-final: $(FLOW)/reports/floorplan_final.txt
+signal-layers: $(LAYOUT)/reports/signal_layers.txt
+floorplan-final: $(LAYOUT)/reports/floorplan_final.txt
 
 # Each script stops make on its own failure; -k runs the rest before the verdict.
 # The netlist, scan and view targets read the final database as it stands and
 # never start a flow stage, so signoff builds the layout first.
-own-checks: gds finish density density-report signal-layers floorplan-final four-state bist-sim ir-loads \
+own-checks: $(LAYOUT_TARGETS) density density-report signal-layers floorplan-final four-state bist-sim ir-loads \
     head-depths views views-check
-	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb
+	$(MAKE) scan-sim SCAN_DB=$(LAYOUT)/final.odb
 
 signoff:
-	$(MAKE) gds finish; layout=$$?; \
+	$(MAKE) $(LAYOUT_TARGETS); layout=$$?; \
 	$(MAKE) -k own-checks; status=$$?; \
-	signoff run signoff/baryte_chip.toml; verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
 	exit $$(( layout || status || verdict ))

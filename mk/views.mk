@@ -1,6 +1,5 @@
 # hand-off views of the final layout, and their read-back
 
-VIEWS := build/views
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECKS := $(VIEWS)/checks
@@ -21,8 +20,8 @@ CORNER_min := fast
 # with paths relative to the checkout, so that a copy of it builds nothing new.
 $(VIEW_STAMPS)/%.built: FORCE
 	@mkdir -p $(VIEW_STAMPS)
-	@test -f $(FLOW)/$* || { echo "no $(FLOW)/$*: run make gds first"; exit 1; }
-	@echo "$(FLOW)/$* $$(md5sum < $(FLOW)/$*)" > $@.new
+	@test -f $(LAYOUT)/$* || { echo "no $(LAYOUT)/$*: build the layout first"; exit 1; }
+	@echo "$(LAYOUT)/$* $$(md5sum < $(LAYOUT)/$*)" > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEW_STAMPS)/%.md5: % FORCE
@@ -42,12 +41,12 @@ define view_stage
 	exit $$status
 endef
 
-VIEW_TCL = VIEW_DIR=$(VIEWS) VIEW_DB=$(FLOW)/final.odb $(OPENROAD) scripts/views.tcl
+VIEW_TCL = VIEW_DIR=$(VIEWS) VIEW_DB=$(LAYOUT)/final.odb $(OPENROAD) scripts/views.tcl
 
 # GDS with seal ring and fill, the one that sign-off judges
 $(VIEWS)/$(DESIGN).gds: $(VIEW_STAMPS)/final.gds.built
 	@mkdir -p $(VIEWS)
-	cp $(FLOW)/final.gds $@
+	cp $(LAYOUT)/final.gds $@
 
 # abstract, netlists and pinout
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN)_pinout.csv &: \
@@ -56,7 +55,7 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/
 
 $(VIEWS)/$(DESIGN)_synth.v: $(VIEW_STAMPS)/synth.v.built
 	@mkdir -p $(VIEWS)
-	cp $(FLOW)/synth.v $@
+	cp $(LAYOUT)/synth.v $@
 
 # SPEF of each of the kit's RC corners
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_STAMPS)/final.odb.built $(VIEW_SCRIPTS)
@@ -114,7 +113,7 @@ $(VIEW_CHECKS)/spef_%.passed: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scr
 	$(call view_check,spef_$*,CHECK_VIEW=spef CHECK_FILE=$< CHECK_NETLIST=$(VIEWS)/$(DESIGN).v CHECK_CORNER=$(CORNER_$*) $(CHECK_VIEW_TCL))
 
 $(VIEW_CHECKS)/sdc_%.passed: $(VIEWS)/$(DESIGN)_%.sdc scripts/check_views.tcl scripts/view_corners.tcl $(VIEW_STAMPS)/final.odb.built
-	$(call view_check,sdc_$*,CHECK_VIEW=sdc CHECK_FILE=$< CHECK_DB=$(FLOW)/final.odb $(CHECK_VIEW_TCL))
+	$(call view_check,sdc_$*,CHECK_VIEW=sdc CHECK_FILE=$< CHECK_DB=$(LAYOUT)/final.odb $(CHECK_VIEW_TCL))
 
 # The parasitics are read back ahead of the timing models built on them.
 VIEW_READS := gds lef netlist netlist_power netlist_synth $(foreach rc,$(VIEW_RCS),spef_$(rc)) \

@@ -128,34 +128,34 @@ built = "build/views/baryte_chip_pinout.csv"
 [[fault]]
 name = "scan_chain_cut"
 build = "openroad -no_init -exit tests/cases/faults/scan_chain_cut.tcl"
-command = "make scan-sim SCAN_DB=build/flow/final.odb"
+command = "make scan-sim SCAN_DB=build/flow/final.odb RELEASE=1.0"
 says = "SCAN SHIFT FAIL"
 release = true
 needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb"]
 
 [[fault]]
 patch = "tests/cases/faults/four_state_frame_clock.patch"
-command = "make four-state"
+command = "make four-state RELEASE=1.0"
 says = "FOUR STATE FAIL"
 
 [[fault]]
 name = "bist_stuck_bit"
 build = "openroad -no_init -exit tests/cases/faults/bist_stuck_bit.tcl"
-command = "make bist-sim"
+command = "make bist-sim RELEASE=1.0"
 says = "BIST NETLIST FAIL"
 release = true
 
 [[fault]]
 name = "ir_weak_grid"
 build = "openroad -no_init -exit tests/cases/faults/ir_weak_grid.tcl"
-command = "make ir-loads"
+command = "make ir-loads RELEASE=1.0"
 says = "IR LOADS FAIL"
 release = true
 
 [[fault]]
 name = "density_no_fill"
 build = "cp build/flow/final_cells.gds build/flow/final.gds"
-command = "make density"
+command = "make density RELEASE=1.0"
 says = "DENSITY FAIL"
 release = true
 needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final_cells.gds", "build/flow/final.gds"]
@@ -163,20 +163,20 @@ needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb",
 [[fault]]
 name = "signal_layer_top"
 build = "python3 tests/cases/faults/signal_layer_top.py && touch build/flow/final.odb"
-command = "make signal-layers"
+command = "make signal-layers RELEASE=1.0"
 says = "signal segments above Metal5"
 needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final.def"]
 
 [[fault]]
 name = "floorplan_pad_swap"
 build = "openroad -no_init -exit tests/cases/faults/floorplan_pad_swap.tcl"
-command = "make check"
+command = "make check RELEASE=1.0"
 says = "pads are out of order"
 needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb"]
 
 [[fault]]
 patch = "tests/cases/faults/head_depth_free_count.patch"
-command = "make head-depths"
+command = "make head-depths RELEASE=1.0"
 says = "BENCH FAIL"
 release = true
 
@@ -186,41 +186,41 @@ release = true
 [[fault]]
 name = "view_gds_truncated"
 build = "truncate -s 1000000 build/views/baryte_chip.gds"
-command = "make views-check"
+command = "make views-check RELEASE=1.0"
 says = "VIEW FAIL gds"
 needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_lef_truncated"
 build = "truncate -s 5000 build/views/baryte_chip.lef"
-command = "make views-check"
+command = "make views-check RELEASE=1.0"
 says = "VIEW FAIL lef"
 needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_liberty_truncated"
 build = "truncate -s 20000 build/views/baryte_chip_func_slow.lib"
-command = "make views-check"
+command = "make views-check RELEASE=1.0"
 says = "VIEW FAIL liberty"
 needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_netlist_truncated"
 build = "truncate -s 4000000 build/views/baryte_chip.v"
-command = "make views-check"
+command = "make views-check RELEASE=1.0"
 says = "VIEW FAIL netlist"
 needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_spef_truncated"
 build = "truncate -s 20000000 build/views/baryte_chip_max.spef"
-command = "make views-check"
+command = "make views-check RELEASE=1.0"
 says = "VIEW FAIL spef"
 needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_sdc_port"
 build = "sed -i 's/get_ports lane_d\\*/get_ports lane_data*/' build/views/baryte_chip_func.sdc"
-command = "make views-check"
+command = "make views-check RELEASE=1.0"
 says = "VIEW FAIL sdc"
 needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]

@@ -1,7 +1,12 @@
 # Deliberate test bug for the IR runs: VDD and VSS each keep one bond pad as
 # a feed, in place of five, and their top straps over the core shrink from
 # 2.2 um to 0.6 um on the same centre lines, so every via still lands.
-read_db build/flow/final.odb
+# FAULT_FLOW names the layout's folder, build/flow by default
+set flow build/flow
+if {[info exists ::env(FAULT_FLOW)]} {
+    set flow $::env(FAULT_FLOW)
+}
+read_db $flow/final.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set width [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
@@ -47,4 +52,4 @@ foreach net {VDD VSS} {
     }
     puts "$net keeps 1 of [llength $pins] feeds, [llength $straps] top straps narrowed"
 }
-write_db build/flow/final.odb
+write_db $flow/final.odb

@@ -1,6 +1,11 @@
 # Deliberate test bug for the shift simulation: one mid-chain flop takes its
 # scan input from its own output, so nothing shifts past it.
-read_db build/flow/final.odb
+# FAULT_FLOW names the layout's folder, build/flow by default
+set flow build/flow
+if {[info exists ::env(FAULT_FLOW)]} {
+    set flow $::env(FAULT_FLOW)
+}
+read_db $flow/final.odb
 foreach inst [[ord::get_db_block] getInsts] {
     set scan_in [$inst findITerm SCD]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -14,4 +19,4 @@ foreach inst [[ord::get_db_block] getInsts] {
         break
     }
 }
-write_db build/flow/final.odb
+write_db $flow/final.odb
