@@ -12,7 +12,10 @@ were worked through the refill horizon of the lane queues, given the
 requirements and the changed sections alone, before its RTL. R15 to R17
 were worked the same way through the merge's deadlock breaker, which now
 takes the oldest tag period counted from the packer's schedule, with a
-harness of the lane queues, heads, merge and packer outside the bench. Every
+harness of the lane queues, heads, merge and packer outside the bench. R18
+to R24 were worked the same way through release 1.1's bound on the
+watchdog reload, with unit harnesses of the ring, one lane watchdog and the
+merge, and the bench built from the release's patched RTL. Every
 finding is covered by a bench run (``+test=NAME``) or a flow run. A run
 marked open is not covered yet, and results are kept with the runs.
 
@@ -259,9 +262,11 @@ marked open is not covered yet, and results are kept with the runs.
        events, 23 to 25 cycles apart. At 5, lane 0's tag 8(k-1)+7 popped
        ahead of lane 1's 8(k-1)+0.
      - minor
-     - Not changed. The interface document states that reloads under 26
-       are not supported, though the ring accepts them.
-     - open, no bench run at reloads under 26
+     - Release 1.1: the core copy of the reload is held to 26 at least,
+       so a written 0 to 25 takes effect as 26 and a read returns the value
+       written.
+     - reload_low run, which writes 0, 25 and 26 in traffic and fails on
+       release 1.0 with 5,158 errors (runs/reload_bounds.rst)
    * - R9
      - A chip running 7 or more periods ahead shows an event horizon that
        reads as not past the other heads, every head stays within one
@@ -293,7 +298,9 @@ marked open is not covered yet, and results are kept with the runs.
      - The rule assumes the chip's count runs on. If it jumps back only
        that lane's own hits are misordered, and they are late and counted.
      - horizons run, a relock with the count moved back, the other lanes
-       compared with the model slot for slot
+       compared with the model slot for slot. In release 1.1 a relock (eight
+       words, about 192 cycles) always outlasts the highest reload of 190,
+       so the lane dies first and the case no longer arises
    * - R12
      - A stale ``p`` could wrap modulo 16 periods.
      - none
@@ -321,12 +328,12 @@ marked open is not covered yet, and results are kept with the runs.
        turn, 16 groups late, with ``late_hits`` unchanged. From about 196
        cycles for a hit at crossing 0, 220 inside a period.
      - serious
-     - Not changed in the RTL. The interface document and the
-       specification (Merge) no longer support reloads above 190. The
-       ring still accepts them.
-     - open, no bench run above 190 with a hit held that long. The errors
-       run's spread episode runs at 255 with its oldest held hit 7 periods
-       behind, inside the bound
+     - Release 1.1: the core copy of the reload is held to 190 at most, so
+       a stopped lane dies 191 cycles after its last event and its held
+       hit leaves in order, late and counted.
+     - reload_high run, which writes 255, 191 and 190 in traffic with a lane
+       backed up behind a stopped one, and fails on release 1.0 with lane
+       13's backlog 16 groups late and uncounted (runs/reload_bounds.rst)
    * - R16
      - The first breaker rule counted periods from six before the group
        being sent. At reload 200, lane 13's period 4 head, lane 2's period
@@ -348,3 +355,72 @@ marked open is not covered yet, and results are kept with the runs.
        periods ahead as a front-end fault, and the example gives lane 9's
        tag and leaves it out of the other heads.
      - burst run at depths 1 to 4, lane 9 relocked seven periods ahead
+   * - R18
+     - With the bound in the RTL, the burst run failed with 10 errors in
+       groups 2043 to 2217, because the model still took the written 255
+       as the stall of its backlog episodes.
+     - serious
+     - The model takes the bounded reload wherever it uses the field, the
+       cases are written again, and burst's lone backlogs now start two
+       periods earlier, so that they are late at 190 cycles and mutant 29
+       is caught again.
+     - burst run at depths 1 to 4, which fails on release 1.0 with 447
+       errors
+   * - R19
+     - The design's file list lacked the new module, so Icarus and
+       synthesis stop on ``baryte_reload_bound``, while Verilator finds it
+       through the include path.
+     - serious
+     - The release's design file (eco/design.json) lists the module ahead
+       of the ring.
+     - every bench run, the four-state run and the release's synthesis
+   * - R20
+     - The specification said a stopped lane is dead within three cycles of
+       its missed event. It is dead R+1 cycles after its last event, 3 to 5
+       cycles after the missed one at 27 and 166 to 168 at 190.
+     - minor
+     - The specification (Head buffers and watchdog, Sizes and margins)
+       gives the rule.
+     - reload_low and reload_high, which read ``lane_dead`` at every
+       snapshot
+   * - R21
+     - Events 23 to 25 cycles apart keep a lane live at a reload of 25, so
+       the lowest safe value is 25, not 26.
+     - minor
+     - 26 stays the bound, with one cycle of margin, as the specification
+       (Register ring) and the interface document now say.
+     - open: no bench run tells a bound of 25 from 26, or 190 from 191.
+       The bound's values rest on the RTL, which the release's layout is
+       proved equal to, and on the review's unit harness
+   * - R22
+     - The breaker ranks the 16 periods from its start, so at a reload of
+       190 a head more than 5 periods past the group being sent ranks
+       first. In the specification's example a lane 9 seven periods ahead
+       leaves first at reloads of 121 and over.
+     - minor
+     - The specification (Merge) states the window. The RTL is not
+       changed, since only a front-end fault puts a lane that far ahead.
+     - errors run, which revives a lane seven periods ahead, and
+       reload_high, both compared with the model slot for slot
+   * - R23
+     - A reload lowered from 190 to 26 while a lane is stopped moves the
+       breaker's start from 10 to 4 periods at once, while the lane keeps
+       its count of the old reload for up to 191 cycles, so a head it holds
+       can lie before the start.
+     - minor
+     - The specification (Merge) states it. The RTL is not changed, since
+       a head is ranked wrongly only if a lane also runs seven periods
+       ahead, a front-end fault.
+     - open, no bench run lowers the reload during a stall with a lane
+       running ahead
+   * - R24
+     - Cases worked that hold. Writes of 0, 1, 25, 26, 27, 190, 191 and
+       255 take effect as 26, 26, 26, 26, 27, 190, 190 and 190, a read
+       returns the value written, and the start is 4 or 10 periods. The
+       start follows the copy one cycle later, and a raised reload takes
+       effect at once. A load that sets, ends or comes during a core soft
+       reset leaves a bounded copy in the reset's last cycle. After
+       ``rst_n`` the copy is 27 and the start 4.
+     - none
+     - None needed.
+     - reload_low, reload_high, ring and resets runs

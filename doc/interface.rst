@@ -174,12 +174,9 @@ Configuration
      - 8
      - 27
      - core
-     - watchdog reload value, in core cycles. Under 26 a live lane dies
-       between its events, 23 to 25 cycles apart, and the merge may pass
-       its hits, so such values are not supported. Above 190 a stopped
-       lane can hold a hit more than 63 crossings behind the live lanes'
-       horizons, and that hit leaves 16 periods late without a count, so
-       such values are not supported either
+     - watchdog reload value, in core cycles. A written value under 26
+       (0 included) takes effect as 26, and one over 190 as 190, while a
+       read returns the value written (see Watchdog reload)
    * - 14:10
      - ``group_offset``
      - 5
@@ -206,6 +203,33 @@ Configuration
      - 4
      - crossing
      - bad words in a row that drop a lane's lock, 0 taken as 1
+
+Watchdog reload
+~~~~~~~~~~~~~~~
+
+The core holds the reload that takes effect between 26 and 190 cycles.
+Under 25 a live lane would die between its word events, and 26 keeps one
+cycle of margin. Over 190 a stopped lane could hold a hit so long that it
+leaves a whole tag turn late.
+The bound applies when the core copy takes the shadow, on the update after
+each ``ring_load`` and in every cycle of a core soft reset. The chain keeps
+the field as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - written
+     - takes effect in the core
+     - a read of the ring returns
+   * - 0 to 25
+     - 26
+     - the value written
+   * - 26 to 190
+     - the value written
+     - the value written
+   * - 191 to 255
+     - 190
+     - the value written
 
 Status
 ~~~~~~

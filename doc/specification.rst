@@ -272,12 +272,14 @@ counts). Depths 1, 2 and 4 pass every bench run as well (run record Lane
 head depth).
 
 The watchdog counter is reloaded with the ring's ``watchdog_reload`` (27 by
-default) by every word event at the input unit's synchronizer output, where
+default, held between 26 and 190 cycles by the ring, see Register ring) by
+every word event at the input unit's synchronizer output, where
 events come 24 core cycles apart within one cycle, and decremented every
 core cycle. At zero the lane is dead, and it is dead after a reset until its
-first event. A lane that loses lock stops making events, so it is dead
-within three cycles of its missed event, and its horizon no longer holds the
-merge back. A lane's horizon becomes invalid when it dies, so a lane that
+first event. A lane is dead from R+1 cycles after its last word event, where
+R is the reload its counter took then. A lane that loses lock stops making
+events, so at the default reload it is dead 3 to 5 cycles after its missed
+event, and its horizon no longer holds the merge back. A lane's horizon becomes invalid when it dies, so a lane that
 revives holds the merge back until its new event has reached the head
 buffer, and a horizon from before its death can never pass a new tag. Its
 next word event revives it. The counter follows the
@@ -313,8 +315,11 @@ group has closed is counted late.
 The breaker takes the lowest lane among the heads of the oldest tag period.
 Periods are counted in time order from a start that lies before the group
 that the packer is sending by the periods of one watchdog reload, rounded
-up, and two more (4 periods at the default reload of 27 cycles, 10 at
-190). A stopped lane holds the merge for at most one reload, so no held
+up, and two more (4 periods at the default reload of 27 cycles, and at most
+10, at the highest reload of 190 that the ring lets take effect). The count
+covers the 16 periods from that start, so a head more than 15 minus that
+many periods past the group being sent is ranked first (more than 5 periods
+at a reload of 190). A stopped lane holds the merge for at most one reload, so no held
 head is older than that start, and the rest of the tag range is left to a
 lane whose count runs ahead. For example, at a reload of 80 cycles (6
 periods) with group 1 being sent, lanes 0 to 8 and 10 to 15 holding
@@ -326,6 +331,10 @@ again the modulo order takes over. Taking the lowest lane whatever its tag
 would let lanes 0 to 8 pop their refilled heads again and again while the
 heads of lanes 10 to 15 fall more than 64 crossings behind. The start is
 registered from ``watchdog_reload``, so a new reload takes effect one cycle after the ring updates it.
+A lowered reload moves the start at once, while a stopped lane keeps the
+count it took from the old reload. For up to one old reload a head held by
+that lane can then lie before the start. Only a lane running seven or more
+periods ahead, a front-end fault, can then be ranked before it.
 
 Two faults of the front end still defeat the modulo order. A head left more
 than 63 crossings behind the horizons reads as younger than every new head
@@ -334,9 +343,12 @@ is open again and no counter shows it. And two live lanes without heads
 whose horizons lie 64 crossings apart hold every head for as long as both
 stay so, since one of them is never past any tag. Both need a chip whose
 period count runs seven or more periods away from the others', which the
-common reset of the front end rules out, and the first also follows from a
-stall longer than about 190 cycles, so larger ``watchdog_reload`` values
-are not supported (interface document). A core reset clears either. The
+common reset of the front end rules out. The first would also follow from a
+stopped lane that stays live for more than about 196 cycles with a hit at
+crossing 0 held behind it (220 for a hit later in its period). The ring
+holds the reload that takes effect to 190 cycles at most, so a stopped lane
+is dead before that, and its held hit leaves in order. A core reset clears
+either. The
 bench still revives a lane seven periods ahead, as a front-end fault, to
 show that the breaker drains the backlog it leaves.
 
@@ -403,8 +415,13 @@ Configuration crosses to the core and crossing domains as shadow registers
 with a synchronized update toggle. The domain-side copies are reset by
 ``rst_n`` alone, follow the shadows while their domain is in soft reset and
 load them on each update, so a load that also ends a soft reset loses
-nothing. The soft reset fields themselves reach their domains through
-synchronizers. Counters cross the other way as a snapshot under a request
+nothing. The core copy of ``watchdog_reload`` is held between 26 and 190
+cycles (a written 0 takes effect as 26). Under 25 a live lane would die
+between its word events, which come 23 to 25 cycles apart, and the merge
+could pass its hits early, so 26 keeps one cycle of margin. Over 190 a stopped lane could hold a hit more
+than 63 crossings behind the live lanes' horizons (see Merge). The chain
+keeps the value as written, so a read returns it. The soft reset fields
+themselves reach their domains through synchronizers. Counters cross the other way as a snapshot under a request
 and acknowledge handshake. The core side's snapshot logic is reset by
 ``rst_n`` alone, so it answers during a core soft reset, with the counters at
 zero. Every counter saturates and is cleared by its domain's reset only.
@@ -583,7 +600,8 @@ Time base and queues
      - 24 core cycles, 199.6 ns
    * - watchdog margin
      - events 23 to 25 cycles apart at the synchronizer output, reload 27
-     - 2 cycles, and a stopped lane is dead 3 cycles after its missed event
+     - 2 cycles, and a stopped lane is dead 3 to 5 cycles after its missed
+       event
    * - false lock
      - eight good stepping words at a wrong bit phase
      - about 2^-36 a try
@@ -601,8 +619,7 @@ Time base and queues
    * - queue
      - 128 entries filled at one hit per word period
      - 128 word periods (25.5 us), against a stall of at most one watchdog
-       reload (27 cycles by default, 190 at most
-       supported)
+       reload (27 cycles by default, 190 at most)
    * - head buffer
      - one hit per lane per word period, refill in flight for 2 cycles
      - depth 3 built, depths 1 to 4 drain a backlog (see below), depth 1
@@ -647,19 +664,22 @@ bounded time.
      - derivation
      - longest hold
    * - a lane stops making events
-     - its horizon stays put until its watchdog expires, 256 cycles at most
-     - 10.7 word periods
-   * - a held head more than 63 crossings behind the live horizons
-     - the horizons pass it again once the tags have wrapped
+     - its horizon stays put until its watchdog expires, 191 cycles at most
+       with the reload held to 190
      - 8 word periods
+   * - a held head more than 63 crossings behind the live horizons
+     - cannot arise with the front end in step, since a held head is never
+       more than about 8 periods behind (see Merge)
+     - none
    * - a live lane whose count is ``k`` periods behind the others (``k`` up
        to 7)
      - its horizon passes each tag ``k`` word periods late
      - 7 word periods
 
-Added up, a head waits at most about 26 word periods, so a queue holds at
-most about 26 of its 128 entries. For example, with ``watchdog_reload`` at
-255, a lane that backs up alone behind a stopped lane holds about 11 hits.
+Added up, a head waits at most about 15 word periods, so a queue holds at
+most about 15 of its 128 entries. For example, with ``watchdog_reload`` at
+190 (any written value above it takes effect as 190), a lane that backs up
+alone behind a stopped lane holds about 8 hits.
 The bound fails only when two live lanes without heads show horizons 64
 crossings apart (see Merge). Every other lane then fills at one entry a word
 period, keeps ``HEAD_DEPTH`` hits in its head and 128 in its queue, and its
