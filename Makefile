@@ -46,7 +46,7 @@ SRC_DESIGN := eco/design.json
 OWN := build/eco/own
 VIEWS := build/eco/views
 SIGNOFF_CONFIG := signoff/baryte_chip_eco.toml
-LAYOUT_TARGETS := gds finish eco eco-gds eco-paths
+LAYOUT_TARGETS := gds finish eco-patch eco-gds eco-paths
 else
 $(error RELEASE is 1.0 or 1.1)
 endif

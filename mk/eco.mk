@@ -93,11 +93,11 @@ $(ECO)/final.gds: $(ECO)/final_cells.gds $(FLOW)/sealring.gds $(call stamp,scrip
 	$(call run_stage,eco_fill,$(PYTHON_EXE) scripts/fill_gds.py --in $(ECO)/final_cells.gds \
 	    --seal $(FLOW)/sealring.gds --top baryte_chip --out $@)
 
-.PHONY: eco-base eco-src eco-synth eco-diff eco eco-gds eco-paths
+.PHONY: eco-base eco-src eco-synth eco-diff eco-patch eco-gds eco-paths
 eco-base: $(ECO)/base.digest
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO)/synth.v
 eco-diff: $(ECO)/diff/eco.json
-eco: $(ECO)/final.odb $(ECO_FINAL_REPORTS)
+eco-patch: $(ECO)/final.odb $(ECO_FINAL_REPORTS)
 eco-gds: $(ECO)/final.gds
 eco-paths: $(ECO)/reports/paths.txt $(ECO)/reports/net_changes.txt
