@@ -229,13 +229,15 @@ def map_patch():
     with open(os.path.join(args.out, "eco.json")) as handle:
         eco = json.load(handle)
     with open(args.points) as handle:
-        points = json.load(handle)["points"]
+        loaded = json.load(handle)
+    points = loaded["points"]
+    inverted = loaded["inverted"]
     block = eco["block"]
     eco_files = load_files(args.eco)
 
-    # The block is wrapped so that each output bit that a pin needs comes out
-    # in the polarity that the pin needs, and mapped with the spare cells'
-    # masters alone.
+    # The block is wrapped so that it takes each input in the polarity that
+    # the layout's register stores, gives each output bit in the polarity
+    # that its pin needs, and is mapped with the spare cells' masters alone.
     needed = sorted({point["signal"] for point in points})
     ports = {signal: ("n_" if signal.startswith("!") else "p_") + re.sub(r"\W", "_", signal.lstrip("!"))
              for signal in needed}
@@ -249,8 +251,12 @@ def map_patch():
         handle.write("\n);\n")
         for name in outputs:
             handle.write(f"    wire [{len(eco['inputs']) - 1}:0] {name};\n")
+        for name in inputs:
+            width = sum(1 for port in eco["inputs"] if port.startswith(name + "["))
+            mask = "".join(str(inverted[f"{name}[{index}]"]) for index in reversed(range(width)))
+            handle.write(f"    wire [{width - 1}:0] {name}_value = {name} ^ {width}'b{mask};\n")
         handle.write(f"    {block} u_block (" + ", ".join(
-            [f".{name}({name})" for name in inputs + outputs]) + ");\n")
+            [f".{name}({name}_value)" for name in inputs] + [f".{name}({name})" for name in outputs]) + ");\n")
         for signal, port in ports.items():
             handle.write(f"    assign {port} = {'~' if signal.startswith('!') else ''}{signal.lstrip('!')};\n")
         handle.write("endmodule\n")

@@ -116,6 +116,20 @@ proc register {name} {
     }
     return [dict get $registers $full]
 }
+# A register whose reset value is 1 is built from a reset-to-0 flip-flop
+# with an inverter on each side, so its Q net carries the complement.
+proc stored_inverted {name} {
+    set inst [register $name]
+    regexp {\$_[A-Z]*DFF[A-Z]*_[PN][PN]([01])} [plain [$inst getName]] -> value
+    if {![info exists value] || $value eq "0"} {
+        return 0
+    }
+    if {[$inst findITerm SET_B] ne "NULL" || [$inst findITerm Q_N] ne "NULL"} {
+        utl::error FLW 133 "[$inst getName] resets to 1 on a [[$inst getMaster] getName], whose stored polarity is not known here"
+    }
+    return 1
+}
+
 proc register_net {name} {
     foreach iterm [[register $name] getITerms] {
         if {[[$iterm getMTerm] getName] eq "Q"} {
@@ -210,6 +224,7 @@ set sink_pins {}
 foreach cut [dict get $eco cuts] {
     set replaced [register_net [dict get $cut replaces]]
     set replaced_nets [carriers $replaced]
+    set inverted [stored_inverted [dict get $cut replaces]]
     foreach name [dict get $cut registers] {
         set inst [register $name]
         lappend targets $inst
@@ -219,6 +234,7 @@ foreach cut [dict get $eco cuts] {
         }
         foreach entry $sinks {
             lassign $entry sink polarity
+            set polarity [expr {$polarity ^ $inverted}]
             set signal [expr {$polarity ? "" : "!"}][dict get $cut output]
             lappend sink_pins [list $sink $signal]
             utl::info FLW 126 "[plain [[$sink getInst] getName]]/[[$sink getMTerm] getName] takes [expr {$polarity ? "" : "the complement of "}]$path.[dict get $cut signal] in place of $path.[dict get $cut replaces]"
@@ -234,8 +250,12 @@ if {$step eq "points"} {
         lappend rows [json::write object pin [json::write string [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
             signal [json::write string $signal]]
     }
+    set stored {}
+    foreach {port signal} [dict get $eco inputs] {
+        lappend stored $port [stored_inverted $signal]
+    }
     set handle [open $::env(ECO_POINTS) w]
-    puts $handle [json::write object points [json::write array {*}$rows]]
+    puts $handle [json::write object points [json::write array {*}$rows] inverted [json::write object {*}$stored]]
     close $handle
     exit
 }
