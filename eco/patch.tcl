@@ -100,6 +100,9 @@ set dbu [$block getDbUnitsPerMicron]
 set eco [load_json $::env(ECO_CHANGE)]
 set path [dict get $eco path]
 set spare_reach 400.0
+if {[info exists ::env(ECO_SPARE_REACH)]} {
+    set spare_reach $::env(ECO_SPARE_REACH)
+}
 
 # registers by their RTL names
 set registers {}
@@ -343,11 +346,17 @@ proc net_length {signal} {
     set ys [lmap point $points {lindex $point 1}]
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
+# Past 200 um a net costs four times its length, since the long ones broke
+# the antenna rules in the first trials.
+proc net_cost {signal} {
+    set length [net_length $signal]
+    return [expr {$length + 3.0 * max(0.0, $length - 200.0)}]
+}
 proc cell_length {index} {
     global cells
     set total 0.0
     foreach signal [lsort -unique [dict values [dict get [lindex $cells $index] pins]]] {
-        set total [expr {$total + [net_length $signal]}]
+        set total [expr {$total + [net_cost $signal]}]
     }
     return $total
 }
@@ -396,11 +405,17 @@ for {set pass 0} {$pass < 20} {incr pass} {
         break
     }
 }
-utl::info FLW 132 [format "patch nets %.0f um long (half perimeter) after placing on spares, %.0f um at first" \
-    [total_length] $before]
+set longest 0.0
+foreach signal [dict keys $members] {
+    set longest [expr {max($longest, [net_length $signal])}]
+}
+utl::info FLW 132 [format "patch nets %.0f um long (half perimeter, longest %.0f um) after placing on spares, %.0f um at first" \
+    [total_length] $longest $before]
 set chosen {}
+set used {}
 for {set index 0} {$index < [llength $cells]} {incr index} {
     lappend chosen [list [lindex $cells $index] {*}[lindex $place $index]]
+    lappend used [lindex [lindex $place $index] 1]
 }
 
 # rewiring
@@ -467,16 +482,81 @@ foreach net $changed_nets {
 }
 global_route -end_incremental -congestion_report_file $report_dir/patch_congestion.rpt
 
-# Antennas can't be repaired with diodes here, since a diode is a cell, so
-# the patch's nets must meet the rules as routed.
-set_thread_count $route_threads
-detailed_route -output_drc $report_dir/patch_drc.rpt -output_maze $stage_dir/patch_maze.log \
-    -drc_report_iter_step 5 -verbose 1
-set_thread_count $thread_count
-set violations [check_antennas -report_file $report_dir/patch_antennas.rpt]
-if {$violations > 0} {
-    utl::error FLW 130 "$violations antenna violations on the patched nets, see $report_dir/patch_antennas.rpt"
+# Antennas can't be repaired with diodes here, since a diode is a cell. A
+# gate that breaks a rule gets a free spare beside it whose input joins the
+# net, which adds gate area to the same wire, and the net is routed again.
+# Layer jumpers from the global router were tried first, and they left over
+# 4,000 routing violations in the whole design.
+proc route_patch {tag} {
+    global route_threads thread_count report_dir stage_dir
+    set_thread_count $route_threads
+    detailed_route -output_drc $report_dir/patch_${tag}_drc.rpt -output_maze $stage_dir/patch_maze.log \
+        -drc_report_iter_step 5 -verbose 1
+    set_thread_count $thread_count
+    return [check_antennas -report_file $report_dir/patch_${tag}_antennas.rpt]
 }
+
+set antenna_loads {}
+set violations [route_patch route]
+if {$violations > 0} {
+    set handle [open $report_dir/patch_route_antennas.rpt]
+    set failing {}
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> pin_inst pin_name]} {
+            continue
+        }
+        if {[string match "*VIOLATED*" $line]} {
+            dict set failing "$net_name $pin_inst" 1
+        }
+    }
+    close $handle
+    global_route -start_incremental
+    foreach key [dict keys $failing] {
+        lassign $key net_name pin_inst
+        set net [$block findNet $net_name]
+        lassign [location [$block findInst $pin_inst]] pin_x pin_y
+        set pick ""
+        set best 1e9
+        foreach entry [spare_cells] {
+            lassign $entry inst group
+            if {[lsearch -exact $used $inst] >= 0 || ![spare_free $inst]} {
+                continue
+            }
+            lassign [location $inst] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set master [[$inst getMaster] getName]
+            if {$distance < $best && $distance <= $spare_reach && [regexp {^sg13g2_(buf|inv)_} $master]} {
+                set best $distance
+                set pick $inst
+            }
+        }
+        if {$pick eq ""} {
+            utl::error FLW 134 "no free spare buffer or inverter within $spare_reach um of $pin_inst for the antenna rule of $net_name"
+        }
+        lappend used $pick
+        $pick setDoNotTouch 0
+        set input [$pick findITerm A]
+        lappend changed_nets [$input getNet] $net
+        $input disconnect
+        $input connect $net
+        lappend antenna_loads [list $net_name $pin_inst [$pick getName] [[$pick getMaster] getName] $best]
+        utl::info FLW 135 [format "antenna: %s takes the input of spare %s, %.0f um from %s" $net_name [$pick getName] $best $pin_inst]
+        foreach changed [list [$net getWire] [[lindex $changed_nets end-1] getWire]] {
+            if {$changed ne "NULL"} {
+                odb::dbWire_destroy $changed
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/patch_antenna_congestion.rpt
+    set violations [route_patch antenna]
+}
+if {$violations > 0} {
+    utl::error FLW 130 "$violations antenna violations on the patched nets, see $report_dir/patch_antenna_antennas.rpt"
+}
+set changed_nets [lsort -unique $changed_nets]
 
 # record
 set handle [open $report_dir/patch_spares.txt w]
@@ -487,6 +567,11 @@ close $handle
 set handle [open $report_dir/patch_nets.txt w]
 foreach net $changed_nets {
     puts $handle [format "%s %d" [plain [$net getName]] [llength [$net getITerms]]]
+}
+close $handle
+set handle [open $report_dir/patch_antenna_loads.txt w]
+foreach entry $antenna_loads {
+    puts $handle [format "%s %s %s %s %.1f" {*}$entry]
 }
 close $handle
 set handle [open $report_dir/patch_pins.txt w]
