@@ -24,7 +24,7 @@ for layout, corner in columns:
             continue
         if words[0] == "path" and len(words) == 6:
             _, delay, net, start, end, slack = words
-            key = (delay, start, end)
+            key = (delay, end)
             cell = slacks.setdefault(key, {})
             cell[(layout, corner)] = min(float(slack), cell.get((layout, corner), float("inf")))
         elif words[0] == "none" and len(words) == 3:
@@ -34,16 +34,18 @@ for layout, corner in columns:
         else:
             sys.exit(f"PATHS FAIL: unread line in {path}: {line}")
 
-rows = [f"{'check':5} {'startpoint':44} {'endpoint':44} " + " ".join(f"{l + ' ' + c:>10}" for l, c in columns)]
+# one row for each endpoint, with its worst path through the patch's nets
+rows = [f"{'check':5} {'endpoint':48} " + " ".join(f"{l + ' ' + c:>10}" for l, c in columns)]
 for delay, label in (("max", "setup"), ("min", "hold")):
-    for (kind, start, end), cell in sorted(slacks.items(), key=lambda item: min(item[1].values())):
+    for (kind, end), cell in sorted(slacks.items(), key=lambda item: min(item[1].values())):
         if kind != delay:
             continue
         values = " ".join(f"{cell[column]:10.3f}" if column in cell else f"{'-':>10}" for column in columns)
-        rows.append(f"{label:5} {start[-44:]:44} {end[-44:]:44} {values}")
-for (delay, net), where in sorted(untimed.items()):
-    rows.append(f"{'setup' if delay == 'max' else 'hold':5} no timed path through {net} "
-                f"({', '.join(l + ' ' + c for l, c in columns if (l, c) in where)})")
+        rows.append(f"{label:5} {end[-48:]:48} {values}")
+for delay, label in (("max", "setup"), ("min", "hold")):
+    nets = sorted(net for (kind, net) in untimed if kind == delay)
+    if nets:
+        rows.append(f"{label}: no timed path through {len(nets)} nets: {' '.join(nets)}")
 worst = min(value for cell in slacks.values() for value in cell.values()) if slacks else None
 rows.append(f"worst slack of these paths: {worst:.3f} ns" if worst is not None else "no timed path")
 with open(args.out, "w") as handle:
