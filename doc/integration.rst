@@ -12,11 +12,29 @@ ring is 1,700.64 x 1,701.0 um, and its lower left corner lies at (340.32,
 340.2) um from the die's. Both sizes are frozen and are those of the built
 layout.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one ring field's behaviour. The core now takes
+``watchdog_reload`` held between 26 and 190 cycles, so a written 0 to 25
+takes effect as 26 and a written 191 to 255 as 190, while a read of the ring
+still returns the value written (interface document, Watchdog reload). A
+test program that writes a reload outside that range sees the watchdog and
+the merge behave as at the bound, and one that reads the field back sees no
+change.
+
+The change was made in metal alone, on spare cells that release 1.0
+already carried. The pads, the pinout, the die and core outline, the bond
+pads, the clocks and resets, the scan chains and their order, BIST, and the
+ports and pins of every hand-off view are those of release 1.0. The views
+themselves are written again from the 1.1 layout, whose timing, parasitics
+and power differ slightly in the register ring's logic.
+
 Hand-off views
 --------------
 
-``make views`` writes the views into build/views from the final database of
-the sign-off build, and ``make views-check`` reads each of them back once
+``make views`` writes the views into build/eco/views from the final
+database of release 1.1, and ``make views-check`` reads each of them back once
 with a tool that uses it. The timing and parasitic views cover the kit's
 three corners, each on its own RC corner.
 
@@ -197,9 +215,10 @@ Power and board loads
 ---------------------
 
 The core draws more in BIST than in function. The figures below are of the
-release build (layout of commit 231d63f), with activity from the netlist
-simulations of that layout, at the typical corner and without the pads
-(``make ir-loads``, run record Hand-off figures of the release build).
+release 1.1 build, with activity from the netlist simulations of that
+layout, at the typical corner and without the pads (``make ir-loads``, run
+record Release 1.1, metal-only ECO). They equal release 1.0's to the last
+digit shown.
 
 .. list-table::
    :header-rows: 1
