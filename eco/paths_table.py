@@ -37,7 +37,7 @@ for layout, corner in columns:
 # one row for each endpoint, with its worst path through the patch's nets
 rows = [f"{'check':5} {'endpoint':48} " + " ".join(f"{l + ' ' + c:>10}" for l, c in columns)]
 for delay, label in (("max", "setup"), ("min", "hold")):
-    for (kind, end), cell in sorted(slacks.items(), key=lambda item: min(item[1].values())):
+    for (kind, end), cell in sorted(slacks.items(), key=lambda item: (min(item[1].values()), item[0][1])):
         if kind != delay:
             continue
         values = " ".join(f"{cell[column]:10.3f}" if column in cell else f"{'-':>10}" for column in columns)

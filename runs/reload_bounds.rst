@@ -128,8 +128,8 @@ at 0 and 5 reads 1 where the model expects 0.
 
 Sign-off ran as ``signoff run signoff/baryte_chip.toml --only
 lock,design,bench,coverage,mutants`` in a checkout with the release's
-patches applied in place and the new module in its design file. Its first run, before the burst episode
-was moved, ended::
+patches applied in place and the new module in its design file. Its first
+run, before the burst episode was moved, ended::
 
     FAIL  mutants      1 of 2 items passed, 300 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)

@@ -186,6 +186,28 @@ The records named in the last column give the cause and the fix.
      - 0
      - 702,730 (sign-off)
      - Timing ECO on the routed database; runs/signoff.txt
+   * - release 1.0 rebuilt
+     - 18abc40 by make alone from an empty folder
+     - GDS with seal ring and fill, equal to the release build in placement
+       and wiring
+     - +0.320 (flow's extraction, func slow, as the release build)
+     - 0
+     - +0.066 (flow's extraction, fast, as the release build)
+     - 0
+     - 0
+     - 702,730
+     - Release 1.1, metal-only ECO
+   * - release 1.1 build
+     - same folder at c31cdb0: the reload bound as a metal-only ECO on 28
+       spare cells
+     - GDS with seal ring and fill, whole ``signoff run`` and ``--release``
+     - +0.229 (sign-off, all modes)
+     - 0
+     - +0.082 (sign-off, all modes)
+     - 0
+     - 0
+     - 702,730 (sign-off)
+     - Release 1.1, metal-only ECO; runs/signoff.txt
 
 Placement timing at the frozen outline
 --------------------------------------

@@ -11,69 +11,77 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is the routed layout of the release build: the pad ring, the
-eight macros in their quadrants, the logic in the central cross and its
-wiring on Metal2 to Metal5. runs/place.png shows an earlier detailed
-placement of the frozen outline.
+The picture is release 1.0's routed layout, which the release 1.1 build
+made again byte for byte: the pad ring, the eight macros in their quadrants,
+the logic in the central cross and its wiring on Metal2 to Metal5. Release
+1.1 differs in the wires of 57 nets near the centre, too few to show at this
+scale. runs/place.png shows an earlier detailed placement of the frozen
+outline.
 
-**Release 1.0, signed off.** On the release build, the whole `signoff run`
-of `make signoff` and `signoff run --release` each ended SIGNOFF PASS, with
-32 checks passed and none failed (frozen and levels have nothing to judge),
-and every one of the project's own scripts passed (runs/signoff.txt,
-runs/handoff.rst). The release is tagged v1.0. Lane head depths 1 to 4
-pass every bench run. What stays open is listed below.
+**Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
+the range that the specification supports, 26 to 190 cycles, where release
+1.0 took any value (design review R8 and R15). It is a metal-only ECO on
+release 1.0's layout. The new logic sits in spare cells that release 1.0
+already carried, and only metal and via shapes changed. Its whole
+`signoff run` from `make signoff` and its `signoff run --release` both
+ended SIGNOFF PASS with 33 checks passed, the frozen check among them, and
+every one of the project's own scripts passed. The releases are named by
+commit, and the repository holds no release tags.
+
+| release | commit | layout | how to build it |
+|---|---|---|---|
+| 1.0 | 18abc40 | the flow's own layout of rtl/ (build/flow) | `make gds finish`, and `make signoff RELEASE=1.0` for its checks and sign-off |
+| 1.1 | c31cdb0, with its recorded figures in fcb7b1a; the later commits change records, documents, CI and report scripts only | release 1.0's layout with the ECO of eco/ (build/eco) | `make signoff`, which builds release 1.0's layout first |
 
 ## Targets and results
 
-Figures come from the release build (runs/signoff.txt, runs/handoff.rst)
-unless the row names another run. Its layout was built by make alone from a
-clean checkout of commit c4aa299 into an empty build folder. Sign-off's
-clock item then failed at two register clock pins, so the folder's checkout
-was brought to commit 231d63f, which adds the ECO session `eco_clocks`,
-and `make signoff` ran again in the same folder: it rebuilt that session
-and every stage after it, the project's own checks and the hand-off views,
-and started the whole `signoff run`. A release run beside it showed that
-the fault entries needed the new session's database, so that run was
-stopped, and after a fix to signoff/baryte_chip.toml alone
-`make signoff` ran once more on the finished build, rebuilt nothing and
-ran the whole `signoff run`, and `signoff run --release` ran on the same
-build beside it. Both read the configuration, bench and recorded figures
-of commit 028b275, which differs from 231d63f in run records and in that
-file's fault entries. Timing before routing uses placement parasitics and
-ideal clocks.
+Figures come from the release build of 1.1 (runs/eco_1_1.rst,
+runs/signoff.txt, runs/handoff.rst) unless the row names another run. Its
+build folder started empty. Make alone built release 1.0's layout there from
+a clean checkout of commit 18abc40, and that layout equals the release 1.0
+build cell for cell and wire for wire (eco/release_1_0.digest). The checkout
+was then brought to commit c31cdb0, and `make signoff` in the same
+folder built the ECO, the views and the project's own checks without
+rebuilding any stage of release 1.0, and ran the whole `signoff run`.
+`signoff run --release` ran on the same build beside it. Before the whole
+run began, the checkout took runs/signoff.csv of commit fcb7b1a, which adds
+release 1.1's recorded figures, from a trial of the same ECO on a copy of
+release 1.0's database that came out wire for wire the same. Rows about
+placement are release 1.0's, since the ECO moves no cell.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained throughput | at least 2.0 hits per crossing | 2.0 | bench, workload run | met |
 | latency, last pin bit to slot | at most 8 crossings | 6.9 | bench, latency run | met |
-| bench runs | all pass | 10 of 10 | sign-off bench | met |
-| lane head depths 1 to 4 | every bench run passes at each depth | 40 of 40 (ten runs at each depth) | `make head-depths`, in `make signoff` and CI | met |
-| coverage | 90% lines and branches | 98.5% lines, 97.8% branches | sign-off coverage | met |
+| bench runs | all pass | 12 of 12, with reload_high and reload_low, which fail on release 1.0 | sign-off bench | met |
+| lane head depths 1 to 4 | every bench run passes at each depth | 48 of 48 (twelve runs at each depth) | `make head-depths`, in `make signoff` and CI | met |
+| coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage | met |
 | mutants | 85% of all, 70% in control | 26 of 30 (87%), 18 of 20 in control (90%) | sign-off mutants | met |
-| placed cells | about 31,000 | 33,928 at placement; 35,651 logic cells after the clock tree and repair, with 729 spares and 6,166 decap cells besides | `make place`; `make gds` | met |
-| utilization at the frozen outline | 56% | 56.6% at placement (649,383 um2 of cells and 987,667 um2 of macros) | `make place` | met |
-| core_clk slack after placement | -0.42 ns or better | +0.211 ns | `make place` | met |
+| placed cells | about 31,000 | 33,928 at placement; 35,651 logic cells after the clock tree and repair, with 729 spares and 6,166 decap cells besides | release 1.0, `make place`, `make gds` | met |
+| utilization at the frozen outline | 56% | 56.6% at placement (649,383 um2 of cells and 987,667 um2 of macros) | release 1.0, `make place` | met |
+| core_clk slack after placement | -0.42 ns or better | +0.211 ns | release 1.0, `make place` | met |
 | core and die area, frozen outline | at most 2,892,789 and 5,670,114 um2 | 2,892,789 and 5,670,113 um2 | sign-off goals | met |
+| metal-only ECO | no cell added, removed or moved, no base layer changed | ports, placement, base layers, pins, pin order and outline as in release 1.0; 28 spare cells wired in, 49 nets routed again and 8 beside them moved by the router | sign-off frozen, runs/eco_1_1.rst | met |
 | lane pin flops beside their pads | within 10 um of the row nearest the pad | 32 flops, farthest 7.6 um | floorplan check on the final database | met |
-| setup, all modes and corners | no negative slack | +0.230 ns (func and bist, slow); shift +6.114 ns | sign-off slack | met |
+| setup, all modes and corners | no negative slack | +0.229 ns (func and bist, slow); the ECO's own paths keep +2.94 ns | sign-off slack | met |
 | hold, all modes and corners | no negative slack | +0.082 ns (every mode, fast) | sign-off slack | met |
 | registers on port paths near the clock mean | within 0.5 ns (core_clk) | 0.185 ns worst over the clocks and corners (0.181 ns on core_clk) | sign-off clocks | met |
 | clock pin slew at the typical corner | at most 150 ps | 119 ps | sign-off clocks | met |
 | slew, capacitance and fanout | no miss | none | sign-off electrical | met |
-| routing, no router violation | 0 | 0 violations, 2,245 mm of wire | sign-off routing | met |
+| routing, no router violation | 0 | 0 violations, 2,254 mm of wire | sign-off routing | met |
 | signal wiring on Metal1 to Metal5 | no signal wire above Metal5 | none | `make signal-layers` | met |
-| decap | at least 8% of cell area, in every 100 um square | 10.2%, in all 198 tiles with room | `make gds` | met |
-| spare cells | 2% of instances, within 150 um | 2.04% in 81 groups, farthest logic 134.6 um | `make gds` | met |
+| decap | at least 8% of cell area, in every 100 um square | 10.2%, in all 198 tiles with room | release 1.0, `make gds` | met |
+| spare cells | 2% of instances, within 150 um | 2.04% in 81 groups, farthest logic 134.6 um; 28 used by the ECO, 701 left | release 1.0, `make gds`; runs/eco_1_1.rst | met |
 | static IR drop, 1.25 times the heavier load | under 2% per rail | sign-off 0.73% VDD, 0.57% VSS at its simulated BIST load (at most 1.6% there); our script at 1.25 times the BIST load (70.8 mW): 0.86% VDD, 0.67% VSS | sign-off ir, `make ir-loads` | met |
 | power on the BIST workload | recorded | 75.1 mW at the typical corner | sign-off power | recorded |
 | four-state simulation, no unknown control output after reset | none | none in 34,715 checks | `make four-state` | met |
 | BIST on the final netlist | all eight macros pass | done, no fail, 3,500 core cycles | `make bist-sim` | met |
 | scan shift through every chain on the final netlist | all eight chains | 8 chains, 5,762 flops, 888 shift cycles, every bit out intact | `make scan-sim` | met |
-| gate-level runs of the bench, synthesized and final netlists | all pass | 20 of 20 items | sign-off gatesim | met |
-| equivalence of RTL and netlists | proven | equiv 6 of 6 and rtl 7 of 7 items, compared with `scan_en` and `test_mode` at 0; 2 of 21,073 compare points (`u_packer.window_errors[1]` and `[2]`) rest on 20,000 random cycles, not a proof | sign-off equiv, rtl | met by the command, with that note |
+| gate-level runs of the bench, synthesized and final netlists | all pass | 24 of 24 items (all twelve runs on both netlists) | sign-off gatesim | met |
+| equivalence of RTL and netlists | proven | equiv 6 of 6 and rtl 7 of 7 items, with the 1.1 synthesized netlist as files.synth, compared with `scan_en` and `test_mode` at 0; 2 of 21,073 compare points (`u_packer.window_errors[1]` and `[2]`) rest on 20,000 random cycles, not a proof | sign-off equiv, rtl | met by the command, with that note |
 | antenna | clean | clean | sign-off antenna | met |
 | LVS | clean | clean, 23 of 23 items; the kit's pad, SRAM and bond pad cells are black boxes | sign-off lvs | met |
-| DRC | clean | clean: the kit's deck (591 rules) and its density rules, with the kit's extra rules in the `make signoff` run and without them in the release run; the kit's pad and SRAM cells are read as black boxes, and 866 markers inside them where a bond pad meets its I/O cell are not counted | sign-off drc | met |
+| DRC | clean | clean: the kit's deck (591 rules) and its density rules, with the kit's extra rules in the `make signoff` run (863 rules) and without them in the release run; the kit's pad and SRAM cells are read as black boxes, and 866 markers inside them are not counted, all of the kit's recommended rule Pad.fR (minimum recommended metal exit length of 7.0 um from a pad, on Metal2 to TopMetal2) where a bond pad meets its I/O cell | sign-off drc | met |
 | density in every rule window | clean | no marker of the kit's density deck; per layer in runs/handoff.rst | `make density`, `make density-report` | met |
 | hand-off views read back | each view | GDS, LEF, Liberty (3 corners), netlists (3), SPEF (3), SDC (3) each read back | `make views-check` | met |
 
@@ -83,12 +91,13 @@ bond pads on TopMetal2, as signal wiring above Metal5.
 
 ## Hand-off
 
-`make views` writes the hand-off from the final database of the sign-off
-build into build/views, and `make views-check` reads each view back once
-(doc/integration.rst gives the die, pads, clocks, sequences and loads that
-packaging, test and the board need).
+`make views` writes the hand-off of release 1.1 from its final database into
+build/eco/views (with `RELEASE=1.0`, release 1.0's into build/views), and
+`make views-check` reads each view back once. doc/integration.rst gives the
+die, pads, clocks, sequences and loads that packaging, test and the board
+need, and what release 1.1 changed for them.
 
-| view | file in build/views |
+| view | file in build/eco/views |
 |---|---|
 | GDS with seal ring and fill, the one sign-off judged | baryte_chip.gds |
 | LEF abstract: die size, bond pads as pins on TopMetal2, obstructions | baryte_chip.lef |
@@ -100,44 +109,51 @@ packaging, test and the board need).
 
 runs/handoff.rst keeps the scan shift and BIST simulations of the final
 netlist, the IR drop per rail at 1.25 times both workloads, the power by
-group and the density per layer of the release build. None of the GDS,
+group and the density per layer of the release 1.0 build, and
+runs/eco_1_1.rst gives release 1.1's. None of the GDS,
 netlists, SPEF or databases is committed.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (doc/), the
-reference model and the self-checking bench with all ten runs passing at
+reference model and the self-checking bench with all twelve runs passing at
 lane head depths 1 to 4, the RTL of every unit at full size, coverage and
 mutants, constraints for the func, bist and shift modes with every crossing
 bounded, the frozen core outline, the floorplan with the lane pin flops at
 their pads and its check script, scan stitching of eight chains, clock
 trees, routing, a post-route ECO in five sessions, fill cells, the GDS with
 pad ring, bond pads, seal ring and drawn fill, the project's own checks on
-the final layout, the hand-off views with their read-backs, and one
-`make signoff` of the release build and its `signoff run --release`, both
-SIGNOFF PASS.
+the final layout, the hand-off views with their read-backs, release 1.0's
+layout rebuilt by make from an empty folder and equal to the released one,
+and release 1.1: the reload bound as a metal-only ECO on spare cells, with
+its whole `signoff run` and its `signoff run --release`, both SIGNOFF PASS.
 
 Open:
 
-- A `watchdog_reload` above about 190 cycles can hold a hit more than 63
-  crossings behind the live lanes' horizons with the front end in step, and
-  that hit then leaves 16 periods late without a count (design review R15).
-  The RTL is not changed for it, and the interface document no longer
-  supports such reloads. No bench run covers it.
 - Two live lanes whose counts are 64 crossings apart hold the merge for as
   long as they stay so, and the queues fill (design review R9,
   specification, Queue depth). The masked run shows it with exact drop
   counts. The merge is not changed.
+- A reload lowered during a stall moves the breaker's start at once, while
+  the stopped lane keeps its old count (design review R23), and at a reload
+  of 190 a head more than 5 periods ahead ranks first (R22). Both need a
+  lane running seven periods ahead, a front-end fault. The RTL is not
+  changed, and no bench run lowers the reload during a stall.
+- No bench run tells a bound of 25 from 26, or 190 from 191 (R21). The
+  bound's values rest on the RTL, which the layout is proved equal to, and
+  on the review's unit harness.
+- The ECO's antenna step (a spare's input added on a wire that breaks a
+  rule) has not run on a real violation, since the release build's patch
+  routed clean.
 - The specification's shift-mode port budget lets the lane pins change 0 ns
   after the clock edge, so the ECO puts 2.7 to 3.8 ns of delay cells in
   front of each lane pin flop, which the functional lane_d path also passes
   (runs/lane_pins.rst, figures of the first clean build). It keeps over
   8 ns of setup slack.
-- The release layout was made by `make signoff` in one folder in two steps:
-  from an empty folder at c4aa299, then at 231d63f, which added the clock
-  pin session and rebuilt the stages after it (a third run at 028b275
-  rebuilt nothing). A single make from an empty folder at the release
-  commit was not run.
+- Release 1.1 was made in one build folder in two make steps: release 1.0's
+  layout at 18abc40 from empty, then the ECO and everything after it at
+  c31cdb0. A single make from an empty folder at the release commit was
+  not run.
 - Mutants: four of 30 survive in the all-modules draw, at the bar of 26,
   and two of 20 in control (runs/mutants.rst gives each one and why).
 - Equivalence of the RTL with the netlists rests on random cycles at two
@@ -161,25 +177,35 @@ The test command, which CI runs on a clean checkout, is
     .ci/run
 
 It calls `make ci`: the function checks of sign-off (lock, design, bench,
-coverage, mutants), every bench run at lane head depths 1 to 4
+coverage, mutants) for each release, 1.1's on the patched copy of the RTL
+and bench, every bench run of release 1.1 at lane head depths 1 to 4
 (`make head-depths`), the flow from synthesis to global placement with its
 constraint, macro and supply checks, `signoff run --early` on that placement
-and the floorplan check script. CI took 12.5 minutes on a clean clone of
-d0418d7 with an empty HOME.
+and the floorplan check script. CI took 30 minutes on a clean clone of
+d80e754 with an empty HOME, while two sign-off runs shared the machine
+(function checks 10.6 and 7.0 minutes, head depths 1.7, flow 7.9).
+
+`RELEASE` (1.1 by default, or 1.0) selects the release that the bench
+targets, the own checks, the views and `make signoff` judge. The layout
+stages of build/flow are release 1.0's in either case.
 
 | target | result |
 |---|---|
 | `make model` | regenerates the bench cases in tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching, detailed placement |
 | `make scan-sim` | shift simulation through every scan chain |
-| `make gds` | clock tree, routing, post-route ECO, fill cells, GDS with seal ring and fill |
+| `make gds` | clock tree, routing, post-route ECO, fill cells, GDS with seal ring and fill: release 1.0's layout |
+| `make eco-src` | release 1.1's RTL and bench: rtl/, tb/, model/ and tests/ copied to build/eco/src, eco/*.patch applied, cases written again |
+| `make eco-diff` | the 1.1 synthesized netlist, the spare inventory of release 1.0's layout, and the registers whose next state differs |
+| `make eco-patch` | the patch mapped onto spare cells, wired and routed in release 1.0's final database (build/eco/final.odb), with its timing reports |
+| `make eco-gds`, `make eco-paths` | release 1.1's GDS with the seal ring and fill drawn again; slack before and after of every path through a rerouted net, and the nets that changed |
 | `make views` | the hand-off views of the final layout in build/views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pinout |
 | `make views-check` | reads each view back once with a tool that uses it |
 | `make density-report` | each layer's global density and its lowest and highest rule window on the final GDS |
 | `make outline` | the core side that gives 56% utilization on the placed database |
 | `make head-depths` | every bench run with the lane head at depths 1 to 4 |
 | `make merge-probe` | merge throughput by 100 word periods in the burst and errors runs at one depth (`PROBE_DEPTH`) |
-| `make signoff` | the layout from a clean checkout, the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density and its report, signal layers, floorplan check on the final database, head depths), the hand-off views and the whole `signoff run` |
+| `make signoff` | the layout from a clean checkout (release 1.0's, then the ECO), the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density and its report, signal layers, floorplan check on the final database, head depths), the hand-off views and the whole `signoff run` of signoff/baryte_chip_eco.toml; with `RELEASE=1.0`, release 1.0's of signoff/baryte_chip.toml |
 | `make ci` | the CI checks above |
 
 Each stage saves a database in build/flow and restarts from the stage whose
@@ -189,10 +215,11 @@ inputs changed.
 
 | folder | content |
 |---|---|
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog of release 1.0, one module per file |
+| eco/ | release 1.1: the RTL and model changes as patches, its design file, and the ECO's scripts |
 | tb/, model/, tests/cases/ | testbench, reference model, generated cases |
 | constraints/ | SDC by mode (func, bist, shift) and the flow's constraints |
 | flow/, scripts/, mk/ | Yosys and OpenROAD stages, checks, make fragments |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configuration of each release, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run records and the table of runs |
