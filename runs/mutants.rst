@@ -243,3 +243,18 @@ Mutants 24, 26, 28 and 108 survive for the reasons above, and 12 and 94 are
 equivalent. The depth 1 burst run fails. The full queue's hold is not
 released within a run, and a backlog left 16 periods late has no check that
 passes on this RTL.
+
+Release 1.1 draw
+----------------
+
+Release 1.1's RTL adds the reload bound, so the draw of its whole sign-off
+run takes one mutant there (15, caught by the masked run) and numbers the
+rest one higher from there. It caught 26 of 30 and 18 of 20, with the
+survivors 12, 25, 26, 28, 94 and 108. They are the survivors above under
+their new numbers (12, 24, 25, 27, 94 and 108 of release 1.0's draw): the
+crossing soft reset's first synchronizer stage without reset, lane 6's
+refill period without its increment, lanes 14 and 5 with ``head_free``
+wrong, the BIST wait state's mode arm and the queue's bypass while a refill
+is one cycle old. The burst run's moved
+backlog episode keeps mutant 29 caught (runs/reload_bounds.rst).
+

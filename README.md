@@ -155,7 +155,8 @@ Open:
   c31cdb0. A single make from an empty folder at the release commit was
   not run.
 - Mutants: four of 30 survive in the all-modules draw, at the bar of 26,
-  and two of 20 in control (runs/mutants.rst gives each one and why).
+  and two of 20 in control (12, 25, 26, 28, 94 and 108 of release 1.1's
+  draw; runs/mutants.rst gives each one and why).
 - Equivalence of the RTL with the netlists rests on random cycles at two
   compare points, which the command notes, and is judged with scan and test
   mode off.
