@@ -200,7 +200,7 @@ stages of build/flow are release 1.0's in either case.
 | `make eco-diff` | the 1.1 synthesized netlist, the spare inventory of release 1.0's layout, and the registers whose next state differs |
 | `make eco-patch` | the patch mapped onto spare cells, wired and routed in release 1.0's final database (build/eco/final.odb), with its timing reports |
 | `make eco-gds`, `make eco-paths` | release 1.1's GDS with the seal ring and fill drawn again; slack before and after of every path through a rerouted net, and the nets that changed |
-| `make views` | the hand-off views of the final layout in build/views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pinout |
+| `make views` | the hand-off views of the final layout in build/eco/views (release 1.0: build/views): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pinout |
 | `make views-check` | reads each view back once with a tool that uses it |
 | `make density-report` | each layer's global density and its lowest and highest rule window on the final GDS |
 | `make outline` | the core side that gives 56% utilization on the placed database |
