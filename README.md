@@ -182,9 +182,9 @@ coverage, mutants) for each release, 1.1's on the patched copy of the RTL
 and bench, every bench run of release 1.1 at lane head depths 1 to 4
 (`make head-depths`), the flow from synthesis to global placement with its
 constraint, macro and supply checks, `signoff run --early` on that placement
-and the floorplan check script. CI took 30 minutes on a clean clone of
-d80e754 with an empty HOME, while two sign-off runs shared the machine
-(function checks 10.6 and 7.0 minutes, head depths 1.7, flow 7.9).
+and the floorplan check script. CI took 14.6 minutes on a clean clone of
+76bc9f9 with an empty HOME (function checks of 1.0 and 1.1 3.3 and 3.4
+minutes, head depths 1.1, flow 5.5).
 
 `RELEASE` (1.1 by default, or 1.0) selects the release that the bench
 targets, the own checks, the views and `make signoff` judge. The layout
