@@ -110,8 +110,10 @@ need, and what release 1.1 changed for them.
 runs/handoff.rst keeps the scan shift and BIST simulations of the final
 netlist, the IR drop per rail at 1.25 times both workloads, the power by
 group and the density per layer of the release 1.0 build, and
-runs/eco_1_1.rst gives release 1.1's. None of the GDS,
-netlists, SPEF or databases is committed.
+runs/eco_1_1.rst gives release 1.1's. runs/power.rst splits release
+1.1's power at the typical corner by unit and register group on both IR
+loads and estimates what clock gating on the enables already in the RTL
+would save. None of the GDS, netlists, SPEF or databases is committed.
 
 ## What is closed and what is open
 
@@ -205,6 +207,7 @@ stages of build/flow are release 1.0's in either case.
 | `make density-report` | each layer's global density and its lowest and highest rule window on the final GDS |
 | `make outline` | the core side that gives 56% utilization on the placed database |
 | `make head-depths` | every bench run with the lane head at depths 1 to 4 |
+| `make power-breakdown` | power by unit and register group on both IR loads at the typical corner, load cycles from the activity files and a clock gating estimate (runs/power.rst); reads the final database, the nominal SPEF view and the activity files of `make ir-loads` as they stand, and is not part of `make signoff` |
 | `make merge-probe` | merge throughput by 100 word periods in the burst and errors runs at one depth (`PROBE_DEPTH`) |
 | `make signoff` | the layout from a clean checkout (release 1.0's, then the ECO), the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density and its report, signal layers, floorplan check on the final database, head depths), the hand-off views and the whole `signoff run` of signoff/baryte_chip_eco.toml; with `RELEASE=1.0`, release 1.0's of signoff/baryte_chip.toml |
 | `make ci` | the CI checks above |
