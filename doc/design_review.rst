@@ -266,7 +266,7 @@ marked open is not covered yet, and results are kept with the runs.
        so a written 0 to 25 takes effect as 26 and a read returns the value
        written.
      - reload_low run, which writes 0, 25 and 26 in traffic and fails on
-       release 1.0 with 5,158 errors (runs/reload_bounds.rst)
+       release 1.0 with 5,309 errors (runs/reload_bounds.rst)
    * - R9
      - A chip running 7 or more periods ahead shows an event horizon that
        reads as not past the other heads, every head stays within one
@@ -389,9 +389,11 @@ marked open is not covered yet, and results are kept with the runs.
      - minor
      - 26 stays the bound, with one cycle of margin, as the specification
        (Register ring) and the interface document now say.
-     - open: no bench run tells a bound of 25 from 26, or 190 from 191.
-       The bound's values rest on the RTL, which the release's layout is
-       proved equal to, and on the review's unit harness
+     - reload_low and reload_high, each with two snapshots placed to the
+       cycle at a stopped lane's expiry, which read ``lane_dead`` live at 26
+       and 190 cycles and dead at 27 and 191. Bounds of 25, 27, 189 and 191
+       each fail one of the runs, as do 10, 18, 24, 174 and 182
+       (runs/reload_bounds.rst)
    * - R22
      - The breaker ranks the 16 periods from its start, so at a reload of
        190 a head more than 5 periods past the group being sent ranks

@@ -135,7 +135,10 @@ A rising edge with ``ring_load`` high is a load instead of a shift:
 - a new snapshot of the counters is requested.
 
 The new snapshot is ready four ``ring_clk`` cycles after the load that
-requested it, and ``ring_clk`` must keep running until then. A load while a
+requested it, and ``ring_clk`` must keep running until then. It holds the
+counters and ``lane_dead`` bits of the core cycle that starts at the second
+``core_clk`` rising edge after the load edge, or at the third when the load
+edge comes too close before a ``core_clk`` rising edge for the synchronizer. A load while a
 snapshot is still pending leaves the status fields as they are and requests
 nothing. Reading fresh counters therefore takes two loads at least four
 cycles apart, with a read after the second.
@@ -213,7 +216,9 @@ cycle of margin. Over 190 a stopped lane could hold a hit so long that it
 leaves a whole tag turn late.
 The bound applies when the core copy takes the shadow, on the update after
 each ``ring_load`` and in every cycle of a core soft reset. The chain keeps
-the field as written.
+the field as written. A lane whose chip stops reads 1 in ``lane_dead`` from
+R+1 core cycles after the core takes its last word event, where R is the
+reload in effect then.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +310,7 @@ Core soft reset
 Crossing soft reset
    Resets the lane sampling, shift registers and alignment state machines.
    The held words and toggles keep their values, so the core sees no event.
-   Every lane's watchdog expires within three cycles of its missed event,
+   Every lane's watchdog expires 3 to 5 cycles after its missed event,
    the merge stops waiting for the lanes, and the packer keeps its schedule
    and sends empty slots. After the release the lanes search and relock
    within about 24 word periods. Their events then agree with the schedule,

@@ -419,7 +419,13 @@ nothing. The core copy of ``watchdog_reload`` is held between 26 and 190
 cycles (a written 0 takes effect as 26). Under 25 a live lane would die
 between its word events, which come 23 to 25 cycles apart, and the merge
 could pass its hits early, so 26 keeps one cycle of margin. Over 190 a stopped lane could hold a hit more
-than 63 crossings behind the live lanes' horizons (see Merge). The chain
+than 63 crossings behind the live lanes' horizons (see Merge).
+Each bound shows at the ports in ``lane_dead``, since a stopped lane is dead
+from R+1 cycles after its last event (see Head buffers and watchdog). At the
+lower bound the frames do not show it while the front end is in step. A stopped
+lane holds back only hits of its last period or later, and those reach their
+heads with the next events, about 32 cycles after its last one, when it is
+already dead at any reload up to 30. The chain
 keeps the value as written, so a read returns it. The soft reset fields
 themselves reach their domains through synchronizers. Counters cross the other way as a snapshot under a request
 and acknowledge handshake. The core side's snapshot logic is reset by

@@ -1,5 +1,5 @@
 diff --git a/model/baryte_cases.py b/model/baryte_cases.py
-index 90bc522..88ddf46 100644
+index 90bc522..52224d9 100644
 --- a/model/baryte_cases.py
 +++ b/model/baryte_cases.py
 @@ -452,17 +452,19 @@ def case_burst(rng):
@@ -62,7 +62,7 @@ index 90bc522..88ddf46 100644
  
  
  def revival_episode(case, start, keep=(), lane=REVIVAL_LANE, dead=REVIVAL_DEAD, silent=20):
-@@ -815,8 +820,122 @@ def case_horizons(rng):
+@@ -815,8 +820,183 @@ def case_horizons(rng):
      return case
  
  
@@ -85,14 +85,37 @@ index 90bc522..88ddf46 100644
 +HIGH_EPISODES = [(13, 2), (5, 3), (14, 9), (12, 5), (0, 15)]
 +
 +
++def expiry_snapshot(case, period, config, cycles):
++    """Write config with a load whose snapshot falls a number of cycles after an event
++
++    A load placed after period L with a residue takes its snapshot of the lanes in
++    core cycle 24 L + 38 + residue, and the event of a word of period w reloads the
++    watchdog in cycle 24 w + 30, so the two lie 24 (L - w) + 8 + residue cycles
++    apart. Returns the first free period, the period w and the load's time.
++    """
++    load = period + RING_SHIFT_PERIODS + 1
++    whole, residue = divmod(cycles - 8, 24)
++    write_config(case, period, config, PLACE_CORE << 8 | residue)
++    return load + 2, load - whole, load_time(load, PLACE_CORE, residue)
++
++
++def stop_at(case, last, lane, periods=12):
++    """A chip stops sending, so its fourth bad word, in period last, is its last event"""
++    for index in range(last - 3, last - 3 + periods):
++        case.words[index][lane] = 0
++
++
++EXPIRY_HIGH = [(7, 10), (11, 4)]
++
++
 +def case_reload_high(rng):
 +    case = Case("reload_high", SIZE, "watchdog reloads written at and above the highest taken, 190 cycles")
 +    full_rate(case, rng, 0, case.periods)
 +    reset_pin(case, 1)
 +    episodes = iter(HIGH_EPISODES)
 +
-+    def backlog(start):
-+        lane, stop_lane = next(episodes)
++    def backlog(start, pair=None):
++        lane, stop_lane = pair or next(episodes)
 +        backlog_episode(case, start, lane, stop_lane)
 +        case.checks.append(lambda model: check_backlog(model, case.name, lane, start))
 +
@@ -103,11 +126,25 @@ index 90bc522..88ddf46 100644
 +    backlog(first + 40)
 +    backlog(first + 120)
 +
-+    # just above the bound, then at it
++    # The load that writes 191 takes its snapshot 191 cycles after a stopped lane's
++    # last event under 255, when the lane is dead at 190 and still live at 191.
++    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=191), 191)
++    backlog(last - 3, EXPIRY_HIGH[0])
++    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_HIGH[0][1], time, 1))
++
++    # just above the bound
 +    second = period + RING_SHIFT_PERIODS + 1
 +    period = reload_read(case, second, 191)
 +    balance(case, second, first, second)
 +    backlog(second + 40)
++
++    # The load that writes 190 reads a lane stopped under 191 one cycle before its
++    # watchdog expires, live at 190 and dead at any lower bound.
++    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=190), 190)
++    backlog(last - 3, EXPIRY_HIGH[1])
++    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_HIGH[1][1], time, 0))
++
++    # at the bound
 +    third = period + RING_SHIFT_PERIODS + 1
 +    period = reload_read(case, third, 190)
 +    balance(case, third, second, third)
@@ -128,11 +165,22 @@ index 90bc522..88ddf46 100644
 +    return case
 +
 +
++def check_expiry(model, name, lane, time, dead):
++    """A readout holds the snapshot at time, and it reads the stopped lane exactly"""
++    if not any(first == time for first, second in model.readouts()):
++        raise SystemExit("%s: no readout of the snapshot after lane %d's last event" % (name, lane))
++    ranges = model.counters_at(time)
++    if ranges["lane_dead%d" % lane] != (dead, dead):
++        raise SystemExit("%s: lane %d reads dead %s at its expiry, not exactly %d"
++                         % (name, lane, ranges["lane_dead%d" % lane], dead))
++
++
 +LOW_STOP_LANES = (6, 11)
++EXPIRY_LOW = (9, 14)
 +
 +
 +def case_reload_low(rng):
-+    case = Case("reload_low", SIZE, "watchdog reloads written at and below the lowest taken, 26 cycles")
++    case = Case("reload_low", 4096, "watchdog reloads written at and below the lowest taken, 26 cycles")
 +    full_rate(case, rng, 0, case.periods)
 +    reset_pin(case, 1)
 +
@@ -148,10 +196,17 @@ index 90bc522..88ddf46 100644
 +    period = reload_read(case, first, 0)
 +    stop_lanes(first + 40)
 +
-+    # The crossing clock wanders at 25 and 26, so the word events come 23 to 25
-+    # cycles apart.
++    # The load that writes 25 takes its snapshot 27 cycles after a stopped lane's
++    # last event under 0, when the lane is dead at 26 and still live at 27.
++    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=25), 27)
++    stop_at(case, last, EXPIRY_LOW[0])
++    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_LOW[0], time, 1))
++
++    # The crossing clock wanders at 25 and 26. Its edge moves within one core
++    # cycle, so the synchronizer takes it at the same core_clk edge and in
++    # simulation the word events still reach the core 24 cycles apart.
 +    second = period + RING_SHIFT_PERIODS + 1
-+    case.op(period, OP_PHASE, 1, 0)
++    case.op(period + 2, OP_PHASE, 1, 0)
 +    period = reload_read(case, second, 25)
 +    balance(case, second, first, second)
 +    stop_lanes(second + 40)
@@ -171,10 +226,16 @@ index 90bc522..88ddf46 100644
 +    period = write_config(case, period, Config(watchdog_reload=5), PLACE_NOW << 8)
 +    stop_lanes(period + 20)
 +
++    # A load of the same value reads a lane stopped under 5 in the last cycle that
++    # it lives at 26, and dead at any lower bound.
++    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=5), 26)
++    stop_at(case, last, EXPIRY_LOW[1])
++    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_LOW[1], time, 0))
++
 +    # Back in range for the last read. It has no balance, because the lanes relock
 +    # after rst_n at a time that the model does not know, and some of the hits
 +    # cleared then may never have been made.
-+    period = reload_read(case, period + 160 + RING_SHIFT_PERIODS + 1, 60)
++    period = reload_read(case, period + RING_SHIFT_PERIODS + 1, 60)
 +    case.op(period, OP_END)
 +    return case
 +
@@ -187,10 +248,20 @@ index 90bc522..88ddf46 100644
  
  def main():
 diff --git a/model/baryte_model.py b/model/baryte_model.py
-index 6bcb909..e74a9c2 100644
+index 6bcb909..952c0b9 100644
 --- a/model/baryte_model.py
 +++ b/model/baryte_model.py
-@@ -133,6 +133,12 @@ def older(a, b):
+@@ -12,6 +12,9 @@ PERIOD_NS = 8 * CROSSING_NS
+ RING_NS = 100.0
+ CLEAR_CROSSINGS = 256 / 3
+ 
++# The bench starts the crossing clock 0.3 core cycles after a core_clk edge.
++PHASE_DEFAULT_PS = 2495
++
+ # script operations, shared with the testbench
+ OP_SHIFT = 1
+ OP_LOAD = 2
+@@ -133,6 +136,12 @@ def older(a, b):
      return ((a - b) % 128) >> 6 & 1 == 1
  
  
@@ -203,7 +274,7 @@ index 6bcb909..e74a9c2 100644
  # configuration
  class Config:
      def __init__(self, **fields):
-@@ -171,6 +177,9 @@ class Config:
+@@ -171,6 +180,9 @@ class Config:
      def drop_count(self):
          return max(1, self.align_drop)
  
@@ -213,7 +284,60 @@ index 6bcb909..e74a9c2 100644
  
  # lane bit stream, as the bench drives it
  class Stream:
-@@ -713,7 +722,7 @@ class Model:
+@@ -336,6 +348,8 @@ class Timeline:
+         self.configs = []
+         self.bist_runs = []
+         self.figures = []
++        self.phases = [(0.0, 0, PHASE_DEFAULT_PS)]
++        self.placed = set()
+         config = Config()
+         chain = Config()
+         core_start = None
+@@ -358,6 +372,8 @@ class Timeline:
+             elif op.code in (OP_LOAD, OP_LOAD2):
+                 time = load_time(op.period, op.b >> 8, op.b & 0xFF)
+                 self.loads.append(("load", time))
++                if op.b >> 8 != PLACE_NOW:
++                    self.placed.add(time)
+                 if op.code == OP_LOAD2:
+                     self.loads.append(("load", time + RING_NS / CROSSING_NS))
+                 edge = time + 1.0
+@@ -382,6 +398,7 @@ class Timeline:
+                 second = load_time(op.b)
+                 self.loads.append(("read", first))
+                 self.loads.append(("read", second))
++                self.placed.update((first, second))
+ 
+                 # a read writes the chain's configuration and loads it too
+                 if vars(chain) != vars(config):
+@@ -389,6 +406,8 @@ class Timeline:
+                         raise ValueError("a read that changes a soft reset")
+                     config = chain.copy()
+                     self.configs.append((first + 1.0, config))
++            elif op.code == OP_PHASE:
++                self.phases.append((8.0 * op.period, op.a, op.b))
+             elif op.code == OP_TEST:
+                 test_mode = bool(op.a)
+                 if not test_mode and (config.core_soft_reset or config.xing_soft_reset):
+@@ -412,6 +431,17 @@ class Timeline:
+                 result = config
+         return result
+ 
++    def fixed_phase(self, start, end):
++        """The crossing clock keeps one fixed phase inside the core cycle from start to end"""
++        current = None
++        for time, mode, phase in self.phases:
++            if time <= start:
++                current = (mode, phase)
++            elif time <= end:
++                return False
++        mode, phase = current
++        return mode == 0 and 0 < phase < CORE_NS * 1000
++
+     def in_core_reset(self, time, margin=0.0):
+         for start, end, _ in self.core_resets:
+             if start - margin <= time <= end + margin:
+@@ -713,7 +743,7 @@ class Model:
  
                  # A lane whose count runs ahead can relock before the others reach its
                  # horizon. If it stays live meanwhile, it holds nothing back.
@@ -222,17 +346,71 @@ index 6bcb909..e74a9c2 100644
                  if following is not None and 3 * (following - completion) + 3 < reload and all(
                          horizon_period(event) >= following // 8 - 1
                          for event in lane_result.possible if event.completion == completion):
-@@ -916,7 +925,7 @@ class Model:
+@@ -916,8 +946,12 @@ class Model:
              if not hit.sure and not hit.absent():
                  add("late_hits", 0, 1)
                  add("excess_hits", 0, 1)
 -        reload = timeline.config_at(time).watchdog_reload / 3.0
 +        reload = timeline.config_at(time).reload_cycles() / 3.0
          for lane, lane_result in enumerate(self.lanes):
++            exact = self.dead_at_expiry(lane_result, time, epoch)
++            if exact is not None:
++                add("lane_dead%d" % lane, exact, exact)
++                continue
              certain_keys = set(event.key() for event in lane_result.certain)
              sure_points = []
+             possible = False
+@@ -945,6 +979,48 @@ class Model:
+         add("schedule_set", 1 if sure_event else 0, 1 if any_event else 0)
+         return clip(result)
+ 
++    # A stopped lane whose watchdog expires close to a snapshot. With the crossing
++    # clock at a fixed phase inside the core cycle, the synchronizer's outcome is
++    # known: an event whose last bit completes at crossing c is captured so that
++    # the watchdog takes the reload R in core cycle 3c + 9, the lane is live in
++    # cycles 3c + 10 to 3c + 9 + R and dead from 3c + 10 + R. A load placed at
++    # crossing time t takes its snapshot of the lane in cycle 3t + 1.5, so the
++    # state read is exact to the cycle. Returns 1 for dead, 0 for live, or None
++    # where this does not apply.
++    def dead_at_expiry(self, lane_result, time, epoch):
++        timeline = self.timeline
++        if time not in timeline.placed:
++            return None
++        snapshot = 3 * time + 1.5
++        if abs(snapshot - round(snapshot)) > 1e-6:
++            return None
++        snapshot = round(snapshot)
++        before = [event for event in lane_result.possible if 3 * event.completion + 9 < snapshot]
++        if not before:
++            return None
++        last = max(before, key=lambda event: event.completion)
++        captured = 3 * last.completion + 9
++        if last.key() not in set(event.key() for event in lane_result.certain):
++            return None
++        if len([event for event in lane_result.possible if event.completion == last.completion]) != 1:
++            return None
++        reload = timeline.config_at(last.completion + 3).reload_cycles()
++        if snapshot - captured < reload - 8 or snapshot - captured > reload + 8:
++            return None
++        if any(captured < 3 * event.completion + 9 <= captured + reload + 12 for event in lane_result.possible):
++            return None
++        arrival = last.completion + 3
++        if arrival < epoch + 16 or timeline.in_core_reset(arrival, 16.0) or timeline.in_core_reset(time, 16.0):
++            return None
++        if timeline.config_at(arrival - 3).reload_cycles() != reload or timeline.config_at(arrival + 3).reload_cycles() != reload:
++            return None
++        if not timeline.fixed_phase(arrival - 16, time + 1):
++            return None
++        window = range(last.completion // 8 - 2, int(time) // 8 + 2)
++        if any(self.case.delays[min(index, self.case.periods - 1)][last.lane] for index in window):
++            return None
++        return 1 if snapshot - captured > reload else 0
++
+     def bist_fields(self, add, time):
+         last_rstn = -1e9
+         for start, end, kind in self.timeline.core_resets:
 diff --git a/model/test_baryte_model.py b/model/test_baryte_model.py
-index 9c07aff..a8fa8b2 100644
+index 9c07aff..0512e30 100644
 --- a/model/test_baryte_model.py
 +++ b/model/test_baryte_model.py
 @@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -240,7 +418,7 @@ index 9c07aff..a8fa8b2 100644
  from baryte_model import (  # noqa: E402
      Case, Config, Model, Stream, Timeline, LANES, align_lane, absolute_group, hit_word, marker_word,
 -    parity_ok, slot_value, word_good, word_period, OP_RSTN, OP_TEST, OP_END, PLACE_CORE,
-+    parity_ok, slot_value, unpack_config, word_good, word_period, OP_RSTN, OP_TEST, OP_END, PLACE_CORE,
++    parity_ok, slot_value, unpack_config, word_good, word_period, OP_PHASE, OP_RSTN, OP_TEST, OP_END, PLACE_CORE,
  )
  
  
@@ -288,3 +466,32 @@ index 9c07aff..a8fa8b2 100644
          case.op(396, OP_END)
          model = Model(case)
          model.run()
+@@ -227,6 +237,28 @@ class Merge(unittest.TestCase):
+             Model(case).run()
+ 
+ 
++class Watchdog(unittest.TestCase):
++    def dead_after(self, cycles, config=Config(), phase=None):
++        case = traffic(300)
++        if phase is not None:
++            case.op(200, OP_PHASE, *phase)
++        period, last, time = cases.expiry_snapshot(case, 4, config, cycles)
++        cases.stop_at(case, last, 6)
++        model = Model(case)
++        model.run()
++        return model.counters_at(time)["lane_dead6"]
++
++    def test_stopped_lane_read_at_its_expiry(self):
++        self.assertEqual(self.dead_after(27), (0, 0))
++        self.assertEqual(self.dead_after(28), (1, 1))
++        self.assertEqual(self.dead_after(24), (0, 0))
++
++    def test_expiry_is_open_without_a_fixed_phase(self):
++        self.assertEqual(self.dead_after(28, phase=(1, 0)), (0, 1))
++        self.assertEqual(self.dead_after(28, phase=(0, 9000)), (0, 1))
++        self.assertEqual(self.dead_after(28, phase=(0, 4158)), (1, 1))
++
++
+ class TestMode(unittest.TestCase):
+     def test_soft_resets_do_nothing(self):
+         case = traffic(600)

@@ -53,7 +53,7 @@ placement are release 1.0's, since the ECO moves no cell.
 |---|---|---|---|---|
 | sustained throughput | at least 2.0 hits per crossing | 2.0 | bench, workload run | met |
 | latency, last pin bit to slot | at most 8 crossings | 6.9 | bench, latency run | met |
-| bench runs | all pass | 12 of 12, with reload_high and reload_low, which fail on release 1.0 | sign-off bench | met |
+| bench runs | all pass | 12 of 12, with reload_high and reload_low, which fail on release 1.0 and tell each reload bound from its neighbour by a lane_dead snapshot at the expiry cycle (runs/reload_bounds.rst) | sign-off bench | met |
 | lane head depths 1 to 4 | every bench run passes at each depth | 48 of 48 (twelve runs at each depth) | `make head-depths`, in `make signoff` and CI | met |
 | coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage | met |
 | mutants | 85% of all, 70% in control | 26 of 30 (87%), 18 of 20 in control (90%) | sign-off mutants | met |
@@ -141,9 +141,6 @@ Open:
   of 190 a head more than 5 periods ahead ranks first (R22). Both need a
   lane running seven periods ahead, a front-end fault. The RTL is not
   changed, and no bench run lowers the reload during a stall.
-- No bench run tells a bound of 25 from 26, or 190 from 191 (R21). The
-  bound's values rest on the RTL, which the layout is proved equal to, and
-  on the review's unit harness.
 - The ECO's antenna step (a spare's input added on a wire that breaks a
   rule) has not run on a real violation, since the release build's patch
   routed clean.
