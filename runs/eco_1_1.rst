@@ -7,17 +7,41 @@ change is a small block, ``baryte_reload_bound``, between the shadow register
 ``shadow[9:2]`` and the core copy ``watchdog_reload``. It lives as a patch in
 eco/, which make applies to a copy of rtl/, so that rtl/ still builds release
 1.0. The ECO puts that block into release 1.0's routed layout on spare cells,
-and changes nothing but metal and vias. This record covers the release
-build, whose ECO came out wire for wire the same as a trial on a copy of
-the release 1.0 database (equal wiring digests, spare lists and timing
-reports).
+and changes nothing but metal and vias.
+
+The release build
+-----------------
+
+The figures of this record come from one ``make signoff`` in an empty build
+folder, run from a clean checkout of commit 5f7429f on 2026-12-22 (02:37 to
+07:34 UTC). Make alone built release 1.0's layout, checked it against
+eco/release_1_0.digest, built the ECO, the views and the project's own
+scripts (12,353 s of stage time), and ran the whole ``signoff run``.
+``signoff run --release`` ran on the same build beside it (06:01 to 07:14
+UTC). Both ended ``SIGNOFF PASS baryte_chip-eco: 33 passed; not applicable:
+levels``.
+
+The first release build, at commit c31cdb0, had been made in one folder in
+two make steps (release 1.0's layout at 18abc40, then the rest), and its
+whole run read a runs/signoff.csv taken from a trial. Among the build's
+inputs, only the cases of reload_high and reload_low changed since then
+(runs/reload_bounds.rst). This build repeats the first one exactly. The
+ECO's final DEF has the same wiring digest (``53151d0c980ddc3b64248cff2a7f3449``
+over 36,765 nets), the final timing reports of the flow and of the ECO are
+line for line the same, the own scripts print the same lines, and of the
+release run's 124 figures only the RTL bench's run time moved
+(``rtl_simulation_s`` 13.9 s then, 17.8 s now, with the longer reload runs
+on a busier machine). No figure of runs/signoff.csv moved, so the record was
+not written again. The ECO also came out wire for wire the same as a trial
+on a copy of the release 1.0 database (equal wiring digests, spare lists and
+timing reports).
 
 Release 1.0 rebuilt
 -------------------
 
-The start is release 1.0's layout, built by make alone from a clean checkout
-of 18abc40 into an empty build folder (``make gds finish``, 7,062 s of stage
-time). ``scripts/layout_digest.py`` compares its final DEF with the record
+The start is release 1.0's layout, built by make alone in the empty build
+folder (``make gds finish``, first at 18abc40 in 7,062 s of stage time, and
+again within the ``make signoff`` of 5f7429f). ``scripts/layout_digest.py`` compares its final DEF with the record
 of the release build that eco/release_1_0.digest keeps, and the ECO stage
 refuses any other start::
 
@@ -167,13 +191,13 @@ The release build's whole ``signoff run`` of signoff/baryte_chip_eco.toml
 ran with the 1.1 synthesized netlist as files.synth and release 1.0's final
 database as the frozen start. The whole run ended ``SIGNOFF PASS
 baryte_chip-eco: 33 passed; not applicable: levels``, its DRC with the
-kit's extra rules (863 rules, 5,103 s). The release run ended ``SIGNOFF PASS
+kit's extra rules (863 rules, 5,057 s). The release run ended ``SIGNOFF PASS
 baryte_chip-eco: 33 passed; not applicable: levels``, with these lines among
 them (runs/signoff.txt has all)::
 
-    PASS  frozen       6 of 6 items passed, 587 s
-    PASS  equiv        6 of 6 items passed, 368 s
-    PASS  faults       14 of 14 items passed, 1760 s
+    PASS  frozen       6 of 6 items passed, 522 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  faults       14 of 14 items passed, 1934 s
     PASS  record       20 of 20 items passed, 0 s
 
 The frozen check found ports, placement, base layers, pins, pin order and

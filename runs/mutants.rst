@@ -258,3 +258,8 @@ wrong, the BIST wait state's mode arm and the queue's bypass while a refill
 is one cycle old. The burst run's moved
 backlog episode keeps mutant 29 caught (runs/reload_bounds.rst).
 
+The expiry snapshots that reload_high and reload_low gained later
+(runs/reload_bounds.rst) left the draw and its outcome as they were. Both
+sign-off runs of the clean build at 5f7429f caught 26 of 30 and 18 of
+20 with the same six survivors, and coverage stayed at 98.6% of lines and
+97.8% of branches.

@@ -32,17 +32,21 @@ BIST      ``bist.vcd``, ``bist_netlist_tb/dut``  0.729 to 25.689 us   3,000 core
 The workload is the testbench's workload run on the final netlist, with
 every lane sending a hit each word period and nothing suppressed. The BIST
 load is 3,000 cycles of the March run on all eight macros. The figures were
-made with::
+first made on the release build of commit c31cdb0, with the variables of the
+target pointed at its folder::
 
     make power-breakdown OWN=build/r11_power LAYOUT=$release/eco VIEWS=$release/eco/views \
         IR_DIR=$release/eco/own/ir SIM_NETLIST=$release/eco/own/netlist
 
-where ``$release`` is the release build's ``build`` folder. In a checkout
-whose ``build`` is the release build, ``make power-breakdown`` alone would
-read the same files and write into ``build/eco/own/power``. The target is
-not part of ``make signoff``. It runs ``scripts/power_breakdown.tcl`` (106
-s), which reports the power of every instance on each load, and then
-``scripts/power_groups.py`` (52 s), which groups the instances, counts load
+where ``$release`` is that build's ``build`` folder. They were then made
+again by ``make power-breakdown`` alone in the clean checkout of commit
+5f7429f, after its ``make signoff`` had built the layout, the activity files
+and the views from an empty folder. That run wrote into
+``build/eco/own/power``, and its ``design.txt`` and ``power_groups.txt``
+equal the first run's byte for byte. The target is not part of ``make
+signoff``. It runs ``scripts/power_breakdown.tcl`` (111 s), which reports
+the power of every instance on each load, and then
+``scripts/power_groups.py`` (54 s), which groups the instances, counts load
 cycles in the activity files and writes ``power_groups.txt``.
 
 The simulation renamed the flops by database id, so the Tcl script reads

@@ -282,6 +282,10 @@ still caught by masked. ``make head-depths`` ran one depth at a time
 that sign-off built in the release's own build folder, without delays, with
 the new cases given as ``+cases``.
 
+The release build of commit 5f7429f ran these cases in both of its sign-off
+runs. The bench passed its twelve runs on the RTL, and gatesim passed all
+twelve on the synthesized and final netlists (24 of 24 items).
+
 Not covered
 -----------
 

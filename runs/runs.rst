@@ -208,6 +208,17 @@ The records named in the last column give the cause and the fix.
      - 0
      - 702,730 (sign-off)
      - Release 1.1, metal-only ECO; runs/signoff.txt
+   * - release 1.1 clean build
+     - 5f7429f, one ``make signoff`` from an empty folder
+     - GDS with seal ring and fill, whole ``signoff run`` and ``--release``;
+       layout wire for wire as the release 1.1 build
+     - +0.229 (sign-off, all modes)
+     - 0
+     - +0.082 (sign-off, all modes)
+     - 0
+     - 0
+     - 702,730 (sign-off)
+     - Release 1.1, metal-only ECO; runs/signoff.txt
 
 Placement timing at the frozen outline
 --------------------------------------

@@ -23,37 +23,35 @@ the range that the specification supports, 26 to 190 cycles, where release
 1.0 took any value (design review R8 and R15). It is a metal-only ECO on
 release 1.0's layout. The new logic sits in spare cells that release 1.0
 already carried, and only metal and via shapes changed. Its whole
-`signoff run` from `make signoff` and its `signoff run --release` both
-ended SIGNOFF PASS with 33 checks passed, the frozen check among them, and
-every one of the project's own scripts passed. The releases are named by
-commit, and the repository holds no release tags.
+`signoff run` from one `make signoff` in an empty build folder, at
+commit 5f7429f, and its `signoff run --release` both ended SIGNOFF PASS
+with 33 checks passed, the frozen check among them, and every one of the
+project's own scripts passed. The releases are named by commit, and the
+repository holds no release tags.
 
 | release | commit | layout | how to build it |
 |---|---|---|---|
 | 1.0 | 18abc40 | the flow's own layout of rtl/ (build/flow) | `make gds finish`, and `make signoff RELEASE=1.0` for its checks and sign-off |
-| 1.1 | c31cdb0, with its recorded figures in fcb7b1a; the later commits change records, documents, CI and report scripts only | release 1.0's layout with the ECO of eco/ (build/eco) | `make signoff`, which builds release 1.0's layout first |
+| 1.1 | 5f7429f, whose layout equals that of c31cdb0 wire for wire; the later commits change records and documents only | release 1.0's layout with the ECO of eco/ (build/eco) | `make signoff`, which builds release 1.0's layout first |
 
 ## Targets and results
 
 Figures come from the release build of 1.1 (runs/eco_1_1.rst,
-runs/signoff.txt, runs/handoff.rst) unless the row names another run. Its
-build folder started empty. Make alone built release 1.0's layout there from
-a clean checkout of commit 18abc40, and that layout equals the release 1.0
-build cell for cell and wire for wire (eco/release_1_0.digest). The checkout
-was then brought to commit c31cdb0, and `make signoff` in the same
-folder built the ECO, the views and the project's own checks without
-rebuilding any stage of release 1.0, and ran the whole `signoff run`.
-`signoff run --release` ran on the same build beside it. Before the whole
-run began, the checkout took runs/signoff.csv of commit fcb7b1a, which adds
-release 1.1's recorded figures, from a trial of the same ECO on a copy of
-release 1.0's database that came out wire for wire the same. Rows about
-placement are release 1.0's, since the ECO moves no cell.
+runs/signoff.txt, runs/handoff.rst) unless the row names another run. It is
+one `make signoff` in an empty build folder from a clean checkout of commit
+5f7429f (2026-12-22, 02:37 to 07:34 UTC). Make alone built release 1.0's
+layout, which equals the release 1.0 build cell for cell and wire for wire
+(eco/release_1_0.digest), then the ECO, the views and the project's own
+scripts, and ran the whole `signoff run`. `signoff run --release` ran on the
+same build beside it. The ECO's wiring and every recorded figure are those
+of the first release build of 1.1, at c31cdb0. Rows about placement are
+release 1.0's, since the ECO moves no cell.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained throughput | at least 2.0 hits per crossing | 2.0 | bench, workload run | met |
 | latency, last pin bit to slot | at most 8 crossings | 6.9 | bench, latency run | met |
-| bench runs | all pass | 12 of 12, with reload_high and reload_low, which fail on release 1.0 and tell each reload bound from its neighbour by a lane_dead snapshot at the expiry cycle (runs/reload_bounds.rst) | sign-off bench | met |
+| bench runs | all pass | 12 of 12, with reload_high and reload_low, which fail on release 1.0 and tell each reload bound from its neighbour by a `lane_dead` snapshot at the expiry cycle (runs/reload_bounds.rst) | sign-off bench | met |
 | lane head depths 1 to 4 | every bench run passes at each depth | 48 of 48 (twelve runs at each depth) | `make head-depths`, in `make signoff` and CI | met |
 | coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage | met |
 | mutants | 85% of all, 70% in control | 26 of 30 (87%), 18 of 20 in control (90%) | sign-off mutants | met |
@@ -128,7 +126,9 @@ pad ring, bond pads, seal ring and drawn fill, the project's own checks on
 the final layout, the hand-off views with their read-backs, release 1.0's
 layout rebuilt by make from an empty folder and equal to the released one,
 and release 1.1: the reload bound as a metal-only ECO on spare cells, with
-its whole `signoff run` and its `signoff run --release`, both SIGNOFF PASS.
+its whole `signoff run` from one `make signoff` in an empty folder and its
+`signoff run --release`, both SIGNOFF PASS, bench runs that tell each bound
+from its neighbour, and the power breakdown of its layout.
 
 Open:
 
@@ -149,10 +149,11 @@ Open:
   front of each lane pin flop, which the functional lane_d path also passes
   (runs/lane_pins.rst, figures of the first clean build). It keeps over
   8 ns of setup slack.
-- Release 1.1 was made in one build folder in two make steps: release 1.0's
-  layout at 18abc40 from empty, then the ECO and everything after it at
-  c31cdb0. A single make from an empty folder at the release commit was
-  not run.
+- The bench tells each reload bound from its neighbour only in the
+  `lane_dead` bits of a snapshot, not in the frames. Its crossing clock
+  never moves the word events to 23 or 25 cycles apart, so the cycle of
+  margin between 25 and 26 for a live lane is not exercised
+  (runs/reload_bounds.rst, Not covered).
 - Mutants: four of 30 survive in the all-modules draw, at the bar of 26,
   and two of 20 in control (12, 25, 26, 28, 94 and 108 of release 1.1's
   draw; runs/mutants.rst gives each one and why).
@@ -181,9 +182,9 @@ coverage, mutants) for each release, 1.1's on the patched copy of the RTL
 and bench, every bench run of release 1.1 at lane head depths 1 to 4
 (`make head-depths`), the flow from synthesis to global placement with its
 constraint, macro and supply checks, `signoff run --early` on that placement
-and the floorplan check script. CI took 14.6 minutes on a clean clone of
-76bc9f9 with an empty HOME (function checks of 1.0 and 1.1 3.3 and 3.4
-minutes, head depths 1.1, flow 5.5).
+and the floorplan check script. CI took 16.9 minutes on a clean clone of
+5f7429f with an empty HOME, beside the release build (function checks of
+1.0 and 1.1 4.1 and 4.2 minutes, head depths 1.5, flow 5.4).
 
 `RELEASE` (1.1 by default, or 1.0) selects the release that the bench
 targets, the own checks, the views and `make signoff` judge. The layout
