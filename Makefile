@@ -26,30 +26,15 @@ CONSTRAINTS := $(if $(SDC),$(filter-out clocks,$(SDC)),constraints/flow.sdc $(wi
 FLOW_DIR := $(FLOW)
 export HEAD_DEPTH SDC RTL_FILES FLOW_DIR
 
-# RELEASE selects what the own checks, the views and sign-off judge. Release
-# 1.1 (the default) is a metal-only ECO on release 1.0's layout, with its RTL
-# and bench patched in a copy (mk/eco.mk); release 1.0 is the flow's own
-# layout of rtl/ and the bench as committed.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# The layout, the checks and sign-off all judge the flow's own layout of rtl/.
+# Earlier releases are built from their release commits (mk/release.mk).
 LAYOUT := $(FLOW)
 SRC := .
 SRC_DESIGN := design.json
 OWN := build/own
 VIEWS := build/views
-SIGNOFF_CONFIG := signoff/baryte_chip.toml
+SIGNOFF_CONFIGS := signoff/baryte_chip.toml signoff/baryte_chip_workload.toml
 LAYOUT_TARGETS := gds finish
-else ifeq ($(RELEASE),1.1)
-LAYOUT := build/eco
-SRC := build/eco/src
-SRC_DESIGN := eco/design.json
-OWN := build/eco/own
-VIEWS := build/eco/views
-SIGNOFF_CONFIG := signoff/baryte_chip_eco.toml
-LAYOUT_TARGETS := gds finish eco-patch eco-gds eco-paths
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
 SRC_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SRC_DESIGN)"))["files"]))')
 SRC_READY := $(if $(filter .,$(SRC)),,$(SRC)/applied)
 

@@ -13,6 +13,7 @@
     "rtl/baryte_lane_head.sv",
     "rtl/baryte_merge.sv",
     "rtl/baryte_packer.sv",
+    "rtl/baryte_reload_bound.sv",
     "rtl/baryte_ring.sv",
     "rtl/baryte_bist.sv",
     "rtl/baryte_core.sv",
@@ -61,7 +62,9 @@
       "+test=errors",
       "+test=ring",
       "+test=phase",
-      "+test=horizons"
+      "+test=horizons",
+      "+test=reload_high",
+      "+test=reload_low"
     ]
   },
   "spec": "doc/specification.rst",

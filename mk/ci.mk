@@ -19,19 +19,15 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.log
 	$(MAKE) ci-function
-	$(call ci_step,head_depths,$(MAKE) -j4 head-depths RELEASE=1.1)
+	$(call ci_step,head_depths,$(MAKE) -j4 head-depths)
 	$(call ci_step,flow,$(MAKE) ci-flow)
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
 	@cat $(CI_DIR)/steps.log
 
-# lock, testbench, coverage and mutants on the RTL of each release, 1.1's
-# from its patched copy
+# lock, testbench, coverage and mutants on the RTL
 ci-function:
-	$(call ci_step,function_1.0,$(SIGNOFF) run signoff/baryte_chip.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-	$(call ci_step,eco_src,$(MAKE) eco-src)
-	$(call ci_step,function_1.1,$(SIGNOFF) run signoff/baryte_chip_eco.toml --only $(CI_FUNCTION_CHECKS) \
-	    --out $(CI_DIR)/function_eco)
+	$(call ci_step,function,$(SIGNOFF) run signoff/baryte_chip.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
 
 # Constraints and taps on the global placement. The best verdict of an early
 # run is SIGNOFF PARTIAL, so anything else fails, and so does any failed item.

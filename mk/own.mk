@@ -125,7 +125,8 @@ ir-loads: $(IR_DIR)/passed
 # the parameter. This target builds the bench with a copy of baryte_core.sv
 # whose default depth is 1, 2, 3 or 4 (the copy differs from the RTL in that
 # one line, or not at all at 3, which the recipe checks) and runs every
-# run of the bench at each depth with Verilator.
+# run of the bench at each depth with Verilator, on the cases as the model
+# writes them, which differ from the locked ones in burst, errors and horizons.
 VERILATOR ?= verilator
 HEAD_DEPTHS := 1 2 3 4
 BENCH_TESTS := $(shell $(PYTHON) -c 'import json, re; print(" ".join(re.search(r"test=(\w+)", run).group(1) \
@@ -135,8 +136,7 @@ BENCH_MODELS := tb/own/pad_models.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_25
 DEPTH_RTL = $(filter-out %/baryte_core.sv,$(SRC_RTL_FILES)) $(OWN)/head_depth_$(1)/baryte_core.sv
 
 $(OWN)/head_depth_%/passed: $(call own_stamp,$(SRC)/tb/baryte_tb.sv tb/own/pad_models.sv mk/own.mk $(SRC_RTL_FILES) \
-    $(SRAM_CORE_MODEL) $(wildcard tests/cases/*.stim tests/cases/*.expect tests/cases/*.script)) \
-    $(OWN_STAMPS)/models.settings $(SRC_READY)
+    $(SRAM_CORE_MODEL)) $(MODEL_CASES)/written $(OWN_STAMPS)/models.settings $(SRC_READY)
 	@rm -f $@
 	@mkdir -p $(OWN)/head_depth_$*
 	sed 's/^\(    parameter int HEAD_DEPTH = \)3$$/\1$*/' $(SRC)/rtl/baryte_core.sv > $(OWN)/head_depth_$*/baryte_core.sv
@@ -147,7 +147,7 @@ $(OWN)/head_depth_%/passed: $(call own_stamp,$(SRC)/tb/baryte_tb.sv tb/own/pad_m
 	    --Mdir $(OWN)/head_depth_$*/obj --binary --top-module baryte_tb -o bench --x-initial unique --x-assign unique \
 	    -j 4 -I$(SRC)/tb -I$(SRC)/rtl $(BENCH_MODELS) $(call DEPTH_RTL,$*) $(SRC)/tb/baryte_tb.sv)
 	@for test in $(BENCH_TESTS); do \
-	    $(OWN)/head_depth_$*/obj/bench +verilator+seed+1 +test=$$test +cases=$(SRC)/tests/cases +period_ns=8.3167 \
+	    $(OWN)/head_depth_$*/obj/bench +verilator+seed+1 +test=$$test +cases=$(MODEL_CASES) +period_ns=8.3167 \
 	        > $(OWN)/logs/head_depth_$*_$$test.log 2>&1; \
 	    echo "HEAD_DEPTH $* $$test: $$(grep -m1 '^BENCH ' $(OWN)/logs/head_depth_$*_$$test.log || echo 'no verdict')"; \
 	done | tee $(OWN)/head_depth_$*/verdicts.txt

@@ -24,8 +24,11 @@ own-checks: $(LAYOUT_TARGETS) density density-report signal-layers floorplan-fin
     head-depths views views-check
 	$(MAKE) scan-sim SCAN_DB=$(LAYOUT)/final.odb
 
+# The two configurations differ only in their power workload, and run side
+# by side.
 signoff:
 	$(MAKE) $(LAYOUT_TARGETS); layout=$$?; \
 	$(MAKE) -k own-checks; status=$$?; \
-	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
+	pids=""; for config in $(SIGNOFF_CONFIGS); do signoff run $$config & pids="$$pids $$!"; done; \
+	verdict=0; for pid in $$pids; do wait $$pid || verdict=1; done; \
 	exit $$(( layout || status || verdict ))

@@ -452,17 +452,19 @@ def case_burst(rng):
     period = read_at(case, second_load)
     balance(case, second_load, first_load, second_load)
 
-    # One lane backed up alone behind a stall of 255 cycles, at lanes 5 and 14.
-    # The merge pops it on consecutive cycles until its head entries run out.
+    # One lane backed up alone behind the longest stall, at lanes 5 and 14. The
+    # reload is written as 255 and taken as 190. The merge pops the backlog on
+    # consecutive cycles until its head entries run out.
     period = write_config(case, period, Config(watchdog_reload=255))
     for index, (lane, stop_lane) in enumerate(BACKLOG_EPISODES):
         backlog_episode(case, period + 2 + 80 * index, lane, stop_lane)
 
     # Lane 5 stopped with its horizon in period 2 must hold a lone hit tagged 8 * 6,
-    # four periods past it, until its watchdog expires
+    # four periods past it, until its watchdog expires. It is lane 12's oldest hit,
+    # so it reaches the head first.
     start = period + 162 + (15 - (period + 162)) % 16
     backlog_episode(case, start, BOUNDARY_LANE, BOUNDARY_STOP_LANE)
-    case.words[start + 7][BOUNDARY_LANE] = marker_word(start + 7)
+    markers(case, start + 5, start + 8, [BOUNDARY_LANE])
     case.words[start + 8][BOUNDARY_LANE] = hit(start + 8, 21, 0)
     third_load = period + RING_SHIFT_PERIODS + 1
     period = read_at(case, third_load)
@@ -487,6 +489,7 @@ def case_burst(rng):
 
 BACKLOG_EPISODES = [(5, 3), (14, 9)]
 BACKLOG_HITS = 5
+BACKLOG_END = 10
 BOUNDARY_LANE = 12
 BOUNDARY_STOP_LANE = 5
 REVIVAL_LANE = 6
@@ -498,18 +501,20 @@ def backlog_episode(case, start, lane, stop_lane):
     """A stopped lane blocks the merge while lane alone sends hits
 
     The stopped lane's last event is its fourth bad word, in period start + 3, so
-    it blocks tags from that period on. The lane's hits of periods start + 7 to
-    start + 11 are late when the watchdog expires and still within 63 crossings
-    of the other horizons, so the merge pops them on consecutive cycles. Older
-    ones would wait for the tags to wrap. The other lanes send markers meanwhile
-    and their first hits after the stall reach their heads just after that drain.
+    it blocks tags from that period on. With the reload at its highest, 190
+    cycles, the lane's hits of periods start + 5 to start + 9 are late when the
+    watchdog expires and still within 63 crossings of the other horizons, so the
+    merge pops them on consecutive cycles. Older ones, or these after a stall of
+    255 cycles, would wait for the tags to wrap. The other lanes send markers
+    meanwhile and their first hits after the stall reach their heads just after
+    that drain.
     """
     quiet = [other for other in range(LANES) if other not in (lane, stop_lane)]
     for period in range(start, start + 40):
         case.words[period][stop_lane] = 0
     markers(case, start + 1, start + 14, quiet)
-    markers(case, start + 4, start + 12 - BACKLOG_HITS, [lane])
-    markers(case, start + 12, start + 15, [lane])
+    markers(case, start + 4, start + BACKLOG_END - BACKLOG_HITS, [lane])
+    markers(case, start + BACKLOG_END, start + 15, [lane])
 
 
 def revival_episode(case, start, keep=(), lane=REVIVAL_LANE, dead=REVIVAL_DEAD, silent=20):
@@ -815,8 +820,183 @@ def case_horizons(rng):
     return case
 
 
+def reload_read(case, first, reload):
+    """A read whose first load also writes the reload; returns the first free period"""
+    case.op(first - RING_SHIFT_PERIODS - 1, OP_SHIFT, Config(watchdog_reload=reload).pack())
+    return read_at(case, first)
+
+
+def check_backlog(model, name, lane, start):
+    """Every hit of a lone backlog is late in the model"""
+    late = [hit for hit in model.hits if hit.late and hit.lane == lane and start <= hit.group < start + 16]
+    groups = [hit.group for hit in late]
+    wanted = list(range(start + BACKLOG_END - BACKLOG_HITS - 1, start + BACKLOG_END - 1))
+    if groups != wanted:
+        raise SystemExit("%s: lane %d's backlog from period %d is late in groups %s, not %s"
+                         % (name, lane, start, groups, wanted))
+
+
+HIGH_EPISODES = [(13, 2), (5, 3), (14, 9), (12, 5), (0, 15)]
+
+
+def expiry_snapshot(case, period, config, cycles):
+    """Write config with a load whose snapshot falls a number of cycles after an event
+
+    A load placed after period L with a residue takes its snapshot of the lanes in
+    core cycle 24 L + 38 + residue, and the event of a word of period w reloads the
+    watchdog in cycle 24 w + 30, so the two lie 24 (L - w) + 8 + residue cycles
+    apart. Returns the first free period, the period w and the load's time.
+    """
+    load = period + RING_SHIFT_PERIODS + 1
+    whole, residue = divmod(cycles - 8, 24)
+    write_config(case, period, config, PLACE_CORE << 8 | residue)
+    return load + 2, load - whole, load_time(load, PLACE_CORE, residue)
+
+
+def stop_at(case, last, lane, periods=12):
+    """A chip stops sending, so its fourth bad word, in period last, is its last event"""
+    for index in range(last - 3, last - 3 + periods):
+        case.words[index][lane] = 0
+
+
+EXPIRY_HIGH = [(7, 10), (11, 4)]
+
+
+def case_reload_high(rng):
+    case = Case("reload_high", SIZE, "watchdog reloads written at and above the highest taken, 190 cycles")
+    full_rate(case, rng, 0, case.periods)
+    reset_pin(case, 1)
+    episodes = iter(HIGH_EPISODES)
+
+    def backlog(start, pair=None):
+        lane, stop_lane = pair or next(episodes)
+        backlog_episode(case, start, lane, stop_lane)
+        case.checks.append(lambda model: check_backlog(model, case.name, lane, start))
+
+    # 255 written in traffic. Two lanes back up alone behind stopped lanes, and at
+    # 255 cycles their hits would fall more than 63 crossings behind the horizons.
+    first = 30 + RING_SHIFT_PERIODS + 1
+    period = reload_read(case, first, 255)
+    backlog(first + 40)
+    backlog(first + 120)
+
+    # The load that writes 191 takes its snapshot 191 cycles after a stopped lane's
+    # last event under 255, when the lane is dead at 190 and still live at 191.
+    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=191), 191)
+    backlog(last - 3, EXPIRY_HIGH[0])
+    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_HIGH[0][1], time, 1))
+
+    # just above the bound
+    second = period + RING_SHIFT_PERIODS + 1
+    period = reload_read(case, second, 191)
+    balance(case, second, first, second)
+    backlog(second + 40)
+
+    # The load that writes 190 reads a lane stopped under 191 one cycle before its
+    # watchdog expires, live at 190 and dead at any lower bound.
+    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=190), 190)
+    backlog(last - 3, EXPIRY_HIGH[1])
+    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_HIGH[1][1], time, 0))
+
+    # at the bound
+    third = period + RING_SHIFT_PERIODS + 1
+    period = reload_read(case, third, 190)
+    balance(case, third, second, third)
+    backlog(third + 40)
+
+    # A core soft reset whose load also writes 255, so the update reaches the core
+    # while it enters the reset. The release keeps 255 and traffic goes on.
+    period = write_config(case, period, Config(watchdog_reload=255, core_soft_reset=1))
+    hold = period
+    period = write_config(case, period, Config(watchdog_reload=255), PLACE_CORE << 8 | 1)
+    backlog(period + 30)
+
+    # back in range for the last read
+    last = period + RING_SHIFT_PERIODS + 1
+    period = reload_read(case, last, 150)
+    balance(case, last, hold, last, True)
+    case.op(period, OP_END)
+    return case
+
+
+def check_expiry(model, name, lane, time, dead):
+    """A readout holds the snapshot at time, and it reads the stopped lane exactly"""
+    if not any(first == time for first, second in model.readouts()):
+        raise SystemExit("%s: no readout of the snapshot after lane %d's last event" % (name, lane))
+    ranges = model.counters_at(time)
+    if ranges["lane_dead%d" % lane] != (dead, dead):
+        raise SystemExit("%s: lane %d reads dead %s at its expiry, not exactly %d"
+                         % (name, lane, ranges["lane_dead%d" % lane], dead))
+
+
+LOW_STOP_LANES = (6, 11)
+EXPIRY_LOW = (9, 14)
+
+
+def case_reload_low(rng):
+    case = Case("reload_low", 4096, "watchdog reloads written at and below the lowest taken, 26 cycles")
+    full_rate(case, rng, 0, case.periods)
+    reset_pin(case, 1)
+
+    # Two lanes stop for 20 periods at each reload, and the bounded reload holds
+    # the merge for them.
+    def stop_lanes(start):
+        for offset, lane in enumerate(LOW_STOP_LANES):
+            for index in range(start + 60 * offset, start + 60 * offset + 20):
+                case.words[index][lane] = 0
+
+    # 0, then 25 and 26 written in traffic
+    first = 30 + RING_SHIFT_PERIODS + 1
+    period = reload_read(case, first, 0)
+    stop_lanes(first + 40)
+
+    # The load that writes 25 takes its snapshot 27 cycles after a stopped lane's
+    # last event under 0, when the lane is dead at 26 and still live at 27.
+    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=25), 27)
+    stop_at(case, last, EXPIRY_LOW[0])
+    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_LOW[0], time, 1))
+
+    # The crossing clock wanders at 25 and 26. Its edge moves within one core
+    # cycle, so the synchronizer takes it at the same core_clk edge and in
+    # simulation the word events still reach the core 24 cycles apart.
+    second = period + RING_SHIFT_PERIODS + 1
+    case.op(period + 2, OP_PHASE, 1, 0)
+    period = reload_read(case, second, 25)
+    balance(case, second, first, second)
+    stop_lanes(second + 40)
+    third = period + RING_SHIFT_PERIODS + 1
+    period = reload_read(case, third, 26)
+    balance(case, third, second, third)
+    stop_lanes(third + 40)
+    case.op(period, OP_PHASE, 0, 2495)
+
+    # a core soft reset whose load also writes 0, released with 0 kept
+    period = write_config(case, period, Config(watchdog_reload=0, core_soft_reset=1))
+    period = write_config(case, period, Config(watchdog_reload=0), PLACE_CORE << 8 | 2)
+    stop_lanes(period + 20)
+
+    # rst_n in mid-traffic, then 5 written in the first ring cycles after it
+    period = reset_pin(case, period + 150, 3, 1)
+    period = write_config(case, period, Config(watchdog_reload=5), PLACE_NOW << 8)
+    stop_lanes(period + 20)
+
+    # A load of the same value reads a lane stopped under 5 in the last cycle that
+    # it lives at 26, and dead at any lower bound.
+    period, last, time = expiry_snapshot(case, period, Config(watchdog_reload=5), 26)
+    stop_at(case, last, EXPIRY_LOW[1])
+    case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_LOW[1], time, 0))
+
+    # Back in range for the last read. It has no balance, because the lanes relock
+    # after rst_n at a time that the model does not know, and some of the hits
+    # cleared then may never have been made.
+    period = reload_read(case, period + RING_SHIFT_PERIODS + 1, 60)
+    case.op(period, OP_END)
+    return case
+
+
 CASES = [case_workload, case_latency, case_resets, case_bist, case_masked,
-         case_burst, case_errors, case_ring, case_phase, case_horizons]
+         case_burst, case_errors, case_ring, case_phase, case_horizons,
+         case_reload_high, case_reload_low]
 
 
 def main():

@@ -12,6 +12,9 @@ PERIOD_NS = 8 * CROSSING_NS
 RING_NS = 100.0
 CLEAR_CROSSINGS = 256 / 3
 
+# The bench starts the crossing clock 0.3 core cycles after a core_clk edge.
+PHASE_DEFAULT_PS = 2495
+
 # script operations, shared with the testbench
 OP_SHIFT = 1
 OP_LOAD = 2
@@ -133,6 +136,12 @@ def older(a, b):
     return ((a - b) % 128) >> 6 & 1 == 1
 
 
+# The core copy of watchdog_reload is held to this range, while the ring reads
+# back the value written.
+RELOAD_MIN = 26
+RELOAD_MAX = 190
+
+
 # configuration
 class Config:
     def __init__(self, **fields):
@@ -170,6 +179,9 @@ class Config:
 
     def drop_count(self):
         return max(1, self.align_drop)
+
+    def reload_cycles(self):
+        return min(RELOAD_MAX, max(RELOAD_MIN, self.watchdog_reload))
 
 
 # lane bit stream, as the bench drives it
@@ -336,6 +348,8 @@ class Timeline:
         self.configs = []
         self.bist_runs = []
         self.figures = []
+        self.phases = [(0.0, 0, PHASE_DEFAULT_PS)]
+        self.placed = set()
         config = Config()
         chain = Config()
         core_start = None
@@ -358,6 +372,8 @@ class Timeline:
             elif op.code in (OP_LOAD, OP_LOAD2):
                 time = load_time(op.period, op.b >> 8, op.b & 0xFF)
                 self.loads.append(("load", time))
+                if op.b >> 8 != PLACE_NOW:
+                    self.placed.add(time)
                 if op.code == OP_LOAD2:
                     self.loads.append(("load", time + RING_NS / CROSSING_NS))
                 edge = time + 1.0
@@ -382,6 +398,7 @@ class Timeline:
                 second = load_time(op.b)
                 self.loads.append(("read", first))
                 self.loads.append(("read", second))
+                self.placed.update((first, second))
 
                 # a read writes the chain's configuration and loads it too
                 if vars(chain) != vars(config):
@@ -389,6 +406,8 @@ class Timeline:
                         raise ValueError("a read that changes a soft reset")
                     config = chain.copy()
                     self.configs.append((first + 1.0, config))
+            elif op.code == OP_PHASE:
+                self.phases.append((8.0 * op.period, op.a, op.b))
             elif op.code == OP_TEST:
                 test_mode = bool(op.a)
                 if not test_mode and (config.core_soft_reset or config.xing_soft_reset):
@@ -411,6 +430,17 @@ class Timeline:
             if start <= time:
                 result = config
         return result
+
+    def fixed_phase(self, start, end):
+        """The crossing clock keeps one fixed phase inside the core cycle from start to end"""
+        current = None
+        for time, mode, phase in self.phases:
+            if time <= start:
+                current = (mode, phase)
+            elif time <= end:
+                return False
+        mode, phase = current
+        return mode == 0 and 0 < phase < CORE_NS * 1000
 
     def in_core_reset(self, time, margin=0.0):
         for start, end, _ in self.core_resets:
@@ -713,7 +743,7 @@ class Model:
 
                 # A lane whose count runs ahead can relock before the others reach its
                 # horizon. If it stays live meanwhile, it holds nothing back.
-                reload = self.timeline.config_at(completion).watchdog_reload
+                reload = self.timeline.config_at(completion).reload_cycles()
                 if following is not None and 3 * (following - completion) + 3 < reload and all(
                         horizon_period(event) >= following // 8 - 1
                         for event in lane_result.possible if event.completion == completion):
@@ -916,8 +946,12 @@ class Model:
             if not hit.sure and not hit.absent():
                 add("late_hits", 0, 1)
                 add("excess_hits", 0, 1)
-        reload = timeline.config_at(time).watchdog_reload / 3.0
+        reload = timeline.config_at(time).reload_cycles() / 3.0
         for lane, lane_result in enumerate(self.lanes):
+            exact = self.dead_at_expiry(lane_result, time, epoch)
+            if exact is not None:
+                add("lane_dead%d" % lane, exact, exact)
+                continue
             certain_keys = set(event.key() for event in lane_result.certain)
             sure_points = []
             possible = False
@@ -944,6 +978,48 @@ class Model:
         any_event = any(epoch - EDGE < arrival < late for arrival, event, sure in self.events)
         add("schedule_set", 1 if sure_event else 0, 1 if any_event else 0)
         return clip(result)
+
+    # A stopped lane whose watchdog expires close to a snapshot. With the crossing
+    # clock at a fixed phase inside the core cycle, the synchronizer's outcome is
+    # known: an event whose last bit completes at crossing c is captured so that
+    # the watchdog takes the reload R in core cycle 3c + 9, the lane is live in
+    # cycles 3c + 10 to 3c + 9 + R and dead from 3c + 10 + R. A load placed at
+    # crossing time t takes its snapshot of the lane in cycle 3t + 1.5, so the
+    # state read is exact to the cycle. Returns 1 for dead, 0 for live, or None
+    # where this does not apply.
+    def dead_at_expiry(self, lane_result, time, epoch):
+        timeline = self.timeline
+        if time not in timeline.placed:
+            return None
+        snapshot = 3 * time + 1.5
+        if abs(snapshot - round(snapshot)) > 1e-6:
+            return None
+        snapshot = round(snapshot)
+        before = [event for event in lane_result.possible if 3 * event.completion + 9 < snapshot]
+        if not before:
+            return None
+        last = max(before, key=lambda event: event.completion)
+        captured = 3 * last.completion + 9
+        if last.key() not in set(event.key() for event in lane_result.certain):
+            return None
+        if len([event for event in lane_result.possible if event.completion == last.completion]) != 1:
+            return None
+        reload = timeline.config_at(last.completion + 3).reload_cycles()
+        if snapshot - captured < reload - 8 or snapshot - captured > reload + 8:
+            return None
+        if any(captured < 3 * event.completion + 9 <= captured + reload + 12 for event in lane_result.possible):
+            return None
+        arrival = last.completion + 3
+        if arrival < epoch + 16 or timeline.in_core_reset(arrival, 16.0) or timeline.in_core_reset(time, 16.0):
+            return None
+        if timeline.config_at(arrival - 3).reload_cycles() != reload or timeline.config_at(arrival + 3).reload_cycles() != reload:
+            return None
+        if not timeline.fixed_phase(arrival - 16, time + 1):
+            return None
+        window = range(last.completion // 8 - 2, int(time) // 8 + 2)
+        if any(self.case.delays[min(index, self.case.periods - 1)][last.lane] for index in window):
+            return None
+        return 1 if snapshot - captured > reload else 0
 
     def bist_fields(self, add, time):
         last_rstn = -1e9

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import baryte_cases as cases  # noqa: E402
 from baryte_model import (  # noqa: E402
     Case, Config, Model, Stream, Timeline, LANES, align_lane, absolute_group, hit_word, marker_word,
-    parity_ok, slot_value, word_good, word_period, OP_RSTN, OP_TEST, OP_END, PLACE_CORE,
+    parity_ok, slot_value, unpack_config, word_good, word_period, OP_PHASE, OP_RSTN, OP_TEST, OP_END, PLACE_CORE,
 )
 
 
@@ -41,6 +41,15 @@ class WordFormat(unittest.TestCase):
     def test_lead_lane_group(self):
         self.assertEqual(absolute_group(100, (100 + 7) % 16), 106)
         self.assertEqual(absolute_group(100, 100 % 16), 99)
+
+
+class Configuration(unittest.TestCase):
+    def test_reload_bound(self):
+        for written, taken in ((0, 26), (25, 26), (26, 26), (27, 27), (189, 189), (190, 190), (191, 190), (255, 190)):
+            config = Config(watchdog_reload=written)
+            self.assertEqual(config.reload_cycles(), taken)
+            self.assertEqual(unpack_config(config.pack()).watchdog_reload, written)
+            self.assertEqual(config.pack() >> 2 & 0xFF, written)
 
 
 class Alignment(unittest.TestCase):
@@ -162,7 +171,8 @@ class Merge(unittest.TestCase):
         for period in range(300, 330):
             case.words[period][6] = 0
         expected = Model(case).run()
-        self.assertTrue(all(expected.unordered[group] for group in range(304, 330)))
+        self.assertTrue(all(expected.unordered[group] for group in range(304, 327)))
+        self.assertFalse(any(expected.unordered[group] for group in range(327, 340)))
         self.assertFalse(any(expected.unordered[group] for group in range(250, 290)))
 
     def test_lone_backlog_behind_a_stall_is_late_and_exact(self):
@@ -176,7 +186,7 @@ class Merge(unittest.TestCase):
         expected = model.run()
         late = [hit for hit in model.hits if hit.late]
         self.assertEqual(sorted(hit.lane for hit in late), [5] * cases.BACKLOG_HITS)
-        self.assertEqual([hit.group for hit in late], list(range(period + 16, period + 21)))
+        self.assertEqual([hit.group for hit in late], list(range(period + 14, period + 19)))
         after = expected.entries[period + 23]
         self.assertEqual(len(after), LANES - 2)
         self.assertTrue(all(hit.mandatory() for hit in after))
@@ -188,7 +198,7 @@ class Merge(unittest.TestCase):
         case.op(1, OP_RSTN, 2, PLACE_CORE << 8)
         period = cases.write_config(case, 4, Config(watchdog_reload=255))
         cases.backlog_episode(case, period + 10, 5, 3)
-        case.words[period + 15][5] = cases.hit(period + 15, 9, 0)
+        case.words[period + 14][5] = cases.hit(period + 14, 9, 0)
         case.op(396, OP_END)
         model = Model(case)
         model.run()
@@ -225,6 +235,28 @@ class Merge(unittest.TestCase):
         cases.markers(case, 200, 260, [4])
         with self.assertRaises(SystemExit):
             Model(case).run()
+
+
+class Watchdog(unittest.TestCase):
+    def dead_after(self, cycles, config=Config(), phase=None):
+        case = traffic(300)
+        if phase is not None:
+            case.op(200, OP_PHASE, *phase)
+        period, last, time = cases.expiry_snapshot(case, 4, config, cycles)
+        cases.stop_at(case, last, 6)
+        model = Model(case)
+        model.run()
+        return model.counters_at(time)["lane_dead6"]
+
+    def test_stopped_lane_read_at_its_expiry(self):
+        self.assertEqual(self.dead_after(27), (0, 0))
+        self.assertEqual(self.dead_after(28), (1, 1))
+        self.assertEqual(self.dead_after(24), (0, 0))
+
+    def test_expiry_is_open_without_a_fixed_phase(self):
+        self.assertEqual(self.dead_after(28, phase=(1, 0)), (0, 1))
+        self.assertEqual(self.dead_after(28, phase=(0, 9000)), (0, 1))
+        self.assertEqual(self.dead_after(28, phase=(0, 4158)), (1, 1))
 
 
 class TestMode(unittest.TestCase):

@@ -1,25 +1,18 @@
-# Baryte-Concentrator release 1.1, a metal-only ECO on release 1.0's layout
-include = "signoff/baryte_chip.limits.toml"
-name = "baryte_chip-eco"
-design = "eco/design.json"
+# Baryte-Concentrator sign-off, one flat level with its pad ring: what both
+# configurations share
+design = "design.json"
 
 # a flat die of about 31,000 cells and eight SRAMs
 patience = 4
 
 # The layout's folder; a trial build elsewhere is judged with -D flow=FOLDER.
 [vars]
-flow = "build/eco"
+flow = "build/flow"
 
 [files]
 synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
-
-# The release keeps release 1.0's cells, places and base layers. Only spare
-# cells change their connections, and only metal and via shapes change.
-[frozen]
-start = "build/flow/final.odb"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -114,19 +107,10 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched after global placement: scan_en reaches every scan flop's SCE, and in test mode frame_d[7:0] carry the chain ends in place of lane_d[7:0]"
 
-# power workload
-# BIST on all eight macros draws more than the full-rate workload (make
-# ir-loads: 69.8 mW against 40.0 mW without pads), so its window of the bist
-# run is the power workload.
-[power]
-workload = "+test=bist +cases=build/eco/src/tests/cases"
-from_ns = 163500
-to_ns = 188000
-
 # hand-off views
 [[rebuilt]]
 committed = "doc/pinout.csv"
-built = "build/eco/views/baryte_chip_pinout.csv"
+built = "build/views/baryte_chip_pinout.csv"
 
 # faults of the project's own checks
 # Each build damages the copy's layout or views in place. A fault whose make
@@ -134,11 +118,11 @@ built = "build/eco/views/baryte_chip_pinout.csv"
 # copy, so that make finds them up to date.
 [[fault]]
 name = "scan_chain_cut"
-build = "FAULT_FLOW=build/eco openroad -no_init -exit tests/cases/faults/scan_chain_cut.tcl"
-command = "make scan-sim SCAN_DB=build/eco/final.odb"
+build = "openroad -no_init -exit tests/cases/faults/scan_chain_cut.tcl"
+command = "make scan-sim SCAN_DB=build/flow/final.odb"
 says = "SCAN SHIFT FAIL"
 release = true
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/eco/synth.v", "build/eco/spares.json", "build/eco/final.odb"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb"]
 
 [[fault]]
 patch = "tests/cases/faults/four_state_frame_clock.patch"
@@ -147,32 +131,32 @@ says = "FOUR STATE FAIL"
 
 [[fault]]
 name = "bist_stuck_bit"
-build = "FAULT_FLOW=build/eco openroad -no_init -exit tests/cases/faults/bist_stuck_bit.tcl"
+build = "openroad -no_init -exit tests/cases/faults/bist_stuck_bit.tcl"
 command = "make bist-sim"
 says = "BIST NETLIST FAIL"
 release = true
 
 [[fault]]
 name = "ir_weak_grid"
-build = "FAULT_FLOW=build/eco openroad -no_init -exit tests/cases/faults/ir_weak_grid.tcl"
+build = "openroad -no_init -exit tests/cases/faults/ir_weak_grid.tcl"
 command = "make ir-loads"
 says = "IR LOADS FAIL"
 release = true
 
 [[fault]]
 name = "density_no_fill"
-build = "cp build/eco/final_cells.gds build/eco/final.gds"
+build = "cp build/flow/final_cells.gds build/flow/final.gds"
 command = "make density"
 says = "DENSITY FAIL"
 release = true
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/eco/synth.v", "build/eco/spares.json", "build/eco/final.odb", "build/eco/final_cells.gds", "build/eco/final.gds"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final_cells.gds", "build/flow/final.gds"]
 
 [[fault]]
 name = "signal_layer_top"
-build = "FAULT_FLOW=build/eco python3 tests/cases/faults/signal_layer_top.py && touch build/eco/final.odb"
+build = "python3 tests/cases/faults/signal_layer_top.py && touch build/flow/final.odb"
 command = "make signal-layers"
 says = "signal segments above Metal5"
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/eco/synth.v", "build/eco/spares.json", "build/eco/final.odb", "build/eco/final.def"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final.def"]
 
 [[fault]]
 name = "floorplan_pad_swap"
@@ -192,42 +176,42 @@ release = true
 # missing views again over the damaged one.
 [[fault]]
 name = "view_gds_truncated"
-build = "truncate -s 1000000 build/eco/views/baryte_chip.gds"
+build = "truncate -s 1000000 build/views/baryte_chip.gds"
 command = "make views-check"
 says = "VIEW FAIL gds"
-needs = ["build/eco/synth.v", "build/eco/final.odb", "build/eco/final.gds", "build/eco/views/baryte_chip.gds", "build/eco/views/baryte_chip.v", "build/eco/views/baryte_chip_power.v", "build/eco/views/baryte_chip_synth.v", "build/eco/views/baryte_chip_max.spef", "build/eco/views/baryte_chip_nom.spef", "build/eco/views/baryte_chip_min.spef"]
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_lef_truncated"
-build = "truncate -s 5000 build/eco/views/baryte_chip.lef"
+build = "truncate -s 5000 build/views/baryte_chip.lef"
 command = "make views-check"
 says = "VIEW FAIL lef"
-needs = ["build/eco/synth.v", "build/eco/final.odb", "build/eco/final.gds", "build/eco/views/baryte_chip.gds", "build/eco/views/baryte_chip.v", "build/eco/views/baryte_chip_power.v", "build/eco/views/baryte_chip_synth.v", "build/eco/views/baryte_chip_max.spef", "build/eco/views/baryte_chip_nom.spef", "build/eco/views/baryte_chip_min.spef"]
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_liberty_truncated"
-build = "truncate -s 20000 build/eco/views/baryte_chip_func_slow.lib"
+build = "truncate -s 20000 build/views/baryte_chip_func_slow.lib"
 command = "make views-check"
 says = "VIEW FAIL liberty"
-needs = ["build/eco/synth.v", "build/eco/final.odb", "build/eco/final.gds", "build/eco/views/baryte_chip.gds", "build/eco/views/baryte_chip.v", "build/eco/views/baryte_chip_power.v", "build/eco/views/baryte_chip_synth.v", "build/eco/views/baryte_chip_max.spef", "build/eco/views/baryte_chip_nom.spef", "build/eco/views/baryte_chip_min.spef"]
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_netlist_truncated"
-build = "truncate -s 4000000 build/eco/views/baryte_chip.v"
+build = "truncate -s 4000000 build/views/baryte_chip.v"
 command = "make views-check"
 says = "VIEW FAIL netlist"
-needs = ["build/eco/synth.v", "build/eco/final.odb", "build/eco/final.gds", "build/eco/views/baryte_chip.gds", "build/eco/views/baryte_chip.v", "build/eco/views/baryte_chip_power.v", "build/eco/views/baryte_chip_synth.v", "build/eco/views/baryte_chip_max.spef", "build/eco/views/baryte_chip_nom.spef", "build/eco/views/baryte_chip_min.spef"]
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_spef_truncated"
-build = "truncate -s 20000000 build/eco/views/baryte_chip_max.spef"
+build = "truncate -s 20000000 build/views/baryte_chip_max.spef"
 command = "make views-check"
 says = "VIEW FAIL spef"
-needs = ["build/eco/synth.v", "build/eco/final.odb", "build/eco/final.gds", "build/eco/views/baryte_chip.gds", "build/eco/views/baryte_chip.v", "build/eco/views/baryte_chip_power.v", "build/eco/views/baryte_chip_synth.v", "build/eco/views/baryte_chip_max.spef", "build/eco/views/baryte_chip_nom.spef", "build/eco/views/baryte_chip_min.spef"]
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]
 
 [[fault]]
 name = "view_sdc_port"
-build = "sed -i 's/get_ports lane_d\\*/get_ports lane_data*/' build/eco/views/baryte_chip_func.sdc"
+build = "sed -i 's/get_ports lane_d\\*/get_ports lane_data*/' build/views/baryte_chip_func.sdc"
 command = "make views-check"
 says = "VIEW FAIL sdc"
-needs = ["build/eco/synth.v", "build/eco/final.odb", "build/eco/final.gds", "build/eco/views/baryte_chip.gds", "build/eco/views/baryte_chip.v", "build/eco/views/baryte_chip_power.v", "build/eco/views/baryte_chip_synth.v", "build/eco/views/baryte_chip_max.spef", "build/eco/views/baryte_chip_nom.spef", "build/eco/views/baryte_chip_min.spef"]
+needs = ["build/flow/synth.v", "build/flow/final.odb", "build/flow/final.gds", "build/views/baryte_chip.gds", "build/views/baryte_chip.v", "build/views/baryte_chip_power.v", "build/views/baryte_chip_synth.v", "build/views/baryte_chip_max.spef", "build/views/baryte_chip_nom.spef", "build/views/baryte_chip_min.spef"]

@@ -1,4 +1,0 @@
-{
-  "block": "baryte_reload_bound",
-  "replaces": {"bounded": "written"}
-}
