@@ -112,7 +112,7 @@ is its rate table address. The full strip address of a hit is
 output multiplexer. ``baryte_chip`` is the die: 72 pads around
 ``baryte_core``. SRAMs sit behind ``baryte_sram_rate`` and
 ``baryte_sram_queue``, clock gates behind ``baryte_clock_gate``
-(``sg13g2_slgcp_1``, test enable on ``test_mode``), and synchronizers behind
+(``sg13g2_slgcp_1``, test enable on ``scan_en``), and synchronizers behind
 ``baryte_sync`` (two flip-flops) and ``baryte_reset_sync`` (asynchronous
 assertion, two-flop release).
 
@@ -504,6 +504,252 @@ Modes
    placement within each clock domain, so no lockup latch is needed. Chains
    take ``scan_in[7:0]`` on ``lane_d[7:0]`` and give ``scan_out[7:0]`` on
    ``frame_d[7:0]`` while ``test_mode`` is 1.
+
+Clock gating
+------------
+
+Most of the core's power is clock power, and most registers load rarely, so
+release 2.0 puts the register groups that load in a small share of cycles
+behind clock gates. A register group is a set of flip-flops with one load
+condition. Each copy of a group (one per lane, per group of four lanes, per
+slot or per head entry) gets its own ``baryte_clock_gate``, placed beside its
+flip-flops. The gated flip-flops load on every edge of their gated clock
+with no enable of their own, so synthesis leaves no feedback multiplexer in
+front of them, and their asynchronous resets are unchanged. The gate's
+enable is therefore the group's whole load condition: every functional
+load, the clear after reset, every ring-driven load and every BIST port
+operation. Soft resets and BIST hold a domain in its asynchronous reset,
+which needs no clock edge, so they add nothing to an enable.
+
+The function at the ports and in the ring registers is that of release 1.1,
+cycle for cycle. A few groups hold a value where release 1.1 loaded one that
+nothing reads. A pipeline stage's address and tag, for example, now keep
+their last value while the stage is empty, and a dying lane's event horizon
+takes whatever period is on its input while ``event_seen`` falls. Every
+reader of these registers also checks the valid bit that goes with them.
+
+Gated groups
+~~~~~~~~~~~~
+
+The counts are at the built ``HEAD_DEPTH`` of 3, which gives 255 gates over
+4,057 of the 5,884 flip-flops. Signal names are those of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flip-flops a copy
+     - gates
+     - enable
+   * - input held word and toggle (``xing_clk``)
+     - 20
+     - 16
+     - ``word_event``
+   * - input word event (status, channel, tag, period)
+     - 19
+     - 16
+     - ``toggle_change``
+   * - input error counters
+     - 16
+     - 16
+     - ``event_valid`` with a parity error and the parity counter below 255,
+       or a tag error and the tag counter below 255
+   * - rate wait register (hit, channel, tag, period)
+     - 18
+     - 16
+     - ``in_valid[lane] && !(grant[lane] && !wait_valid[lane])``
+   * - rate stage 1 (address, tag, period)
+     - 19
+     - 4
+     - ``event_issue || sweep_issue``
+   * - rate stage 2
+     - 19
+     - 4
+     - ``stage1_event || stage1_sweep``
+   * - rate output (lane, hit, channel, tag, period)
+     - 20
+     - 4
+     - ``stage2_event``
+   * - rate write-back (address, word)
+     - 37
+     - 4
+     - ``clearing || stage2_hit || stage2_sweep``, which includes the table
+       clear after reset
+   * - rate history 1 and history 2
+     - 37 each
+     - 4 each
+     - ``write_valid`` and ``history1_valid``
+   * - rate and queue read captures
+     - 32
+     - 4 each
+     - ``read_taken``, see below
+   * - queue write pointers
+     - 8
+     - 16
+     - ``enqueue && in_lane == lane``
+   * - queue read pointers
+     - 8
+     - 16
+     - ``refill_issue && refill_lane == lane``
+   * - rate drop counters (``masked_hits``, ``clear_drops``)
+     - 8
+     - 4 each
+     - ``stage2_hit && mask``, and ``hit_issue && clearing``, each with its
+       counter below 255
+   * - queue drop counter
+     - 8
+     - 4
+     - ``drop`` with the counter below 255
+   * - head entries
+     - 13
+     - 16 times ``HEAD_DEPTH``
+     - ``take_new[entry]``, a pop or a push into an empty entry
+   * - head event horizon
+     - 5
+     - 16
+     - ``event_valid || dying``
+   * - head refill horizon
+     - 5
+     - 16
+     - ``pop || dying``
+   * - packer active slot addresses
+     - 10
+     - 16
+     - ``group_end || active_write[slot]``
+   * - packer waiting slot addresses
+     - 10
+     - 16
+     - ``waiting_write[slot]``
+   * - ring snapshot and acknowledge
+     - 403
+     - 1
+     - ``snapshot_request_synced != snapshot_acknowledge``
+   * - ring core configuration copies
+     - 43
+     - 1
+     - ``core_take``, an update from the ring or the core domain in reset
+   * - BIST sequencer
+     - 55
+     - 1
+     - ``sequencer_enable``, as in release 1.1
+
+Each macro's read capture loads in the cycle after port A reads. Its enable
+``read_taken`` is a flip-flop that registers the read enable that the macro
+actually uses, ``macro_bist_en ? macro_bist_read : read_enable``, so a BIST
+read opens the gate as well as a functional one. Taking the functional read
+alone would leave stale data in the capture while BIST compares it and would
+fail good macros. The macros' ``DOUT`` holds between reads, so the capture
+holds what release 1.1 captured there.
+
+The horizons have only five flip-flops a lane, below the eight at which a
+gate usually pays. They are gated all the same because they load in about
+4% of cycles, and the release 1.1 power figures put the saving at about
+0.38 mW for each of the two groups, after the 0.04 mW that its 16 gates
+cost.
+
+Groups left ungated
+~~~~~~~~~~~~~~~~~~~
+
+* The watchdogs reload or count in every cycle at full rate.
+* The input sampling and alignment registers, the rate window counters and
+  the sweep, and the ring chain load in every cycle of their clock.
+* Synchronizers and reset stages must see every edge.
+* The valid bits of the rate pipeline and write-back, the head valid, free
+  and live bits, the merge state, the packer's control, slot word and
+  launch registers and the BIST fan-out registers either load in most
+  cycles or have fewer than eight flip-flops with one enable.
+* The queue's pipeline (write address and data, bypass, word event) loads
+  in every cycle and has no stage enable in this release.
+* The ring shadow and the crossing configuration copy save too little for
+  a gate.
+
+Enables on the merge loop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate latches its enable while its clock is low, and its clock arrives
+ahead of its flip-flops' by its own delay and the subtree below it, so an
+enable must settle earlier than a data input would. The merge's one-cycle
+select and pop is the worst setup path of the design (+0.229 ns at the slow
+corner in release 1.1), and two enables are decided by that cycle's pop.
+For both, ``baryte_core`` has the parameter ``WIDE_POP_ENABLES`` (0 by
+default), which it passes to every ``baryte_lane_head``. At 1 these gates
+take a wider enable that waits for no compare and still covers every load,
+and their flip-flops keep a load select on ``pop`` in their data path, as in
+release 1.1. A pop needs a valid head, so any valid entry covers it. The
+function is the same at both settings, so the choice can be made from the
+timing of the placed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - enable at 0
+     - enable at 1
+   * - head entries
+     - ``pop || (push_valid && !entry_valid[entry])``
+     - ``push_valid`` or any valid entry in the lane
+   * - head refill horizon
+     - ``pop || dying``
+     - ``entry_valid[0] || dying``
+
+The packer's slot writes take the hit that the merge registers at the end
+of its pop cycle, so their enables start from flip-flops and are not on the
+loop. No other enable depends on the pop.
+
+Test
+~~~~
+
+Every gate's ``SCE`` is driven by ``scan_en``. In scan shift every gate is
+open, so the chains shift through all flip-flops in order. In capture the
+gates follow their enables, so the enable logic is tested by scan like any
+other logic. ``test_mode`` plays no part in the gates.
+
+Gate names
+~~~~~~~~~~
+
+Every gate is the cell ``u_cell`` of a ``baryte_clock_gate`` instance whose
+name begins with ``u_gate_`` and names its group. The flow finds gates and
+their groups by these hierarchical names, below ``u_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance name
+     - group
+   * - ``g_input[*].u_input.u_gate_held``
+     - input held word
+   * - ``g_input[*].u_input.u_gate_event``
+     - input word event
+   * - ``g_input[*].u_input.u_gate_errors``
+     - input error counters
+   * - ``g_group[*].u_rate.g_wait[*].u_gate_wait``
+     - rate wait register
+   * - ``g_group[*].u_rate.u_gate_stage1``, ``u_gate_stage2``, ``u_gate_out``
+     - rate pipeline
+   * - ``g_group[*].u_rate.u_gate_write_back``, ``u_gate_history1``,
+       ``u_gate_history2``
+     - rate write-back and history
+   * - ``g_group[*].u_rate.u_sram.u_gate_capture``
+     - rate read capture
+   * - ``g_group[*].u_queue.u_sram.u_gate_capture``
+     - queue read capture
+   * - ``g_group[*].u_queue.g_pointer[*].u_gate_write_pointer``,
+       ``u_gate_read_pointer``
+     - queue pointers
+   * - ``g_group[*].u_rate.u_gate_masked_hits``, ``u_gate_clear_drops``
+     - rate drop counters
+   * - ``g_group[*].u_queue.u_gate_drops``
+     - queue drop counter
+   * - ``g_head[*].u_head.g_entry[*].u_gate_entry``
+     - head entries
+   * - ``g_head[*].u_head.u_gate_event_horizon``, ``u_gate_refill_horizon``
+     - head horizons
+   * - ``u_packer.g_slot[*].u_gate_active``, ``u_gate_waiting``
+     - packer slot addresses
+   * - ``u_ring.u_gate_snapshot``, ``u_ring.u_gate_core_copies``
+     - ring snapshot and core copies
+   * - ``u_bist.u_gate_sequencer``
+     - BIST sequencer
 
 Pipeline and latency
 --------------------

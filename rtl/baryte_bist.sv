@@ -9,7 +9,7 @@
 module baryte_bist (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        bist_mode,
     output logic       functional_hold,
     output logic       bist_en,
@@ -60,10 +60,10 @@ module baryte_bist (
 
     assign sequencer_enable = mode_synced || (state != STATE_IDLE);
 
-    baryte_clock_gate u_clock_gate (
+    baryte_clock_gate u_gate_sequencer (
         .clk       (clk),
         .enable    (sequencer_enable),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gated_clk (sequencer_clk)
     );
 

@@ -1,5 +1,6 @@
 // Baryte core: input units, rate monitors, queues, merge, packer, ring and BIST
 module baryte_core #(
+    parameter bit WIDE_POP_ENABLES = 0,
     parameter int HEAD_DEPTH = 3
 ) (
     input  wire        core_clk,
@@ -100,6 +101,7 @@ module baryte_core #(
                 .core_clk        (core_clk),
                 .core_rst_n      (core_rst_n),
                 .core_hard_rst_n (core_hard_rst_n),
+                .scan_en         (scan_en),
                 .event_valid     (lane_event_valid[lane]),
                 .event_status    (lane_event_status[2*lane +: 2]),
                 .event_channel   (lane_event_channel[6*lane +: 6]),
@@ -161,6 +163,7 @@ module baryte_core #(
                 .clk            (core_clk),
                 .rst_n          (core_rst_n),
                 .bist_rst_n     (core_hard_rst_n),
+                .scan_en        (scan_en),
                 .rate_window    (rate_window),
                 .rate_threshold (rate_threshold),
                 .in_valid       (lane_event_valid[4*group +: 4]),
@@ -193,6 +196,7 @@ module baryte_core #(
                 .clk          (core_clk),
                 .rst_n        (core_rst_n),
                 .bist_rst_n   (core_hard_rst_n),
+                .scan_en      (scan_en),
                 .in_valid     (rate_valid),
                 .in_lane      (rate_lane),
                 .in_hit       (rate_hit),
@@ -224,10 +228,12 @@ module baryte_core #(
     generate
         for (lane = 0; lane < 16; lane = lane + 1) begin : g_head
             baryte_lane_head #(
-                .HEAD_DEPTH (HEAD_DEPTH)
+                .HEAD_DEPTH       (HEAD_DEPTH),
+                .WIDE_POP_ENABLES (WIDE_POP_ENABLES)
             ) u_head (
                 .clk             (core_clk),
                 .rst_n           (core_rst_n),
+                .scan_en         (scan_en),
                 .watchdog_reload (watchdog_reload),
                 .wd_event        (lane_event_valid[lane]),
                 .push_valid      (push_valid[lane]),
@@ -287,6 +293,7 @@ module baryte_core #(
     baryte_packer u_packer (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .group_offset      (group_offset),
         .lane_event_valid  (lane_event_valid),
         .lane_event_period (lane_event_period),
@@ -318,7 +325,7 @@ module baryte_core #(
     baryte_bist u_bist (
         .clk             (core_clk),
         .rst_n           (core_hard_rst_n),
-        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .bist_mode       (bist_mode),
         .functional_hold (functional_hold),
         .bist_en         (bist_en),
@@ -367,6 +374,7 @@ module baryte_core #(
         .core_clk        (core_clk),
         .core_hard_rst_n (core_hard_rst_n),
         .core_in_reset   (!core_rst_n),
+        .scan_en         (scan_en),
         .status          (status),
         .core_soft_reset (core_soft_reset),
         .watchdog_reload (watchdog_reload),

@@ -14,6 +14,7 @@ module baryte_input (
     input  wire        core_clk,
     input  wire        core_rst_n,
     input  wire        core_hard_rst_n,
+    input  wire        scan_en,
     output logic       event_valid,
     output logic [1:0] event_status,
     output logic [5:0] event_channel,
@@ -150,14 +151,23 @@ module baryte_input (
 
     assign word_status = parity_error ? STATUS_PARITY : (word_steps ? word[15:14] : STATUS_TAG);
 
-    always_ff @(posedge xing_clk or negedge xing_hard_rst_n) begin
+    logic       held_clk;
+
+    baryte_clock_gate u_gate_held (
+        .clk       (xing_clk),
+        .enable    (word_event),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge xing_hard_rst_n) begin
         if (!xing_hard_rst_n) begin
             held_status  <= STATUS_PARITY;
             held_channel <= 6'd0;
             held_tag     <= 7'd0;
             held_period  <= 4'd0;
             held_toggle  <= 1'b0;
-        end else if (word_event) begin
+        end else begin
             held_status  <= word_status;
             held_channel <= word[13:8];
             held_tag     <= word_tag;
@@ -193,36 +203,63 @@ module baryte_input (
     assign toggle_change = toggle_synced ^ toggle_last;
 
     // word event capture
+    logic event_clk;
+
+    baryte_clock_gate u_gate_event (
+        .clk       (core_clk),
+        .enable    (toggle_change),
+        .scan_en   (scan_en),
+        .gated_clk (event_clk)
+    );
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            event_valid   <= 1'b0;
+            event_valid <= 1'b0;
+        end else begin
+            event_valid <= toggle_change;
+        end
+    end
+
+    always_ff @(posedge event_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             event_status  <= STATUS_PARITY;
             event_channel <= 6'd0;
             event_tag     <= 7'd0;
             event_period  <= 4'd0;
         end else begin
-            event_valid <= toggle_change;
-            if (toggle_change) begin
-                event_status  <= held_status;
-                event_channel <= held_channel;
-                event_tag     <= held_tag;
-                event_period  <= held_period;
-            end
+            event_status  <= held_status;
+            event_channel <= held_channel;
+            event_tag     <= held_tag;
+            event_period  <= held_period;
         end
     end
 
     // error counters
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    // The gate opens only for an event that counts, so a saturated counter
+    // sees no edge and the other counter adds zero.
+    logic parity_event;
+    logic tag_event;
+    logic errors_enable;
+    logic errors_clk;
+
+    assign parity_event  = event_status == STATUS_PARITY;
+    assign tag_event     = event_status == STATUS_TAG;
+    assign errors_enable = event_valid && ((parity_event && parity_errors != 8'hff) || (tag_event && tag_errors != 8'hff));
+
+    baryte_clock_gate u_gate_errors (
+        .clk       (core_clk),
+        .enable    (errors_enable),
+        .scan_en   (scan_en),
+        .gated_clk (errors_clk)
+    );
+
+    always_ff @(posedge errors_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             parity_errors <= 8'd0;
             tag_errors    <= 8'd0;
-        end else if (event_valid) begin
-            if ((event_status == STATUS_PARITY) && (parity_errors != 8'hff)) begin
-                parity_errors <= parity_errors + 8'd1;
-            end
-            if ((event_status == STATUS_TAG) && (tag_errors != 8'hff)) begin
-                tag_errors <= tag_errors + 8'd1;
-            end
+        end else begin
+            parity_errors <= parity_errors + 8'(parity_event);
+            tag_errors    <= tag_errors + 8'(tag_event);
         end
     end
 

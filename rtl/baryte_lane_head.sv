@@ -8,10 +8,12 @@
 // a watchdog that declares the lane dead when its events stop. A lane that dies
 // loses both horizons.
 module baryte_lane_head #(
-    parameter int HEAD_DEPTH = 2
+    parameter int HEAD_DEPTH = 2,
+    parameter bit WIDE_POP_ENABLES = 0
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire  [7:0] watchdog_reload,
     input  wire        wd_event,
     input  wire        push_valid,
@@ -81,9 +83,6 @@ module baryte_lane_head #(
         if (!rst_n) begin
             entry_valid <= '0;
             head_free <= 3'(HEAD_DEPTH);
-            for (int i = 0; i < HEAD_DEPTH; i++) begin
-                entry_data[i] <= '0;
-            end
         end else begin
             assert (!(push_valid && entry_valid[HEAD_DEPTH-1]))
                 else $error("push into a full head buffer");
@@ -91,12 +90,47 @@ module baryte_lane_head #(
                 else $error("pop of an empty head buffer");
             entry_valid <= next_valid;
             head_free <= next_free;
-            for (int i = 0; i < HEAD_DEPTH; i++) begin
-                if (take_new[i]) begin
-                    entry_data[i] <= new_data[i];
-                end
+        end
+    end
+
+    // Entry gates. Pop comes from the merge compare late in the cycle, so with
+    // WIDE_POP_ENABLES an entry's gate opens on a push or any valid entry, which
+    // covers every pop, and the entry keeps its load select on pop.
+    logic [HEAD_DEPTH-1:0]  entry_enable;
+    logic [ENTRY_WIDTH-1:0] entry_next [HEAD_DEPTH];
+
+    always_comb begin
+        for (int i = 0; i < HEAD_DEPTH; i++) begin
+            if (WIDE_POP_ENABLES) begin
+                entry_enable[i] = push_valid || (entry_valid != '0);
+                entry_next[i] = take_new[i] ? new_data[i] : entry_data[i];
+            end else begin
+                entry_enable[i] = take_new[i];
+                entry_next[i] = new_data[i];
             end
         end
+    end
+
+    for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_entry
+        logic                   entry_clk;
+        logic [ENTRY_WIDTH-1:0] data;
+
+        baryte_clock_gate u_gate_entry (
+            .clk       (clk),
+            .enable    (entry_enable[i]),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                data <= '0;
+            end else begin
+                data <= entry_next[i];
+            end
+        end
+
+        assign entry_data[i] = data;
     end
 
     assign head_valid = entry_valid[0];
@@ -140,16 +174,27 @@ module baryte_lane_head #(
     // a pop does not.
     logic [3:0] latest_period;
     logic       event_seen;
+    logic       event_horizon_enable;
+    logic       event_horizon_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A lane that dies takes its event period as well, which is unseen while
+    // event_seen is low and replaced by its next event.
+    assign event_horizon_enable = event_valid || dying;
+
+    baryte_clock_gate u_gate_event_horizon (
+        .clk       (clk),
+        .enable    (event_horizon_enable),
+        .scan_en   (scan_en),
+        .gated_clk (event_horizon_clk)
+    );
+
+    always_ff @(posedge event_horizon_clk or negedge rst_n) begin
         if (!rst_n) begin
             latest_period <= '0;
             event_seen <= 1'b0;
-        end else if (event_valid) begin
+        end else begin
             latest_period <= event_period;
-            event_seen <= 1'b1;
-        end else if (dying) begin
-            event_seen <= 1'b0;
+            event_seen <= event_valid;
         end
     end
 
@@ -158,18 +203,40 @@ module baryte_lane_head #(
 
     // A lane takes at most one hit a word period, in period order, so every hit still
     // queued or in flight is at least one period younger than the one just popped.
+    // Like the event horizon, the period may take any value while popped_seen is low.
     logic [3:0] popped_period;
     logic       popped_seen;
+    logic       refill_horizon_enable;
+    logic       refill_horizon_clk;
+    logic [3:0] popped_period_next;
+    logic       popped_seen_next;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_comb begin
+        if (WIDE_POP_ENABLES) begin
+            refill_horizon_enable = entry_valid[0] || dying;
+            popped_period_next = pop ? entry_data[0][12:9] + 4'd1 : popped_period;
+            popped_seen_next = !dying && (pop || popped_seen);
+        end else begin
+            refill_horizon_enable = pop || dying;
+            popped_period_next = entry_data[0][12:9] + 4'd1;
+            popped_seen_next = !dying;
+        end
+    end
+
+    baryte_clock_gate u_gate_refill_horizon (
+        .clk       (clk),
+        .enable    (refill_horizon_enable),
+        .scan_en   (scan_en),
+        .gated_clk (refill_horizon_clk)
+    );
+
+    always_ff @(posedge refill_horizon_clk or negedge rst_n) begin
         if (!rst_n) begin
             popped_period <= '0;
             popped_seen <= 1'b0;
-        end else if (dying) begin
-            popped_seen <= 1'b0;
-        end else if (pop) begin
-            popped_period <= entry_data[0][12:9] + 4'd1;
-            popped_seen <= 1'b1;
+        end else begin
+            popped_period <= popped_period_next;
+            popped_seen <= popped_seen_next;
         end
     end
 

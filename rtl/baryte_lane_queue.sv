@@ -9,6 +9,7 @@ module baryte_lane_queue #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         bist_rst_n,
+    input  wire         scan_en,
     input  wire         in_valid,
     input  wire  [1:0]  in_lane,
     input  wire         in_hit,
@@ -117,10 +118,6 @@ module baryte_lane_queue #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                write_pointer[lane] <= 8'd0;
-                read_pointer[lane] <= 8'd0;
-            end
             queue_write_valid <= 1'b0;
             queue_write_address <= 9'd0;
             queue_write_data <= 13'd0;
@@ -137,11 +134,7 @@ module baryte_lane_queue #(
             word_event_lane <= 2'd0;
             word_event_period <= 4'd0;
         end else begin
-            if (enqueue) begin
-                write_pointer[in_lane] <= write_pointer[in_lane] + 8'd1;
-            end
             if (refill_issue) begin
-                read_pointer[refill_lane] <= read_pointer[refill_lane] + 8'd1;
                 last_refill_lane <= refill_lane;
             end
             queue_write_valid <= enqueue;
@@ -159,6 +152,52 @@ module baryte_lane_queue #(
             word_event_lane <= in_lane;
             word_event_period <= in_period;
         end
+    end
+
+    // pointers, each on its own gate
+    for (genvar lane = 0; lane < 4; lane++) begin : g_pointer
+        logic       write_enable;
+        logic       read_enable;
+        logic       write_clk;
+        logic       read_clk;
+        logic [7:0] write_count;
+        logic [7:0] read_count;
+
+        assign write_enable = enqueue && (in_lane == 2'(lane));
+        assign read_enable = refill_issue && (refill_lane == 2'(lane));
+
+        baryte_clock_gate u_gate_write_pointer (
+            .clk       (clk),
+            .enable    (write_enable),
+            .scan_en   (scan_en),
+            .gated_clk (write_clk)
+        );
+
+        baryte_clock_gate u_gate_read_pointer (
+            .clk       (clk),
+            .enable    (read_enable),
+            .scan_en   (scan_en),
+            .gated_clk (read_clk)
+        );
+
+        always_ff @(posedge write_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_count <= 8'd0;
+            end else begin
+                write_count <= write_count + 8'd1;
+            end
+        end
+
+        always_ff @(posedge read_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_count <= 8'd0;
+            end else begin
+                read_count <= read_count + 8'd1;
+            end
+        end
+
+        assign write_pointer[lane] = write_count;
+        assign read_pointer[lane] = read_count;
     end
 
     // Horizon hold. The merge needs it early in the cycle, so it is computed a cycle
@@ -201,10 +240,23 @@ module baryte_lane_queue #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // drop counter
+    logic drops_enable;
+    logic drops_clk;
+
+    assign drops_enable = drop && !(&queue_drops);
+
+    baryte_clock_gate u_gate_drops (
+        .clk       (clk),
+        .enable    (drops_enable),
+        .scan_en   (scan_en),
+        .gated_clk (drops_clk)
+    );
+
+    always_ff @(posedge drops_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_drops <= 8'd0;
-        end else if (drop && !(&queue_drops)) begin
+        end else begin
             queue_drops <= queue_drops + 8'd1;
         end
     end
@@ -212,6 +264,7 @@ module baryte_lane_queue #(
     baryte_sram_queue u_sram (
         .clk           (clk),
         .rst_n         (bist_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (refill_issue),
         .read_address  (read_address),
         .read_data     ({read_data_unused, read_entry}),

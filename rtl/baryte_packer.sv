@@ -10,6 +10,7 @@
 module baryte_packer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire  [4:0]  group_offset,
     input  wire  [15:0] lane_event_valid,
     input  wire  [63:0] lane_event_period,
@@ -150,10 +151,6 @@ module baryte_packer (
         if (!rst_n) begin
             active_fill <= '0;
             waiting_fill <= '0;
-            for (int s = 0; s < SLOTS; s++) begin
-                active_address[s] <= '0;
-                waiting_address[s] <= '0;
-            end
         end else begin
             if (group_end) begin
                 active_fill <= waiting_accept ? waiting_fill + 5'd1 : waiting_fill;
@@ -166,17 +163,51 @@ module baryte_packer (
                     waiting_fill <= waiting_fill + 5'd1;
                 end
             end
-            for (int s = 0; s < SLOTS; s++) begin
-                if (group_end) begin
-                    active_address[s] <= waiting_write[s] ? hit_address : waiting_address[s];
-                end else if (active_write[s]) begin
-                    active_address[s] <= hit_address;
-                end
-                if (waiting_write[s]) begin
-                    waiting_address[s] <= hit_address;
-                end
+        end
+    end
+
+    // Slot addresses, a gate for each slot of each group. The merged hit is
+    // registered, so these enables do not wait for the merge's pop.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        logic       active_clk;
+        logic       waiting_clk;
+        logic [9:0] active;
+        logic [9:0] waiting;
+
+        baryte_clock_gate u_gate_active (
+            .clk       (clk),
+            .enable    (group_end || active_write[slot]),
+            .scan_en   (scan_en),
+            .gated_clk (active_clk)
+        );
+
+        baryte_clock_gate u_gate_waiting (
+            .clk       (clk),
+            .enable    (waiting_write[slot]),
+            .scan_en   (scan_en),
+            .gated_clk (waiting_clk)
+        );
+
+        always_ff @(posedge active_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                active <= '0;
+            end else if (group_end && !waiting_write[slot]) begin
+                active <= waiting_address[slot];
+            end else begin
+                active <= hit_address;
             end
         end
+
+        always_ff @(posedge waiting_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                waiting <= '0;
+            end else begin
+                waiting <= hit_address;
+            end
+        end
+
+        assign active_address[slot] = active;
+        assign waiting_address[slot] = waiting;
     end
 
     // slot decision

@@ -11,6 +11,7 @@ module baryte_rate_monitor #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         bist_rst_n,
+    input  wire         scan_en,
     input  wire  [15:0] rate_window,
     input  wire  [13:0] rate_threshold,
     input  wire  [3:0]  in_valid,
@@ -144,23 +145,53 @@ module baryte_rate_monitor #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wait_valid <= 4'b0000;
-            wait_hit <= 4'b0000;
-            wait_channel <= '0;
-            wait_tag <= '0;
-            wait_period <= '0;
         end else begin
             for (int lane = 0; lane < 4; lane++) begin
                 if (in_valid[lane] && !(grant[lane] && !wait_valid[lane])) begin
                     wait_valid[lane] <= 1'b1;
-                    wait_hit[lane] <= (in_status[2*lane +: 2] == STATUS_HIT);
-                    wait_channel[6*lane +: 6] <= in_channel[6*lane +: 6];
-                    wait_tag[7*lane +: 7] <= in_tag[7*lane +: 7];
-                    wait_period[4*lane +: 4] <= in_period[4*lane +: 4];
                 end else if (grant[lane]) begin
                     wait_valid[lane] <= 1'b0;
                 end
             end
         end
+    end
+
+    // waiting events, a gate per lane
+    for (genvar lane = 0; lane < 4; lane++) begin : g_wait
+        logic       wait_enable;
+        logic       wait_clk;
+        logic       hit;
+        logic [5:0] channel;
+        logic [6:0] tag;
+        logic [3:0] period;
+
+        assign wait_enable = in_valid[lane] && !(grant[lane] && !wait_valid[lane]);
+
+        baryte_clock_gate u_gate_wait (
+            .clk       (clk),
+            .enable    (wait_enable),
+            .scan_en   (scan_en),
+            .gated_clk (wait_clk)
+        );
+
+        always_ff @(posedge wait_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                hit <= 1'b0;
+                channel <= 6'd0;
+                tag <= 7'd0;
+                period <= 4'd0;
+            end else begin
+                hit <= in_status[2*lane +: 2] == STATUS_HIT;
+                channel <= in_channel[6*lane +: 6];
+                tag <= in_tag[7*lane +: 7];
+                period <= in_period[4*lane +: 4];
+            end
+        end
+
+        assign wait_hit[lane] = hit;
+        assign wait_channel[6*lane +: 6] = channel;
+        assign wait_tag[7*lane +: 7] = tag;
+        assign wait_period[4*lane +: 4] = period;
     end
 
     // port A issue
@@ -174,30 +205,62 @@ module baryte_rate_monitor #(
     // because the macro has no conflict handling. The forwarded write gives its data.
     assign read_enable = table_read && !(write_valid && (write_address == read_address));
 
+    // Pipeline. The valid bits run every cycle, and each stage's address, tag
+    // and period load only behind a valid stage, since nothing reads them
+    // otherwise.
+    logic stage1_clk;
+    logic stage2_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_event <= 1'b0;
             stage1_hit <= 1'b0;
             stage1_sweep <= 1'b0;
-            stage1_address <= 8'd0;
-            stage1_tag <= 7'd0;
-            stage1_period <= 4'd0;
             stage2_event <= 1'b0;
             stage2_hit <= 1'b0;
             stage2_sweep <= 1'b0;
-            stage2_address <= 8'd0;
-            stage2_tag <= 7'd0;
-            stage2_period <= 4'd0;
         end else begin
             stage1_event <= event_issue;
             stage1_hit <= hit_read;
             stage1_sweep <= sweep_issue;
-            stage1_address <= read_address;
-            stage1_tag <= lane_tag[7*issue_lane +: 7];
-            stage1_period <= lane_period[4*issue_lane +: 4];
             stage2_event <= stage1_event;
             stage2_hit <= stage1_hit;
             stage2_sweep <= stage1_sweep;
+        end
+    end
+
+    baryte_clock_gate u_gate_stage1 (
+        .clk       (clk),
+        .enable    (event_issue || sweep_issue),
+        .scan_en   (scan_en),
+        .gated_clk (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_address <= 8'd0;
+            stage1_tag <= 7'd0;
+            stage1_period <= 4'd0;
+        end else begin
+            stage1_address <= read_address;
+            stage1_tag <= lane_tag[7*issue_lane +: 7];
+            stage1_period <= lane_period[4*issue_lane +: 4];
+        end
+    end
+
+    baryte_clock_gate u_gate_stage2 (
+        .clk       (clk),
+        .enable    (stage1_event || stage1_sweep),
+        .scan_en   (scan_en),
+        .gated_clk (stage2_clk)
+    );
+
+    always_ff @(posedge stage2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage2_address <= 8'd0;
+            stage2_tag <= 7'd0;
+            stage2_period <= 4'd0;
+        end else begin
             stage2_address <= stage1_address;
             stage2_tag <= stage1_tag;
             stage2_period <= stage1_period;
@@ -230,48 +293,104 @@ module baryte_rate_monitor #(
         end
     end
 
-    // port B write, clear first
+    // Port B write, clear first. As in the pipeline, the valid bits run every
+    // cycle and the address and word load only with a write.
+    logic write_clk;
+    logic history1_clk;
+    logic history2_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
+            history1_valid <= 1'b0;
+            history2_valid <= 1'b0;
+        end else begin
+            write_valid <= clearing || stage2_hit || stage2_sweep;
+            history1_valid <= write_valid;
+            history2_valid <= history1_valid;
+        end
+    end
+
+    baryte_clock_gate u_gate_write_back (
+        .clk       (clk),
+        .enable    (clearing || stage2_hit || stage2_sweep),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_address <= 8'd0;
             write_word <= '0;
-            history1_valid <= 1'b0;
+        end else if (clearing) begin
+            write_address <= walk_address;
+            write_word <= '0;
+        end else begin
+            write_address <= stage2_address;
+            write_word <= new_word;
+        end
+    end
+
+    baryte_clock_gate u_gate_history1 (
+        .clk       (clk),
+        .enable    (write_valid),
+        .scan_en   (scan_en),
+        .gated_clk (history1_clk)
+    );
+
+    always_ff @(posedge history1_clk or negedge rst_n) begin
+        if (!rst_n) begin
             history1_address <= 8'd0;
             history1_word <= '0;
-            history2_valid <= 1'b0;
+        end else begin
+            history1_address <= write_address;
+            history1_word <= write_word;
+        end
+    end
+
+    baryte_clock_gate u_gate_history2 (
+        .clk       (clk),
+        .enable    (history1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (history2_clk)
+    );
+
+    always_ff @(posedge history2_clk or negedge rst_n) begin
+        if (!rst_n) begin
             history2_address <= 8'd0;
             history2_word <= '0;
         end else begin
-            if (clearing) begin
-                write_valid <= 1'b1;
-                write_address <= walk_address;
-                write_word <= '0;
-            end else begin
-                write_valid <= stage2_hit || stage2_sweep;
-                write_address <= stage2_address;
-                write_word <= new_word;
-            end
-            history1_valid <= write_valid;
-            history1_address <= write_address;
-            history1_word <= write_word;
-            history2_valid <= history1_valid;
             history2_address <= history1_address;
             history2_word <= history1_word;
         end
     end
 
     // events out in read order
+    logic out_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
+        end else begin
+            out_valid <= stage2_event;
+        end
+    end
+
+    baryte_clock_gate u_gate_out (
+        .clk       (clk),
+        .enable    (stage2_event),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_lane <= 2'd0;
             out_hit <= 1'b0;
             out_channel <= 6'd0;
             out_tag <= 7'd0;
             out_period <= 4'd0;
         end else begin
-            out_valid <= stage2_event;
             out_lane <= stage2_address[7:6];
             out_hit <= stage2_hit && !mask;
             out_channel <= stage2_address[5:0];
@@ -281,17 +400,36 @@ module baryte_rate_monitor #(
     end
 
     // drop counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic masked_clk;
+    logic clear_drops_clk;
+
+    baryte_clock_gate u_gate_masked_hits (
+        .clk       (clk),
+        .enable    (stage2_hit && mask && !(&masked_hits)),
+        .scan_en   (scan_en),
+        .gated_clk (masked_clk)
+    );
+
+    baryte_clock_gate u_gate_clear_drops (
+        .clk       (clk),
+        .enable    (hit_issue && clearing && !(&clear_drops)),
+        .scan_en   (scan_en),
+        .gated_clk (clear_drops_clk)
+    );
+
+    always_ff @(posedge masked_clk or negedge rst_n) begin
         if (!rst_n) begin
             masked_hits <= 8'd0;
+        end else begin
+            masked_hits <= masked_hits + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clear_drops_clk or negedge rst_n) begin
+        if (!rst_n) begin
             clear_drops <= 8'd0;
         end else begin
-            if (stage2_hit && mask && !(&masked_hits)) begin
-                masked_hits <= masked_hits + 8'd1;
-            end
-            if (hit_issue && clearing && !(&clear_drops)) begin
-                clear_drops <= clear_drops + 8'd1;
-            end
+            clear_drops <= clear_drops + 8'd1;
         end
     end
 
@@ -341,6 +479,7 @@ module baryte_rate_monitor #(
     baryte_sram_rate u_sram (
         .clk           (clk),
         .rst_n         (bist_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     ({read_data_unused, read_word}),

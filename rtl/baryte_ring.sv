@@ -15,6 +15,7 @@ module baryte_ring (
     input  wire          core_clk,
     input  wire          core_hard_rst_n,
     input  wire          core_in_reset,
+    input  wire          scan_en,
     input  wire  [401:0] status,
     output logic         core_soft_reset,
     output logic [7:0]   watchdog_reload,
@@ -93,11 +94,23 @@ module baryte_ring (
         .q     (snapshot_request_synced)
     );
 
-    always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
+    logic snapshot_take;
+    logic snapshot_clk;
+
+    assign snapshot_take = snapshot_request_synced != snapshot_acknowledge;
+
+    baryte_clock_gate u_gate_snapshot (
+        .clk       (core_clk),
+        .enable    (snapshot_take),
+        .scan_en   (scan_en),
+        .gated_clk (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk or negedge core_hard_rst_n) begin
         if (!core_hard_rst_n) begin
             snapshot             <= 402'd0;
             snapshot_acknowledge <= 1'b0;
-        end else if (snapshot_request_synced != snapshot_acknowledge) begin
+        end else begin
             snapshot             <= status;
             snapshot_acknowledge <= snapshot_request_synced;
         end
@@ -141,13 +154,22 @@ module baryte_ring (
         .bounded (reload_bounded)
     );
 
-    always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
+    logic copies_clk;
+
+    baryte_clock_gate u_gate_core_copies (
+        .clk       (core_clk),
+        .enable    (core_take),
+        .scan_en   (scan_en),
+        .gated_clk (copies_clk)
+    );
+
+    always_ff @(posedge copies_clk or negedge core_hard_rst_n) begin
         if (!core_hard_rst_n) begin
             watchdog_reload <= WATCHDOG_RESET;
             group_offset    <= OFFSET_RESET;
             rate_window     <= WINDOW_RESET;
             rate_threshold  <= THRESHOLD_RESET;
-        end else if (core_take) begin
+        end else begin
             watchdog_reload <= reload_bounded;
             group_offset    <= shadow[14:10];
             rate_window     <= shadow_window;

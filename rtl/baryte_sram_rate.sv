@@ -2,6 +2,7 @@
 module baryte_sram_rate (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         read_enable,
     input  wire  [7:0]  read_address,
     output logic [31:0] read_data,
@@ -88,8 +89,27 @@ module baryte_sram_rate (
         .B_BIST_BM   (32'hffff_ffff)
     );
 
-    // read capture, nothing between pin and flop
+    // Read capture, nothing between pin and flop. The gate opens in the cycle
+    // after port A reads, functional or BIST, as the macro's own BIST_EN selects.
+    logic read_taken;
+    logic capture_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_taken <= 1'b0;
+        end else begin
+            read_taken <= macro_bist_en ? macro_bist_read : read_enable;
+        end
+    end
+
+    baryte_clock_gate u_gate_capture (
+        .clk       (clk),
+        .enable    (read_taken),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= '0;
         end else begin
