@@ -9,3 +9,9 @@ include = ["signoff/baryte_chip.limits.toml", "signoff/baryte_chip_common.toml"]
 workload = "test=bist"
 from_ns = 163500
 to_ns = 188000
+
+# BIST power no higher than release 1.1's 75.081 mW on the same window
+# (runs/power_baseline.rst)
+[[goal]]
+figure = "power_mw"
+max = 75.081

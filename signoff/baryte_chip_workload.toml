@@ -8,3 +8,12 @@ name = "baryte_chip-workload"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# core power at most 80% of release 1.1's
+# Release 1.1 (5f7429f, its final database rebuilt at that commit) drew
+# 88.143 mW on this workload with 42.780 mW in the pads, so 45.363 mW in
+# the core (runs/power_baseline.rst).
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 36.290
