@@ -53,3 +53,13 @@ runs/power.rst. That record used the nominal SPEF of the hand-off views
 (the kit's OpenRCX rules) and the bench's window of 12 to 20 us, while
 sign-off extracts with its own rules and counts the whole steady state.
 Only sign-off's figures enter the ratio.
+
+Breakdown by unit and group
+---------------------------
+
+``make views ir-loads power-breakdown`` then ran in the same 1.1 worktree.
+The units sum to 71.014 mW on the workload and 80.027 mW in BIST, and the
+unit, group and gating tables are those of runs/power.rst figure for
+figure, so that record stands as the baseline's breakdown. Its IR loads
+were 41.09 mW (workload) and 70.84 mW (BIST) on the platform rules, with
+a worst drop at 1.25 times of 0.855% (BIST, VDD).
