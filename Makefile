@@ -17,6 +17,7 @@ STAMPS := $(FLOW)/stamps
 # HEAD_DEPTH sizes the lane head buffers, SDC overrides the flow's constraints
 # (SDC=clocks for clocks alone), RTL_FILES the source list of design.json.
 HEAD_DEPTH ?= 3
+WIDE_POP_ENABLES ?= 0
 SDC ?=
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := $(basename $(notdir $(wildcard constraints/func.sdc constraints/bist.sdc constraints/shift.sdc)))
@@ -24,7 +25,7 @@ MODES := $(basename $(notdir $(wildcard constraints/func.sdc constraints/bist.sd
 # read only by the reports.
 CONSTRAINTS := $(if $(SDC),$(filter-out clocks,$(SDC)),constraints/flow.sdc $(wildcard constraints/*.tcl))
 FLOW_DIR := $(FLOW)
-export HEAD_DEPTH SDC RTL_FILES FLOW_DIR
+export HEAD_DEPTH WIDE_POP_ENABLES SDC RTL_FILES FLOW_DIR
 
 # The layout, the checks and sign-off all judge the flow's own layout of rtl/.
 # Earlier releases are built from their release commits (mk/release.mk).
@@ -49,7 +50,7 @@ $(STAMPS)/%.md5: % FORCE
 
 $(STAMPS)/synth.settings: FORCE
 	@mkdir -p $(STAMPS)
-	@echo "HEAD_DEPTH=$(HEAD_DEPTH) RTL_FILES=$(RTL_FILES)" > $@.new
+	@echo "HEAD_DEPTH=$(HEAD_DEPTH) WIDE_POP_ENABLES=$(WIDE_POP_ENABLES) RTL_FILES=$(RTL_FILES)" > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/sdc.settings: FORCE

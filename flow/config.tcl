@@ -134,6 +134,34 @@ set routing_layers Metal2-Metal5
 set place_density 0.65
 set timing_driven 1
 
+# clock gates
+# Once the tree is built a gate's clock pin leads its flops by the gate's own
+# delay and the subtree below it. Placement has ideal clocks, so the gates'
+# clock pins get this lead as a negative latency there, and their flops none.
+# The lead grows with the subtree. Pairs of the largest sink count and the
+# lead that a gate with up to that many sinks gets: the largest slow-corner
+# lead of such gates on the trial tree of the 247-gate RTL, rounded up
+# (0.48, 0.62, 0.71 and 1.18 ns). The tree stage reports every gate's lead
+# against its estimate.
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_leads {10 0.50 20 0.65 64 0.75 100000 1.25}
+
+proc clock_gate_lead {sink_count} {
+    global clock_gate_leads
+    foreach {limit lead} $clock_gate_leads {
+        if {$sink_count <= $limit} {
+            return $lead
+        }
+    }
+    return $lead
+}
+
+# unloaded cells
+# Spare groups are placed without loads on purpose, and fill, decap, tie and
+# antenna cells have no signal load to lose, so none of these is removed.
+set spare_pattern {^spare_[0-9]+_[0-9]+$}
+set unloaded_exempt_masters {sg13g2_fill_* sg13g2_decap_* sg13g2_tiehi sg13g2_tielo sg13g2_antennanp sg13g2_Filler*}
+
 # Shared session setup: every OpenROAD stage reads the same views and corners.
 proc read_lefs {} {
     global tech_lef stdcell_lef io_lef bondpad_lef sram_lefs
@@ -210,4 +238,234 @@ proc flow_sdc {} {
     set sdc $build_dir/clocks.sdc
     write_clock_sdc $sdc
     return $sdc
+}
+
+# the design's clock gates, each with its group and the clock pins it drives
+proc clock_gates {} {
+    global clock_gate_master
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $clock_gate_master} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# u_core.g_head[3].u_head.g_entry[1].u_gate_entry.u_cell belongs to
+# g_head.u_head.g_entry.u_gate_entry
+proc clock_gate_group {name} {
+    regsub {\.u_cell$} $name {} name
+    regsub -all {\\?\[[0-9]+\\?\]} $name {} name
+    regsub {^u_core\.} $name {} name
+    return $name
+}
+
+# Clock pins below a gate's output, through the tree's buffers and inverters
+proc clock_gate_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc odb_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Worst setup path into each gate's enable, a table for every gate group
+# sorted by slack, and the full paths in the same order. Returns the worst
+# slack of each group.
+proc report_clock_gate_enables {tag} {
+    global report_dir
+    set rows {}
+    foreach gate [clock_gates] {
+        set pin [get_pins [odb_pin_name [$gate findITerm GATE]]]
+        set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+        if {[llength $paths] == 0} {
+            set slack inf
+            set start none
+        } else {
+            set path [lindex $paths 0]
+            set slack [get_property $path slack]
+            set start [get_full_name [get_property $path startpoint]]
+        }
+        lappend rows [list [clock_gate_group [$gate getName]] [$gate getName] $slack $start]
+    }
+    set groups [dict create]
+    foreach row $rows {
+        dict lappend groups [lindex $row 0] $row
+    }
+    set summary [open $report_dir/${tag}_gates.rpt w]
+    puts $summary [format "%-48s %6s %10s  %s" group gates wns_ns worst_startpoint]
+    set worst_by_group {}
+    foreach group [lsort [dict keys $groups]] {
+        set members [lsort -real -index 2 [dict get $groups $group]]
+        lassign [lindex $members 0] - - worst start
+        dict set worst_by_group $group $worst
+        puts $summary [format "%-48s %6d %10s  %s" $group [llength $members] \
+            [expr {$worst eq "inf" ? "unconstr" : [format %.3f $worst]}] $start]
+        set file $report_dir/${tag}_gates_[string map {. _} $group].rpt
+        set out [open $file w]
+        puts $out "Worst setup path into each enable of $group, by slack"
+        puts $out ""
+        foreach member $members {
+            lassign $member - gate slack start
+            puts $out [format "%10s  %s  from %s" [expr {$slack eq "inf" ? "unconstr" : [format %.3f $slack]}] $gate $start]
+        }
+        close $out
+        foreach member $members {
+            report_checks -to [get_pins [lindex $member 1]/GATE] -path_delay max -format full_clock_expanded \
+                -fields {slew capacitance fanout} -digits 3 >> $file
+        }
+    }
+    close $summary
+    utl::info FLW 150 "$tag: enables of [llength $rows] clock gates in [dict size $groups] groups, see ${tag}_gates.rpt"
+    return $worst_by_group
+}
+
+# Cells whose outputs drive no pin and no port, apart from spares and the
+# exempt masters
+proc unloaded_cells {} {
+    global spare_pattern unloaded_exempt_masters
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [regexp $spare_pattern [$inst getName]]} {
+            continue
+        }
+        set exempt 0
+        foreach pattern $unloaded_exempt_masters {
+            if {[string match $pattern [$master getName]]} {
+                set exempt 1
+            }
+        }
+        if {$exempt} {
+            continue
+        }
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                set loaded 1
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && ![$other isOutputSignal]} {
+                    set loaded 1
+                }
+            }
+        }
+        if {$outputs > 0 && !$loaded} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Removing a cell can leave its drivers unloaded in turn, so the search
+# repeats until it finds none. A dont_touch cell is reported and kept.
+proc remove_unloaded_cells {tag} {
+    set block [ord::get_db_block]
+    set removed {}
+    set kept {}
+    while {1} {
+        set cells {}
+        foreach inst [unloaded_cells] {
+            if {[$inst isDoNotTouch]} {
+                if {[$inst getName] ni $kept} {
+                    lappend kept [$inst getName]
+                }
+            } else {
+                lappend cells $inst
+            }
+        }
+        if {[llength $cells] == 0} {
+            break
+        }
+        foreach inst $cells {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+            lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+    }
+    foreach name $removed {
+        utl::info FLW 151 "$tag: removed unloaded $name"
+    }
+    foreach name $kept {
+        utl::warn FLW 152 "$tag: unloaded $name is dont_touch and stays"
+    }
+    utl::info FLW 153 "$tag: [llength $removed] unloaded cells removed"
+    return [llength $removed]
+}
+
+proc check_unloaded_cells {tag} {
+    set cells [unloaded_cells]
+    foreach inst [lrange $cells 0 19] {
+        utl::warn FLW 158 "$tag: [$inst getName] ([[$inst getMaster] getName]) drives nothing"
+    }
+    if {[llength $cells] > 0} {
+        utl::error FLW 159 "$tag: [llength $cells] cells drive nothing"
+    }
+    utl::info FLW 160 "$tag: every cell but spares, fill, decap, tie and antenna cells drives a load"
+}
+
+# The same clock pins as timer objects, found by connection alone, since
+# the timer does not find some escaped flop names by pattern
+proc clock_gate_sink_pins {gate} {
+    set sinks {}
+    set outputs [list [get_pins [odb_pin_name [$gate findITerm GCLK]]]]
+    while {[llength $outputs] > 0} {
+        set outputs [lassign $outputs output]
+        set net [get_nets -quiet -of_objects $output]
+        if {$net eq ""} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+                lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
 }

@@ -215,7 +215,7 @@ proc branch_sinks {net_name} {
         set nets [lassign $nets net_name]
         foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
-            if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
                 lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
             } else {
                 lappend sinks $pin
@@ -290,18 +290,86 @@ dict for {pin sinks} $gated_sinks {
         dict set excluded [get_full_name $sink] 1
     }
 }
-set registers {}
-foreach pin [all_registers -clock_pins -rise_clock core_clk] {
-    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] &&
-            ![dict exists $excluded [get_full_name $pin]]} {
-        lappend registers $pin
+# ungated registers of each clock
+proc ungated_registers {clock excluded} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] &&
+                ![dict exists $excluded [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# head of the branch that holds a register and no clock gate: the highest
+# tree buffer above it whose input net reaches no gate
+proc ungated_branch_head {pin} {
+    global clock_gate_master
+    set head $pin
+    while {1} {
+        set driver [get_pins -of_objects [get_nets -of_objects $head] -filter "direction == output"]
+        set cell [get_cells -quiet -of_objects $driver]
+        if {$cell eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+            return $head
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        foreach sink [branch_sinks [get_full_name [get_nets -of_objects $input]]] {
+            if {[get_property [get_cells -of_objects $sink] ref_name] eq $clock_gate_master} {
+                return $head
+            }
+        }
+        set head $input
     }
 }
+
+set registers [ungated_registers core_clk $excluded]
 set sram_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "name =~ *CLK"]
-align_branch SRAM sram_clock_root/A $sram_sinks $registers $sram_clock_lead
-dict for {pin sinks} $gated_sinks {
-    align_branch $pin $pin $sinks $registers 0.0
+
+# gated against ungated registers
+# The tree builder hangs the gates on a tree of their own, and their flops
+# came out 0.03 to 0.35 ns after the ungated registers at the slow corner,
+# which delay cells above a gate cannot mend. The ungated register branch of
+# each clock is therefore delayed first, to the mean arrival of its gated
+# flops, and each gate's branch that is then early gets delay cells at the
+# gate's clock pin.
+foreach clock {core_clk xing_clk ring_clk} {
+    set clock_registers [ungated_registers $clock $excluded]
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        dict set clock_pins [get_full_name $pin] 1
+    }
+    set clock_gated {}
+    set clock_gated_sinks {}
+    dict for {pin sinks} $gated_sinks {
+        if {[llength $sinks] > 0 && [dict exists $clock_pins [get_full_name [lindex $sinks 0]]]} {
+            dict set clock_gated $pin $sinks
+            lappend clock_gated_sinks {*}$sinks
+        }
+    }
+    if {[llength $clock_registers] == 0 || [dict size $clock_gated] == 0} {
+        continue
+    }
+    set head [ungated_branch_head [lindex $clock_registers 0]]
+    set head_cell [get_cells -of_objects $head]
+    set covered 1
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $head_cell ref_name]]} {
+        set head_output [get_pins -of_objects $head_cell -filter "direction == output"]
+        set covered [llength [branch_sinks [get_full_name [get_nets -of_objects $head_output]]]]
+    }
+    if {$covered >= 0.9 * [llength $clock_registers]} {
+        align_branch "$clock ungated registers" [get_full_name $head] $clock_registers $clock_gated_sinks 0.0
+    } else {
+        utl::warn FLW 172 "$clock: the branch of [get_full_name $head] holds $covered of [llength $clock_registers] ungated registers, left as built"
+    }
+    set clock_registers [ungated_registers $clock $excluded]
+    dict for {pin sinks} $clock_gated {
+        align_branch $pin $pin $sinks $clock_registers 0.0
+    }
 }
+
+set registers [ungated_registers core_clk $excluded]
+align_branch SRAM sram_clock_root/A $sram_sinks $registers $sram_clock_lead
 if {[llength $fall_inverters] > 0} {
     align_branch "falling edge" fall_clock_root/A [all_registers -clock_pins -fall_clock core_clk] \
         $registers 0.0 [expr {$core_period_ns / 2.0}]
@@ -331,7 +399,38 @@ if {$isolated > 0} {
     detailed_placement
     estimate_parasitics -placement
 }
+remove_unloaded_cells cts_tree
 estimate_parasitics -placement
+
+# gate leads
+# The lead of a gate is the mean arrival at the clock pins below it less the
+# arrival at its own clock pin, at the slow corner, against the estimate that
+# placement took for its sink count.
+set leads {}
+set lead_rows {}
+set under 0
+foreach gate [clock_gates] {
+    set sinks [clock_gate_sink_pins $gate]
+    set gate_arrival [get_property [get_pins [odb_pin_name [$gate findITerm CLK]]] arrival_max_rise]
+    set lead [expr {[mean_arrival $sinks] - $gate_arrival}]
+    set estimate [clock_gate_lead [llength $sinks]]
+    if {$lead > $estimate} {
+        incr under
+    }
+    lappend leads $lead
+    lappend lead_rows [list [$gate getName] [llength $sinks] $gate_arrival $lead $estimate]
+}
+if {[llength $leads] > 0} {
+    set out [open $report_dir/cts_gate_leads.rpt w]
+    puts $out [format "%-72s %6s %10s %8s %8s" gate sinks clock_ns lead_ns estimate]
+    foreach row [lsort -real -decreasing -index 3 $lead_rows] {
+        puts $out [format "%-72s %6d %10.3f %8.3f %8.2f" {*}$row]
+    }
+    close $out
+    utl::info FLW 157 [format "%d clock gates lead their flops by %.3f to %.3f ns, mean %.3f, %d beyond their estimate" \
+        [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [mean $leads] $under]
+}
+
 report_clock_latency -clocks core_clk > $report_dir/cts_latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_tree_limits.rpt
 report_corners cts_built
@@ -341,10 +440,12 @@ repair_design -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -max_passes $setup_passes -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+remove_unloaded_cells cts_repair
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check_placement.rpt
 estimate_parasitics -placement
 report_corners cts
+report_clock_gate_enables cts
 report_design_area
 
 write_db $stage_dir/cts.odb

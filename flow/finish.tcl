@@ -12,6 +12,7 @@ if {$step eq "fill"} {
     # spacing to the wires.
     filler_placement $fill_cells
     global_connect
+    check_unloaded_cells final
     check_placement -verbose -report_file_name $report_dir/final_check_placement.rpt
     write_db $stage_dir/final.odb
     write_def $stage_dir/final.def

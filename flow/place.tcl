@@ -149,6 +149,64 @@ proc check_kept_cells {before} {
     utl::info FLW 46 "[lindex $after 0] scan flops and [lindex $after 1] clock gates kept"
 }
 
+# clock gate lead at placement
+# Latency on a pin carries on down an ideal clock, so each gate's output gets
+# none again and its flops keep the ideal edge. Pins are named one at a time,
+# since the timer matches no escaped name in a list of several.
+proc gate_pin {gate name} {
+    set pin [get_pins -quiet [odb_pin_name [$gate findITerm $name]]]
+    if {[llength $pin] != 1} {
+        utl::error FLW 174 "no timing pin for [$gate getName]/$name"
+    }
+    return $pin
+}
+
+proc set_clock_gate_lead {} {
+    set leads {}
+    foreach gate [clock_gates] {
+        set lead [clock_gate_lead [llength [clock_gate_sinks $gate]]]
+        set_clock_latency [expr {-$lead}] [gate_pin $gate CLK]
+        set_clock_latency 0.0 [gate_pin $gate GCLK]
+        dict incr leads $lead
+    }
+    dict for {lead count} $leads {
+        utl::info FLW 154 "$count clock gates lead their flops by $lead ns"
+    }
+}
+
+# Each gate goes to the middle of the clock pins it drives, so that its
+# subtree stays short and inside its group's region. Detailed placement
+# legalizes it later.
+proc place_clock_gates {} {
+    set moved 0
+    set distances {}
+    foreach gate [clock_gates] {
+        set sinks [clock_gate_sinks $gate]
+        if {[llength $sinks] == 0} {
+            utl::error FLW 155 "clock gate [$gate getName] drives no clock pin"
+        }
+        set x 0.0
+        set y 0.0
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        set x [expr {round($x / [llength $sinks])}]
+        set y [expr {round($y / [llength $sinks])}]
+        lassign [$gate getLocation] old_x old_y
+        lappend distances [expr {abs($x - $old_x) + abs($y - $old_y)}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr moved
+    }
+    if {$moved > 0} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        utl::info FLW 156 [format "%d clock gates moved to their flops, by %.1f um at most" \
+            $moved [expr {[tcl::mathfunc::max {*}$distances] / double($dbu)}]]
+    }
+}
+
 # The pads drive the board and are placed, so the nets between pads and
 # ports stay as they are.
 proc hold_port_nets {value} {
@@ -167,6 +225,7 @@ if {$step eq "global"} {
     set_parasitics
     set_dont_use $dont_use_cells
     check_constraints floorplan
+    set_clock_gate_lead
 
     # Timing-driven mode needs the slew and load of the unbuffered netlist, so
     # routability is the fallback if it fails on this kit.
@@ -181,6 +240,7 @@ if {$step eq "global"} {
 
     source [file join [file dirname [info script]] pin_flops.tcl]
     place_pin_flops
+    place_clock_gates
 
     # electrical repair
     set kept [kept_cells]
@@ -190,6 +250,7 @@ if {$step eq "global"} {
     repair_tie_fanout -separation 10 [lindex $tie_low 0]/[lindex $tie_low 1]
     repair_tie_fanout -separation 10 [lindex $tie_high 0]/[lindex $tie_high 1]
     hold_port_nets 0
+    remove_unloaded_cells global_place
     check_kept_cells $kept
 
     estimate_parasitics -placement
@@ -200,6 +261,7 @@ if {$step eq "global"} {
     read_db $build_dir/scan.odb
     read_libraries slow
     read_constraints [flow_sdc]
+    set_clock_gate_lead
     set_parasitics
     set_dont_use $dont_use_cells
 
@@ -210,6 +272,7 @@ if {$step eq "global"} {
     hold_port_nets 1
     repair_design
     hold_port_nets 0
+    remove_unloaded_cells place_repair_design
     check_kept_cells $kept
 
     detailed_placement
@@ -226,12 +289,14 @@ if {$step eq "global"} {
     hold_port_nets 1
     repair_timing -setup -verbose
     hold_port_nets 0
+    remove_unloaded_cells place_repair_timing
     check_kept_cells $kept
 
     detailed_placement
     check_placement -verbose -report_file_name $report_dir/check_placement.rpt
     estimate_parasitics -placement
     report_timing_summary place
+    report_clock_gate_enables place
     report_cell_count place
     report_design_area
     write_db $build_dir/place.odb
@@ -244,7 +309,22 @@ if {$step eq "global"} {
     read_constraints [dict get $mode_sdcs $mode]
     set_parasitics
     estimate_parasitics -placement
+
+    # ideal clocks alone, then with the gates' lead
+    report_group_slack place_${mode}_ideal
+    set ideal [report_clock_gate_enables place_${mode}_ideal]
+    set_clock_gate_lead
     report_timing_summary place_$mode
+    set lead [report_clock_gate_enables place_$mode]
+    set out [open $report_dir/place_${mode}_gate_lead.rpt w]
+    puts $out [format "%-48s %10s %10s" group ideal_ns lead_ns]
+    dict for {group slack} $lead {
+        set before [dict get $ideal $group]
+        puts $out [format "%-48s %10s %10s" $group \
+            [expr {$before eq "inf" ? "unconstr" : [format %.3f $before]}] \
+            [expr {$slack eq "inf" ? "unconstr" : [format %.3f $slack]}]]
+    }
+    close $out
 } else {
     utl::error FLW 42 "unknown PLACE_STEP $step"
 }

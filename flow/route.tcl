@@ -267,12 +267,14 @@ report_corners global_route
 # Routed nets are longer than placement's estimate, and weak drivers on them
 # reached 2 ns of slew, so slew, setup and hold are repaired once more here.
 repair_design -verbose
+remove_unloaded_cells global_route_repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -max_passes $setup_passes -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+remove_unloaded_cells global_route_repair_timing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt

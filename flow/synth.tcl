@@ -11,13 +11,16 @@ foreach lib $slow_libs {
 }
 
 # The chip has no HEAD_DEPTH, and read_slang -G reaches only the top, so the
-# core is elaborated first with its parameter and the chip links to it.
+# core is elaborated first with its parameters and the chip links to it.
+# WIDE_POP_ENABLES=1 builds the head gates' wider enables, for comparison.
+set wide_pop_enables [expr {[info exists ::env(WIDE_POP_ENABLES)] ? $::env(WIDE_POP_ENABLES) : 0}]
 set core_files [lsearch -all -inline -not -glob $rtl_files */baryte_chip.sv]
 set chip_files [lsearch -all -inline -glob $rtl_files */baryte_chip.sv]
-read_slang --ignore-assertions --top baryte_core -G HEAD_DEPTH=$head_depth {*}$core_files
+read_slang --ignore-assertions --top baryte_core -G HEAD_DEPTH=$head_depth \
+    -G WIDE_POP_ENABLES=$wide_pop_enables {*}$core_files
 read_slang --ignore-assertions --top baryte_chip {*}$chip_files
 hierarchy -check -top $design_name
-log "HEAD_DEPTH $head_depth"
+log "HEAD_DEPTH $head_depth WIDE_POP_ENABLES $wide_pop_enables"
 
 # Every pad stays, also one whose core side is unread until scan is stitched.
 setattr -set keep 1 {t:sg13g2_IOPad*}

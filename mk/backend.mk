@@ -92,3 +92,31 @@ finish: $(FLOW)/final.odb $(FINAL_REPORTS) runs/route.png
 gds: $(FLOW)/final.gds
 density: $(LAYOUT)/reports/density.lyrdb
 density-report: $(LAYOUT)/reports/density_windows.txt
+
+# No cell may drive nothing, spares aside. The database is read as it stands.
+CHECK_LOADS_DB ?= $(FLOW)/final.odb
+
+.PHONY: check-loads
+check-loads:
+	@mkdir -p $(LOGS)
+	@CHECK_LOADS_DB=$(CHECK_LOADS_DB) $(OPENROAD) -no_splash scripts/check_loads.tcl > $(LOGS)/check_loads.log 2>&1; \
+	status=$$?; grep "^unloaded\|^LOADS" $(LOGS)/check_loads.log | tail -25; \
+	test $$status -eq 0 && grep -q "^LOADS PASS" $(LOGS)/check_loads.log
+
+# Insertion delay of gated and ungated flops per clock and corner, and the
+# largest skew between a gated and an ungated flop on one path. The database
+# is read as it stands.
+CLOCK_DB ?= $(FLOW)/final.odb
+CLOCK_REPORT := $(FLOW)/reports/clock_report.txt
+
+.PHONY: clock-report
+clock-report:
+	@rm -f $(CLOCK_REPORT) $(CLOCK_REPORT).slow $(CLOCK_REPORT).fast
+	@test -f $(CLOCK_DB) || { echo "CLOCK REPORT FAIL: no database $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(FLOW)/reports
+	$(call run_stage,clock_report_slow,CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_REPORT).slow \
+	    $(OPENROAD) scripts/clock_report.tcl)
+	$(call run_stage,clock_report_fast,CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast CLOCK_OUT=$(CLOCK_REPORT).fast \
+	    $(OPENROAD) scripts/clock_report.tcl)
+	@{ cat $(CLOCK_REPORT).slow; tail -n +2 $(CLOCK_REPORT).fast; } > $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)

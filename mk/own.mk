@@ -105,9 +105,13 @@ $(IR_DIR)/bist.vcd: $(SIM_NETLIST)/bist.vvp
 	@! grep -q "^SDF\|FAIL" $(OWN)/logs/bist_activity.log
 	@grep -q "^BIST ACTIVITY" $(OWN)/logs/bist_activity.log
 
-$(IR_DIR)/passed: $(IR_DIR)/workload.vcd $(IR_DIR)/bist.vcd $(call own_stamp,scripts/ir_loads.tcl flow/config.tcl constraints/clocks.tcl)
+# The wire loads are the hand-off extraction, the nominal SPEF of the views,
+# read with the database it was extracted from.
+$(IR_DIR)/passed: $(IR_DIR)/workload.vcd $(IR_DIR)/bist.vcd $(VIEWS)/baryte_chip_nom.spef \
+    $(call own_stamp,scripts/ir_loads.tcl flow/config.tcl constraints/clocks.tcl)
 	@rm -f $@
 	$(call own_stage,ir_loads,IR_DB=$(SIM_NETLIST)/renamed.odb IR_DIR=$(IR_DIR) FLOW_DIR=$(OWN) \
+	    IR_SPEF=$(VIEWS)/baryte_chip_nom.spef IR_SPEF_DB=$(LAYOUT)/final.odb \
 	    IR_LOADS="workload $(IR_DIR)/workload.vcd baryte_tb/dut bist $(IR_DIR)/bist.vcd bist_netlist_tb/dut" \
 	    $(OPENROAD) scripts/ir_loads.tcl)
 	@cat $(IR_DIR)/ir_loads.txt

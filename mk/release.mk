@@ -17,5 +17,5 @@ $(addprefix release-,$(RELEASES)): release-%:
 	fi
 	@test "$$(git -C build/releases/$* rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT_$*)^{commit})" || \
 	    { echo "build/releases/$* is not at $(RELEASE_COMMIT_$*)"; exit 1; }
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u HEAD_DEPTH -u SDC -u RTL_FILES -u FLOW_DIR \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u HEAD_DEPTH -u WIDE_POP_ENABLES -u SDC -u RTL_FILES -u FLOW_DIR \
 	    $(MAKE) -C build/releases/$* $(RELEASE_GOALS)

@@ -95,24 +95,44 @@ module baryte_ring (
     );
 
     logic snapshot_take;
-    logic snapshot_clk;
 
     assign snapshot_take = snapshot_request_synced != snapshot_acknowledge;
 
-    baryte_clock_gate u_gate_snapshot (
-        .clk       (core_clk),
-        .enable    (snapshot_take),
-        .scan_en   (scan_en),
-        .gated_clk (snapshot_clk)
-    );
+    // The snapshot is split over several gates, because one gate's subtree
+    // over all 402 flops led them by over a nanosecond and came out late
+    // against the rest of the core_clk tree.
+    localparam int SNAPSHOT_SLICES = 8;
+    localparam int SLICE_WIDTH = (402 + SNAPSHOT_SLICES - 1) / SNAPSHOT_SLICES;
 
-    always_ff @(posedge snapshot_clk or negedge core_hard_rst_n) begin
-        if (!core_hard_rst_n) begin
-            snapshot             <= 402'd0;
-            snapshot_acknowledge <= 1'b0;
-        end else begin
-            snapshot             <= status;
-            snapshot_acknowledge <= snapshot_request_synced;
+    for (genvar slice = 0; slice < SNAPSHOT_SLICES; slice++) begin : g_snapshot
+        localparam int LOW = slice * SLICE_WIDTH;
+        localparam int HIGH = (LOW + SLICE_WIDTH < 402 ? LOW + SLICE_WIDTH : 402) - 1;
+
+        logic slice_clk;
+
+        baryte_clock_gate u_gate_snapshot (
+            .clk       (core_clk),
+            .enable    (snapshot_take),
+            .scan_en   (scan_en),
+            .gated_clk (slice_clk)
+        );
+
+        always @(posedge slice_clk or negedge core_hard_rst_n) begin
+            if (!core_hard_rst_n) begin
+                snapshot[HIGH:LOW] <= '0;
+            end else begin
+                snapshot[HIGH:LOW] <= status[HIGH:LOW];
+            end
+        end
+
+        if (slice == 0) begin : g_acknowledge
+            always @(posedge slice_clk or negedge core_hard_rst_n) begin
+                if (!core_hard_rst_n) begin
+                    snapshot_acknowledge <= 1'b0;
+                end else begin
+                    snapshot_acknowledge <= snapshot_request_synced;
+                end
+            end
         end
     end
 

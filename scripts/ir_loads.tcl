@@ -9,8 +9,31 @@ set limit_pct 2.0
 set supply_volts 1.2
 file mkdir $out_dir
 
+# The wire loads are the hand-off extraction, the nominal SPEF of the views
+# (the kit's OpenRCX rules), which gives the highest switching power of the
+# extractions at hand. It names the instances of the database it was
+# extracted from, so that database is read, the SPEF annotated, and the
+# instances then renamed by database id as for the simulation netlist.
+foreach name {IR_SPEF IR_SPEF_DB} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        utl::error FLW 171 "$name is not set"
+    }
+}
+set spef [file normalize $::env(IR_SPEF)]
+set spef_database [file normalize $::env(IR_SPEF_DB)]
+foreach file [list $database $spef $spef_database] {
+    if {![file readable $file]} {
+        utl::error FLW 165 "missing input $file"
+    }
+}
+foreach {load vcd scope} $loads {
+    if {![file readable $vcd]} {
+        utl::error FLW 166 "$load: missing activity file $vcd"
+    }
+}
+
 # typical corner, as for the sign-off power figure
-read_db $database
+read_db $spef_database
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach master $sram_masters {
@@ -20,30 +43,42 @@ source $root_dir/constraints/clocks.tcl
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Extracted parasitics on a routed database, estimates on a placed one
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
+# Ports, spare outputs and unused macro outputs keep no parasitics, about
+# 1,000 drivers. A SPEF of another layout leaves far more.
+read_spef $spef
+with_output_to_variable annotation { report_parasitic_annotation }
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> left]} {
+    utl::error FLW 167 "no parasitic annotation summary"
+}
+set net_count [llength [[ord::get_db_block] getNets]]
+if {$left > 0.05 * $net_count} {
+    utl::error FLW 168 "$left of $net_count nets have no parasitics from $spef"
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+        $inst rename flop_[$inst getId]
+    } elseif {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$inst getName]] || [$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename cell_[$inst getId]
     }
 }
-if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-} else {
-    # Only the platform's wire figures are taken, since its layer figures
-    # would also change the grid's resistances.
-    set stream [open $platform_dir/setRC.tcl]
-    foreach line [split [read $stream] \n] {
-        if {[string match "set_wire_rc *" $line]} {
-            eval $line
-        }
+
+# The simulation's renamed database must name every instance alike.
+set renamed_block [[odb::read_db [odb::dbDatabase_create] $database] getChip]
+set renamed_block [$renamed_block getBlock]
+set mismatches 0
+foreach inst [$renamed_block getInsts] {
+    set twin [$block findInst [$inst getName]]
+    if {$twin eq "NULL" || [$twin getId] != [$inst getId]} {
+        incr mismatches
     }
-    close $stream
-    estimate_parasitics -placement
-    utl::warn FLW 92 "$database is not routed, so wire loads are placement estimates"
 }
+if {$mismatches > 0 || [llength [$renamed_block getInsts]] != [llength [$block getInsts]]} {
+    utl::error FLW 169 "$database and $spef_database differ in $mismatches instance names"
+}
+utl::info FLW 170 "wire loads from $spef"
 
 # Layer resistances are taken from the kit's technology LEF, as sign-off
 # takes them, because the flow's set_layer_rc has changed the database's
