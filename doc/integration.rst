@@ -326,8 +326,12 @@ Scan shift
 ~~~~~~~~~~
 
 Hold ``bist_mode`` low and ``rst_n`` high, and set ``test_mode`` and
-``scan_en`` to 1. ``test_mode`` forces the clock gates on, takes every domain
-reset straight from ``rst_n`` and puts the chain ends on ``frame_d[7:0]``.
+``scan_en`` to 1. ``test_mode`` takes every domain reset straight from
+``rst_n`` and puts the chain ends on ``frame_d[7:0]``, and ``scan_en`` holds
+every clock gate open, so the chains shift through gated flops too. In a
+capture cycle, with ``scan_en`` low, each gate follows its enable, so the
+enable logic is tested. Release 1.x opened its one gate on ``test_mode``
+instead.
 The three pad clocks are the shift clocks, each at 20 MHz from one time
 base and in phase, with 10 ns of input and output delay on each side. Each
 chain lies within one clock domain, so no chain crosses a domain. The

@@ -75,13 +75,14 @@ Every signal port has its own pad: ``sg13g2_IOPadIn`` on inputs and
      - in
      - north
      - static
-     - scan test: bypasses the reset synchronizers, forces clock gates on,
-       puts ``scan_out[7:0]`` on ``frame_d[7:0]``
+     - scan test: bypasses the reset synchronizers and puts
+       ``scan_out[7:0]`` on ``frame_d[7:0]``
    * - ``scan_en``
      - in
      - north
      - static
-     - scan shift enable
+     - scan shift enable, which also holds every clock gate open (from
+       release 2.0; release 1.x opened them on ``test_mode``)
    * - ``bist_mode``
      - in
      - north
