@@ -34,13 +34,24 @@ endef
 # four-state RTL run
 FOUR_STATE := $(OWN)/four_state
 
+# The testbench checks every clock gate's output, listed from a compile of
+# the chip alone.
+$(FOUR_STATE)/four_state_gates.svh: $(call own_stamp,tb/own/four_state_gates.py $(SRC_RTL_FILES) $(SRAM_CORE_MODEL)) \
+    $(OWN_STAMPS)/models.settings $(SRC_READY)
+	@mkdir -p $(FOUR_STATE)
+	$(call own_stage,four_state_gates,($(IVERILOG) -g2012 -gsupported-assertions -DFUNCTIONAL -s baryte_chip \
+	    -o $(FOUR_STATE)/chip.vvp $(SRC_RTL_FILES) $(OWN_MODELS) $(SRAM_CORE_MODEL) && \
+	    $(PYTHON) tb/own/four_state_gates.py $(FOUR_STATE)/chip.vvp $@))
+
 $(FOUR_STATE)/passed: $(call own_stamp,tb/own/four_state_tb.sv $(SRC_RTL_FILES) $(SRAM_CORE_MODEL)) $(OWN_STAMPS)/models.settings \
-    $(SRC_READY)
+    $(FOUR_STATE)/four_state_gates.svh $(SRC_READY)
 	@rm -f $@
 	@mkdir -p $(FOUR_STATE)
 	$(call own_stage,four_state_compile,$(IVERILOG) -g2012 -gsupported-assertions -DFUNCTIONAL -s four_state_tb \
-	    -o $(FOUR_STATE)/four_state.vvp tb/own/four_state_tb.sv $(SRC_RTL_FILES) $(OWN_MODELS) $(SRAM_CORE_MODEL))
+	    -I$(FOUR_STATE) -o $(FOUR_STATE)/four_state.vvp tb/own/four_state_tb.sv $(SRC_RTL_FILES) $(OWN_MODELS) \
+	    $(SRAM_CORE_MODEL))
 	$(call own_stage,four_state,(cd $(FOUR_STATE) && $(VVP) -n four_state.vvp))
+	@grep "^four_state_gates" $(OWN)/logs/four_state_gates.log
 	@grep "^FAIL\|^ERROR\|^ring\|^BIST\|^FOUR STATE" $(OWN)/logs/four_state.log
 	@! grep -q "^FAIL\|^ERROR\|Assertion\|assert" $(OWN)/logs/four_state.log
 	@grep -q "^FOUR STATE PASS" $(OWN)/logs/four_state.log

@@ -171,6 +171,24 @@ command = "make head-depths"
 says = "BENCH FAIL"
 release = true
 
+[[fault]]
+name = "bist_capture_gate_stuck"
+build = "openroad -no_init -exit tests/gating/faults/bist_capture_gate_stuck.tcl"
+command = "make bist-sim"
+says = "BIST NETLIST FAIL"
+release = true
+
+[[fault]]
+patch = "tests/gating/faults/four_state_gate_enable.patch"
+command = "make four-state"
+says = "FOUR STATE FAIL"
+
+[[fault]]
+patch = "tests/gating/faults/gating_harmless.patch"
+command = "make gating-faults"
+says = "GATING FAULTS FAIL"
+release = true
+
 # The view read-backs, each on a damaged view. A copy of a build over 3 GB
 # lacks its large files unless they are listed, and make would then write the
 # missing views again over the damaged one.

@@ -152,6 +152,65 @@ module four_state_tb;
         end
     endtask
 
+    // gated clocks and unit controls
+    // The gate list is written from a compile of the chip, so a new gate is
+    // checked without an edit here. A gated clock can be unknown only while its
+    // clock is high, so it is sampled 1 ns after each rising edge. Both checks
+    // run from the end of the first reset.
+    `include "four_state_gates.svh"
+
+    reg controls_armed = 1'b0;
+
+    wire [5:0]  domain_resets = {dut.u_core.core_hard_rst_n, dut.u_core.xing_hard_rst_n, dut.u_core.ring_rst_n,
+                                 dut.u_core.core_rst_n, dut.u_core.xing_rst_n, dut.u_core.functional_hold};
+    wire [47:0] lane_events = {dut.u_core.lane_event_valid, dut.u_core.queue_event_valid, dut.u_core.push_valid};
+    wire [79:0] lane_heads = {dut.u_core.head_valid, dut.u_core.horizon_valid, dut.u_core.refill_horizon_valid,
+                              dut.u_core.live, dut.u_core.horizon_hold};
+    wire [47:0] head_free = dut.u_core.head_free;
+    wire [16:0] merge_pops = {dut.u_core.pop, dut.u_core.hit_valid};
+    wire [4:0]  bist_controls = {dut.u_core.bist_en, dut.u_core.bist_read, dut.u_core.bist_write,
+                                 dut.u_core.bist_clear, dut.u_core.bist_done};
+
+    task automatic check_controls;
+        begin
+            if ($isunknown(domain_resets)) begin
+                fail($sformatf("domain resets %b (core, xing, ring hard, core, xing, functional hold)", domain_resets));
+            end
+            if ($isunknown(lane_events)) begin
+                fail($sformatf("lane events, queue events and pushes %h", lane_events));
+            end
+            if ($isunknown(lane_heads) || $isunknown(head_free)) begin
+                fail($sformatf("head valid, horizon valid, refill horizon valid, live and hold %h, free %h",
+                               lane_heads, head_free));
+            end
+            if ($isunknown(merge_pops)) begin
+                fail($sformatf("pops and merged hit valid %h", merge_pops));
+            end
+            if ($isunknown(bist_controls)) begin
+                fail($sformatf("BIST enable, read, write, clear and done %b", bist_controls));
+            end
+        end
+    endtask
+
+    always @(posedge rst_n) begin
+        controls_armed = 1'b1;
+    end
+
+    always @(posedge core_clk) begin
+        #1.0;
+        if (controls_armed) begin
+            check_gated_clocks();
+            check_controls();
+        end
+    end
+
+    always @(posedge xing_clk) begin
+        #1.0;
+        if (controls_armed) begin
+            check_gated_clocks();
+        end
+    end
+
     // SRAM enables, seen from inside
     wire [7:0] sram_enables [0:7];
 
@@ -341,8 +400,8 @@ module four_state_tb;
         read_status("after the second reset");
 
         if (failures == 0) begin
-            $display("FOUR STATE PASS: %0d checks, %0d frame_clk rises, %0d valid slot 0, %0d core cycles",
-                     checks, frame_clk_rises, valid_slots, core_cycle);
+            $display("FOUR STATE PASS: %0d checks, %0d gated clocks, %0d frame_clk rises, %0d valid slot 0, %0d core cycles",
+                     checks, GATED_CLOCKS, frame_clk_rises, valid_slots, core_cycle);
         end else begin
             $display("FOUR STATE FAIL: %0d unknown or missing values", failures);
         end
