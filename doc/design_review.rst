@@ -15,8 +15,9 @@ takes the oldest tag period counted from the packer's schedule, with a
 harness of the lane queues, heads, merge and packer outside the bench. R18
 to R24 were worked the same way through release 1.1's bound on the
 watchdog reload, with unit harnesses of the ring, one lane watchdog and the
-merge, and the bench built from the release's patched RTL. Every
-finding is covered by a bench run (``+test=NAME``) or a flow run. A run
+merge, and the bench built from the release's patched RTL. G1 to G6 were
+worked the same way through release 2.0's clock gating plan, before its
+RTL. Every finding is covered by a bench run (``+test=NAME``) or a flow run. A run
 marked open is not covered yet, and results are kept with the runs.
 
 .. list-table::
@@ -426,3 +427,71 @@ marked open is not covered yet, and results are kept with the runs.
      - none
      - None needed.
      - reload_low, reload_high, ring and resets runs
+   * - G1
+     - The fallback enable of a head entry read as "a push or any valid
+       entry". With a push alone, a lane holding hits A and B that pops A
+       with no push keeps A, and A leaves twice. With valid entries alone,
+       a bypass hit into an empty lane is never written and is lost.
+     - serious
+     - The wider enable is a push or any valid entry, which covers every
+       pop since a pop needs a valid head. The RTL has both forms
+       (``WIDE_POP_ENABLES``) and builds the exact one.
+     - every bench run at head depths 1 to 4 on both forms, and make
+       gating-faults, where each term removed from either form fails
+       (push alone and pop removed fail errors and burst, valid entries
+       alone and push removed fail latency and workload)
+   * - G2
+     - The packer's slot writes and the refill horizons were to take
+       enables from the same cycle's pop, on the select and pop loop, and
+       only the head entries were to be timed against it.
+     - serious
+     - The specification (Clock gating) lists every enable that waits for
+       pop: the head entries and the refill horizons. The packer's slot
+       writes start from registers, not from pop. Each gate's enable path
+       is reported at placement and after the tree, and the wider form was
+       built and timed beside the exact one.
+     - trial trees of the gated RTL: exact enables +0.079 ns into the head
+       entry gates and +0.435 ns into the refill horizon gates, +0.061 ns
+       on core_clk at the slow corner; the wider form ends at -0.478 ns,
+       since pop then selects each entry's data (runs/gating.rst)
+   * - G3
+     - Ideal clocks at placement put a gate's clock and its flops' clock
+       at the same time, so the gate's lead of about half a nanosecond on
+       the enable path is not seen until the tree is built.
+     - serious
+     - At placement each gate's clock pin gets an estimated lead by the
+       number of flops it drives (flow/config.tcl), checked against a
+       trial tree.
+     - placement reports with and without the lead for every gate group;
+       the trial tree's leads of 0.43 to 0.73 ns stay within the
+       estimate (runs/gating.rst)
+   * - G4
+     - A read capture enable taken from a functional read leaves stale
+       data in the capture flops during BIST, which holds the functional
+       logic in reset, so every good macro fails.
+     - serious
+     - A capture's enable is the read applied at the macro after the BIST
+       selection, registered one cycle earlier.
+     - make gating-faults: a capture enable stuck at 0 fails the bist and
+       masked runs, and one taken from the functional read fails the bist
+       run; on a placed netlist a capture gate tied low fails make
+       bist-sim (sign-off fault bist_capture_gate_stuck)
+   * - G5
+     - Sign-off's power workload is BIST, so its power figure says little
+       about the full-rate target, and a baseline from release 1.1's own
+       configuration would differ in its settings.
+     - serious
+     - A second sign-off configuration differs from the main one only in
+       its power workload, the workload run's steady state, and carries
+       the core power goal. Both run on release 1.1's and 2.0's databases.
+     - release 1.1's baseline by both configurations (runs/power_baseline.rst);
+       release 2.0's runs are open
+   * - G6
+     - The specification still tied the gates' test enable to
+       ``test_mode``, which would open every gate in capture and leave
+       the enable logic untested.
+     - minor
+     - Every gate's SCE is on ``scan_en``. The specification, interface
+       and integration notes say so.
+     - scan shift simulation on the final netlist, open until 2.0's layout
+       is routed

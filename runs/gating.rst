@@ -1,0 +1,101 @@
+Clock gating of release 2.0: enables, leads and trial trees
+===========================================================
+
+Release 2.0 gates the register groups of the specification (Clock gating)
+with 262 instances of ``baryte_clock_gate`` on ``sg13g2_slgcp_1``, each
+with its SCE on ``scan_en``. Synthesis of the gated RTL gives 27,630 cells
+against 30,526 for release 1.1, with 5,884 flops (eight more, the
+``read_taken`` stages of the read captures), and ``sg13g2_mux2`` falls
+from 2,488 to 760, since a gated flop loads on every edge of its gated
+clock and needs no feedback multiplexer. The figures below are trial runs
+of commit 4617a55 to the clock tree (placement parasitics) unless a row
+says otherwise.
+
+Enables that wait for pop
+-------------------------
+
+The merge's pop ends the one-cycle select and pop loop, and two groups
+take it into their enables, the head entries (``pop`` or a push into a
+free entry) and the refill horizons (``pop`` or ``dying``). The packer's
+slot writes start from registers and have over 2.5 ns. We built both the
+exact enables and the wider ones (``WIDE_POP_ENABLES=1``: a push or any
+valid entry in the lane, which covers every pop), each with the gates'
+estimated lead at placement.
+
+============================  =========  ===================  ==========================
+slack at the slow corner, ns  exact      wider                note
+============================  =========  ===================  ==========================
+core_clk after placement      +0.019     -0.008               with the gates' lead
+head entry gates, placement   +0.059     +3.670               worst into a GATE pin
+refill horizon gates, place.  +0.585     +2.473
+core_clk after the tree       +0.061     -0.478               after setup and hold repair
+head entry gates, tree        +0.079     +3.601
+refill horizon gates, tree    +0.435     +2.517
+cells after synthesis         27,630     28,897
+============================  =========  ===================  ==========================
+
+With the wider enables the gate opens whenever the lane holds a hit, so
+each entry keeps a select on pop in front of its data, and that select is
+slower than the latch's setup at the gate. The exact enables are built.
+
+Lead estimate
+-------------
+
+At placement each gate's clock pin leads its flops by an estimate chosen
+by the number of flops it drives (``clock_gate_leads`` in
+flow/config.tcl: 0.50 ns up to 10 flops, 0.65 ns up to 20, 0.75 ns up to
+64). On the trial tree of 4617a55 the head entry and refill horizon gates
+(13 and 5 flops) led by 0.43 to 0.47 ns, so their estimate is about 0.18
+ns on the safe side. The largest leads were the ring snapshot's, 0.761 ns
+for a gate of 51 flops against 0.75 estimated. Their enable has about 5 ns
+of slack. An earlier trial with one snapshot gate over all 402 flops led
+by 1.17 ns and came out 0.49 ns later than the rest of the tree, so the
+snapshot is split over eight gates.
+
+Faults on the enables
+---------------------
+
+``make gating-faults`` applies each deliberate fault of tests/gating to a
+copy of the RTL and requires its named runs to fail there and pass
+without it. All 17 were caught at commit 83c03fa.
+
+=====================================  ========================  ==========================
+fault                                  depth, setting            caught by
+=====================================  ========================  ==========================
+head entry, pop removed                3                         errors, burst
+head entry, push into free removed     3                         latency, workload
+head entry wide, push alone            3, wider                  errors, burst
+head entry wide, valid entries alone   3, wider                  latency, workload
+rate read capture stuck at 0           3                         bist, masked
+queue read capture stuck at 0          3                         bist, masked
+rate capture on the functional read    3                         bist
+rate write-back without its clear      3                         masked, bist
+rate stage 1 without the sweep         3                         masked, resets
+event horizon without dying            3                         masked, horizons
+refill horizon without pop             1                         errors, burst
+refill horizon wide without valid      1, wider                  errors, burst
+error counters without tag errors      3                         errors, masked
+packer active without group end        3                         latency
+ring core copies without update        3                         reload_low, reload_high
+ring core copies without soft reset    3                         every run
+BIST sequencer without its mode        3                         bist
+=====================================  ========================  ==========================
+
+Not caught. The refill horizon's ``dying`` term removed passes all twelve
+runs at depths 1 and 3. A horizon kept past a death stays a true lower
+bound of the lane's later hits, and it goes wrong only when a lane stays
+dead for eight or more word periods, revives and backs up its queue before
+its first new pop, so that the kept period aliases modulo 128. No case
+builds that, and the bench has no room for another run. Also, the refill
+horizon's pop term is caught only at depth 1, and the head entry's pop
+term only at depths of 2 and more.
+
+``make four-state`` checks every gated clock from the release of
+``rst_n`` on and passed with 262 gates. With an undriven term in one
+enable it fails at the event horizon gate of lane 0.
+
+Not run yet
+-----------
+
+The routed layout of 2.0, its sign-off, the power figures of 2.0 and the
+clock report at both corners on the final database.
