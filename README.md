@@ -18,30 +18,69 @@ the logic in the central cross and its wiring on Metal2 to Metal5. Release
 scale. runs/place.png shows an earlier detailed placement of the frozen
 outline.
 
+**Release 2.0, in progress.** Release 2.0 gates the clocks of the
+register groups that load rarely, to bring the core's power on the
+full-rate workload to at most 80% of release 1.1's, with release 1.1's
+function bit for bit at every port and ring register, in a new layout of
+the same die, pads, pinout, macro placement and core outline. The RTL of
+main is release 1.1's with 262 clock gates (specification, Clock gating).
+It is not signed off: its layout has been built only as trial runs, and
+the state of each target is under Release 2.0 below.
+
 **Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
 the range that the specification supports, 26 to 190 cycles, where release
 1.0 took any value (design review R8 and R15). It is a metal-only ECO on
-release 1.0's layout. The new logic sits in spare cells that release 1.0
-already carried, and only metal and via shapes changed. Its whole
-`signoff run` from one `make signoff` in an empty build folder, at
-commit 5f7429f, and its `signoff run --release` both ended SIGNOFF PASS
-with 33 checks passed, the frozen check among them, and every one of the
-project's own scripts passed. The releases are named by commit, and the
-repository holds no release tags.
+release 1.0's layout, signed off with SIGNOFF PASS by its whole `signoff
+run` and its `signoff run --release` at commit 5f7429f. The releases are
+named by commit, and the repository holds no release tags.
 
 | release | commit | layout | how to build it |
 |---|---|---|---|
-| 1.0 | 18abc40 | the flow's own layout of rtl/ (build/flow) | `make gds finish`, and `make signoff RELEASE=1.0` for its checks and sign-off |
-| 1.1 | 5f7429f, whose layout equals that of c31cdb0 wire for wire; the later commits change records and documents only | release 1.0's layout with the ECO of eco/ (build/eco) | `make signoff`, which builds release 1.0's layout first |
+| 1.0 | 18abc40 | the flow's own layout of its rtl/ | `make release-1.0`: a worktree of 18abc40 in build/releases/1.0 and its own `make signoff` there |
+| 1.1 | 5f7429f | release 1.0's layout with the ECO of its eco/ | `make release-1.1`: a worktree of 5f7429f in build/releases/1.1 and its own `make signoff` there |
+| 2.0 | main, not released | the flow's own layout of rtl/ (build/flow) | `make signoff` |
 
-## Targets and results
+`RELEASE_GOALS` narrows a release build, for example `make release-1.1
+RELEASE_GOALS=place`, which built 1.1's base layout through detailed
+placement in 7.9 minutes, with a placed DEF equal to that of a direct
+build of 5f7429f. That is as far as the target itself has been run.
+Release 1.1's final database for the power baseline was built by its own
+make in the same worktree (runs/power_baseline.rst).
+
+## Release 2.0
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 2.0 not measured on a routed layout yet | runs/power_baseline.rst | open |
+| BIST power | at most 75.081 mW, release 1.1's | not measured | runs/power_baseline.rst | open |
+| function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
+| bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | run by `make function-model-cases` in CI | sign-off coverage, mutants on the model's cases | see CI |
+| enable faults | each enable term removed fails a run | 17 of 17 faults caught; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
+| four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 262 gated clocks | `make four-state` | met on RTL |
+| enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
+| no cell that drives nothing | none in the final netlist | the flow removes them after each repair; `make check-loads` lists place11338 to place11342 on release 1.1's layout | `make check-loads` | open until 2.0 is routed |
+| every limit of release 1.1 | as in 1.1 | not run on 2.0 | `make signoff` | open |
+
+The locked testbench cases hold release 1.0's burst, errors and horizons
+files. Release 1.1's reload bound changes the burst case's stimulus and
+the errors and horizons expectations, and release 1.1's own RTL fails the
+locked burst run (10 errors). `make model` writes release 1.1's cases into
+build/model/cases and fails on those four files, `make head-depths` and
+`make gating-faults` run the model's cases, and sign-off's burst run, with
+coverage and mutants, which need every run to pass, stands in
+signoff/pending. `make function-model-cases` runs sign-off's design,
+bench, coverage and mutants checks on a copy of the committed files with
+the model's cases.
+
+## Release 1.1 record
 
 Figures come from the release build of 1.1 (runs/eco_1_1.rst,
 runs/signoff.txt, runs/handoff.rst) unless the row names another run. It is
 one `make signoff` in an empty build folder from a clean checkout of commit
 5f7429f (2026-12-22, 02:37 to 07:34 UTC). Make alone built release 1.0's
 layout, which equals the release 1.0 build cell for cell and wire for wire
-(eco/release_1_0.digest), then the ECO, the views and the project's own
+(its eco/release_1_0.digest), then the ECO, the views and the project's own
 scripts, and ran the whole `signoff run`. `signoff run --release` ran on the
 same build beside it. The ECO's wiring and every recorded figure are those
 of the first release build of 1.1, at c31cdb0. Rows about placement are
@@ -89,13 +128,15 @@ bond pads on TopMetal2, as signal wiring above Metal5.
 
 ## Hand-off
 
-`make views` writes the hand-off of release 1.1 from its final database into
-build/eco/views (with `RELEASE=1.0`, release 1.0's into build/views), and
-`make views-check` reads each view back once. doc/integration.rst gives the
-die, pads, clocks, sequences and loads that packaging, test and the board
-need, and what release 1.1 changed for them.
+`make views` writes the hand-off views of main's layout into build/views,
+and `make views-check` reads each view back once. Release 2.0's views have
+not been written from a routed layout yet; release 1.1's come from its own
+`make views` in its release worktree (build/releases/1.1/build/eco/views).
+doc/integration.rst gives the die, pads, clocks, sequences and loads that
+packaging, test and the board need, and what each release changed for
+them.
 
-| view | file in build/eco/views |
+| view | file in build/views |
 |---|---|
 | GDS with seal ring and fill, the one sign-off judged | baryte_chip.gds |
 | LEF abstract: die size, bond pads as pins on TopMetal2, obstructions | baryte_chip.lef |
@@ -130,7 +171,21 @@ its whole `signoff run` from one `make signoff` in an empty folder and its
 `signoff run --release`, both SIGNOFF PASS, bench runs that tell each bound
 from its neighbour, and the power breakdown of its layout.
 
-Open:
+Open for release 2.0:
+
+- Its layout, the project's own scripts on it and both sign-off
+  configurations; the core power and BIST power goals are not measured on
+  a routed 2.0 layout.
+- The locked burst case is release 1.0's, and sign-off's burst run fails on
+  it, as it does on release 1.1's RTL, with coverage and mutants held open
+  behind it (Release 2.0). The lock should hold release 1.1's four files.
+- The refill horizon's `dying` enable term is caught by no bench run
+  (runs/gating.rst).
+- The head entry enables keep +0.079 ns after a trial tree, on placement
+  parasitics, against +0.061 ns for core_clk as a whole.
+- RTL freeze for 2.0 is not declared.
+
+Open, carried from release 1.1:
 
 - Two live lanes whose counts are 64 crossings apart hold the merge for as
   long as they stay so, and the queues fill (design review R9,
@@ -178,36 +233,33 @@ The test command, which CI runs on a clean checkout, is
     .ci/run
 
 It calls `make ci`: the function checks of sign-off (lock, design, bench,
-coverage, mutants) for each release, 1.1's on the patched copy of the RTL
-and bench, every bench run of release 1.1 at lane head depths 1 to 4
-(`make head-depths`), the flow from synthesis to global placement with its
-constraint, macro and supply checks, `signoff run --early` on that placement
-and the floorplan check script. CI took 16.9 minutes on a clean clone of
-5f7429f with an empty HOME, beside the release build (function checks of
-1.0 and 1.1 4.1 and 4.2 minutes, head depths 1.5, flow 5.4).
-
-`RELEASE` (1.1 by default, or 1.0) selects the release that the bench
-targets, the own checks, the views and `make signoff` judge. The layout
-stages of build/flow are release 1.0's in either case.
+coverage, mutants), the same checks but the lock on a copy with the model's
+cases (`make function-model-cases`), every bench run at lane head depths 1
+to 4 (`make head-depths`), the flow from synthesis to global placement with
+its constraint, macro and supply checks, `signoff run --early` on that
+placement and the floorplan check script. `make gating-faults` (about 12
+minutes) is left to `make signoff`.
 
 | target | result |
 |---|---|
-| `make model` | regenerates the bench cases in tests/cases from the reference model |
-| `make place` | synthesis, floorplan, power grid, global placement, scan stitching, detailed placement |
+| `make model` | the bench cases from the reference model into build/model/cases, release 1.1's reload cases copied into tests/cases, and a comparison with the thirty locked case files, which fails on four (Release 2.0) |
+| `make function-model-cases` | sign-off's design, bench, coverage and mutants checks on a copy of the committed files with the model's cases |
+| `make place` | synthesis, floorplan, power grid, global placement with the clock gates' estimated lead, gates moved to their flops, scan stitching, detailed placement, and every gate's enable slack |
 | `make scan-sim` | shift simulation through every scan chain |
-| `make gds` | clock tree, routing, post-route ECO, fill cells, GDS with seal ring and fill: release 1.0's layout |
-| `make eco-src` | release 1.1's RTL and bench: rtl/, tb/, model/ and tests/ copied to build/eco/src, eco/*.patch applied, cases written again |
-| `make eco-diff` | the 1.1 synthesized netlist, the spare inventory of release 1.0's layout, and the registers whose next state differs |
-| `make eco-patch` | the patch mapped onto spare cells, wired and routed in release 1.0's final database (build/eco/final.odb), with its timing reports |
-| `make eco-gds`, `make eco-paths` | release 1.1's GDS with the seal ring and fill drawn again; slack before and after of every path through a rerouted net, and the nets that changed |
-| `make views` | the hand-off views of the final layout in build/eco/views (release 1.0: build/views): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pinout |
+| `make gds` | clock tree built through the gates and balanced, routing, post-route ECO, fill cells, GDS with seal ring and fill |
+| `make clock-report` | insertion delay of gated and ungated flops per clock at the slow and fast corners, and the largest gated to ungated skew on one path |
+| `make check-loads` | fails on any cell but a spare whose outputs drive nothing |
+| `make views` | the hand-off views of the final layout in build/views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pinout |
 | `make views-check` | reads each view back once with a tool that uses it |
 | `make density-report` | each layer's global density and its lowest and highest rule window on the final GDS |
 | `make outline` | the core side that gives 56% utilization on the placed database |
-| `make head-depths` | every bench run with the lane head at depths 1 to 4 |
+| `make head-depths` | every bench run with the lane head at depths 1 to 4, on the model's cases |
+| `make gating-faults` | each deliberate fault of tests/gating in a copy of the RTL, which the runs it names must catch |
+| `make ir-loads` | static IR drop at 1.25 times the workload and BIST loads, their power on the hand-off nominal SPEF |
 | `make power-breakdown` | power by unit and register group on both IR loads at the typical corner, load cycles from the activity files and a clock gating estimate (runs/power.rst); reads the final database, the nominal SPEF view and the activity files of `make ir-loads` as they stand, and is not part of `make signoff` |
 | `make merge-probe` | merge throughput by 100 word periods in the burst and errors runs at one depth (`PROBE_DEPTH`) |
-| `make signoff` | the layout from a clean checkout (release 1.0's, then the ECO), the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density and its report, signal layers, floorplan check on the final database, head depths), the hand-off views and the whole `signoff run` of signoff/baryte_chip_eco.toml; with `RELEASE=1.0`, release 1.0's of signoff/baryte_chip.toml |
+| `make release-1.0`, `make release-1.1` | an earlier release from its release commit, in a worktree under build/releases, by its own `make signoff` or `RELEASE_GOALS` |
+| `make signoff` | the layout from a clean checkout, the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density and its report, signal layers, floorplan check on the final database, head depths, gating faults, unloaded cells, clock report), the hand-off views and the whole `signoff run` of both configurations, signoff/baryte_chip.toml (BIST power) and signoff/baryte_chip_workload.toml (workload power), side by side |
 | `make ci` | the CI checks above |
 
 Each stage saves a database in build/flow and restarts from the stage whose
@@ -217,11 +269,10 @@ inputs changed.
 
 | folder | content |
 |---|---|
-| rtl/ | SystemVerilog of release 1.0, one module per file |
-| eco/ | release 1.1: the RTL and model changes as patches, its design file, and the ECO's scripts |
-| tb/, model/, tests/cases/ | testbench, reference model, generated cases |
+| rtl/ | SystemVerilog of main (release 1.1 with clock gating), one module per file |
+| tb/, model/, tests/cases/, tests/gating/ | testbench and own simulations, reference model, generated cases, enable faults |
 | constraints/ | SDC by mode (func, bist, shift) and the flow's constraints |
 | flow/, scripts/, mk/ | Yosys and OpenROAD stages, checks, make fragments |
-| signoff/ | sign-off configuration of each release, locked limits and the pending list |
+| signoff/ | the two sign-off configurations and what they share, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run records and the table of runs |
