@@ -32,7 +32,7 @@ model-test:
 # Coverage and mutants need every bench run to pass, and the locked burst
 # case fails (signoff/pending), so they run here on a copy of the committed
 # files whose tests/cases holds the cases as the model writes them. The lock
-# is left out, and the copy's pending list is empty.
+# is left out, and the copy's pending list is signoff/model_cases.pending.
 MODEL_PROJECT := build/model_project
 MODEL_FUNCTION_CHECKS ?= design,bench,coverage,mutants
 
@@ -42,5 +42,5 @@ function-model-cases: $(MODEL_CASES)/written
 	@mkdir -p $(MODEL_PROJECT)
 	git ls-files -z | xargs -0 cp --parents -t $(MODEL_PROJECT)
 	cp $(MODEL_CASES)/*.stim $(MODEL_CASES)/*.expect $(MODEL_CASES)/*.script $(MODEL_PROJECT)/tests/cases/
-	: > $(MODEL_PROJECT)/signoff/pending
+	cp signoff/model_cases.pending $(MODEL_PROJECT)/signoff/pending
 	cd $(MODEL_PROJECT) && signoff run signoff/baryte_chip.toml --only $(MODEL_FUNCTION_CHECKS) --out ../function_model_cases

@@ -263,3 +263,28 @@ The expiry snapshots that reload_high and reload_low gained later
 sign-off runs of the clean build at 5f7429f caught 26 of 30 and 18 of
 20 with the same six survivors, and coverage stayed at 98.6% of lines and
 97.8% of branches.
+
+Release 2.0's gated RTL
+-----------------------
+
+The clock gating RTL moved the draw again. ``make function-model-cases``
+on commit 628859f (sign-off's mutants check on the model's cases, in the
+clean clone that CI uses) caught 25 of 30 in the draw over all modules,
+one under the bar of 26, and 16 of 20 in control, at the bar's 80%. The
+survivors of the first draw are:
+
+======  ============================================================  ==========================================
+number  change                                                        note
+======  ============================================================  ==========================================
+11      ring ``xing_update_last`` stuck at 0                          the crossing copies reload from unchanged
+                                                                      shadows while the toggle reads 1
+12      SCE of a queue read capture gate stuck at 1                   the gate stays open, and the captures
+                                                                      load data that nothing reads
+13      crossing soft reset synchronizer's first stage not reset      seen only in the first cycles after power-up
+24      a constant bit of lane 14's free count inverted               not traced yet
+28      lane 3's ``popped_seen`` not reset                            a survivor of release 1.1's draw too
+======  ============================================================  ==========================================
+
+No better test has been written for them yet, so the miss stands in the
+copy's pending list (signoff/model_cases.pending). Number 12 changes
+power alone, so only a power or gate-level check could see it.
