@@ -270,7 +270,7 @@ Release 2.0's gated RTL
 The clock gating RTL moved the draw again. ``make function-model-cases``
 on commit 628859f (sign-off's mutants check on the model's cases, in the
 clean clone that CI uses) caught 25 of 30 in the draw over all modules,
-one under the bar of 26, and 16 of 20 in control, at the bar's 80%. The
+one under the bar of 26, and 16 of 20 in control, over the bar of 14. The
 survivors of the first draw are:
 
 ======  ============================================================  ==========================================
