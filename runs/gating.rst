@@ -94,8 +94,43 @@ term only at depths of 2 and more.
 ``rst_n`` on and passed with 262 gates. With an undriven term in one
 enable it fails at the event horizon gate of lane 0.
 
+First trial layout
+------------------
+
+Commit 1cc9d21, the first gated RTL with 255 gates and release 1.1's flow
+as it stood (no lead at placement, no gate moved to its flops, no
+balancing of gated branches), was taken through ``make gds finish`` in
+124 minutes. The router ended with no violation and the flow's post-route
+repair at +0.063 ns setup. Sign-off's power item then ran in both
+configurations on that layout, with the same settings as the baseline
+(runs/power_baseline.rst):
+
+=======================  ============  ============  ============  ============
+figure (mW)              1.1 workload  trial         1.1 BIST      trial BIST
+=======================  ============  ============  ============  ============
+power_mw                 88.143        64.338        75.081        50.816
+pad_power_mw             42.780        42.792        0.119         0.133
+core                     45.363        21.546        74.962        50.684
+clock_power_mw           16.681        8.882         16.831        9.623
+sequential_power_mw      24.848        9.051         25.121        8.094
+combinational_power_mw   2.350         2.142         0.680         0.637
+macro_power_mw           1.483         1.472         32.329        32.329
+switching_power_mw       38.876        35.083        8.212         4.818
+=======================  ============  ============  ============  ============
+
+The trial's core draws 47.5% of release 1.1's on the workload, against the
+goal of 80%, and BIST power falls by 24.3 mW. Most of the fall is in the
+flops' clock pins (sequential power) and the clock tree. Sign-off's timing
+group on the same layout failed setup at the slow corner by 0.324 ns in
+the func and bist modes, at 8 of about 12,700 endpoints, from a lane
+queue's ``refill1_lane`` to its ``horizon_hold``. Hold (+0.070 ns), clocks,
+constraints and exceptions passed. This layout had unbalanced gated
+branches (gated flops up to 0.35 ns after the ungated ones on a trial
+tree), which the flow of 4617a55 corrects, so it is kept as a power
+figure and not as a candidate.
+
 Not run yet
 -----------
 
-The routed layout of 2.0, its sign-off, the power figures of 2.0 and the
-clock report at both corners on the final database.
+The routed layout of the current flow (commit 4617a55 and later), its
+sign-off, and the clock report at both corners on a final database.

@@ -51,8 +51,8 @@ make in the same worktree (runs/power_baseline.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 2.0 not measured on a routed layout yet | runs/power_baseline.rst | open |
-| BIST power | at most 75.081 mW, release 1.1's | not measured | runs/power_baseline.rst | open |
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 21.546 mW (47.5%) on a first trial layout of 1cc9d21, whose setup missed by 0.324 ns; not measured on a candidate layout | runs/power_baseline.rst, runs/gating.rst | open |
+| BIST power | at most 75.081 mW, release 1.1's | 50.816 mW on the same trial layout | runs/gating.rst | open |
 | function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | run by `make function-model-cases` in CI | sign-off coverage, mutants on the model's cases | see CI |
