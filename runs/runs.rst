@@ -219,6 +219,47 @@ The records named in the last column give the cause and the fix.
      - 0
      - 702,730 (sign-off)
      - Release 1.1, metal-only ECO; runs/signoff.txt
+   * - release 1.1 power baseline
+     - 5f7429f rebuilt by its own make, wiring digest as released
+     - final database; sign-off's power item in both configurations
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not kept
+     - runs/power_baseline.rst: 45.363 mW core on the workload, 75.081 mW
+       in BIST
+   * - gated RTL to the tree, exact enables
+     - 4617a55, 262 gates, leads estimated at placement
+     - clock tree and repair
+     - +0.061 (placement parasitics)
+     - 0
+     - +0.072
+     - not run
+     - not run
+     - 611,683 (placement)
+     - runs/gating.rst
+   * - gated RTL to the tree, wider enables
+     - 4617a55 with ``WIDE_POP_ENABLES=1``
+     - clock tree and repair
+     - -0.478 (placement parasitics)
+     - -1.296
+     - +0.071
+     - not run
+     - not run
+     - not kept
+     - runs/gating.rst
+   * - first trial layout of 2.0
+     - 1cc9d21, 255 gates, release 1.1's flow
+     - final database; sign-off's power and timing items
+     - -0.324 (sign-off, func and bist)
+     - -0.726
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - not kept
+     - runs/gating.rst: 21.546 mW core on the workload, 50.816 mW in BIST
 
 Placement timing at the frozen outline
 --------------------------------------
