@@ -129,8 +129,56 @@ branches (gated flops up to 0.35 ns after the ungated ones on a trial
 tree), which the flow of 4617a55 corrects, so it is kept as a power
 figure and not as a candidate.
 
+Second trial layout
+-------------------
+
+Commit 4617a55, with the snapshot split over eight gates (262 gates) and
+the flow's gate leads, gate placement and branch balancing, was taken
+through ``make gds finish`` in 107 minutes, route 41 minutes, with no
+router violation left. The flow's post-route repair ended at -0.066 ns.
+Sign-off's items on that layout:
+
+===============================  ===================================================
+check                            result
+===============================  ===================================================
+power, workload configuration    65.136 mW, 42.786 mW in the pads, so 22.350 mW of
+                                 core: 49.3% of release 1.1's 45.363 mW
+power, main configuration        51.433 mW in BIST, against 75.081 mW
+setup, slow corner               -0.021 ns at one endpoint in func and bist,
+                                 ``g_head[15].u_head.latest_period[2]`` through the
+                                 merge to ``u_merge.hit_valid``
+hold, fast corner                -0.022 ns at one endpoint in every mode, a rate
+                                 monitor's scan input (``out_channel[5]/SCD``)
+parasitics, corners, electrical  passed
+clocks, constraints, exceptions  passed
+===============================  ===================================================
+
+Release 1.1 and the first trial compare as follows, in mW of sign-off's
+power item:
+
+=======================  ============  ============  ============
+figure                   1.1           first trial   second trial
+=======================  ============  ============  ============
+core, workload           45.363        21.546        22.350
+clock_power_mw, wkld.    16.681        8.882         9.689
+sequential_power_mw      24.848        9.051         9.063
+BIST power_mw            75.081        50.816        51.433
+=======================  ============  ============  ============
+
+The second trial draws 0.8 mW more clock power than the first, which is
+the delay cells that balance the gated branches. ``make check-loads``
+passed on its final database (no cell but the 729 spares and the fill,
+decap, tie and antenna cells without a load), ``make scan-sim`` shifted
+through all eight chains (5,770 flops, 888 cycles at 20 MHz) with every
+gate open on ``scan_en``, and ``make bist-sim`` passed on all eight
+macros in 3,500 core cycles. runs/route.png is this layout. Sign-off's
+power item counts activity from a run without cell delays, so glitches
+are left out. This record does not say how that run treats unknown values,
+and 2.0's own activity files have not been checked for X yet.
+
 Not run yet
 -----------
 
-The routed layout of the current flow (commit 4617a55 and later), its
-sign-off, and the clock report at both corners on a final database.
+The ECO that closes the last setup and hold endpoint, the whole sign-off of
+both configurations, the views, the static IR check on the hand-off
+extraction, and the clock report at both corners on a final database.

@@ -260,6 +260,16 @@ The records named in the last column give the cause and the fix.
      - 0
      - not kept
      - runs/gating.rst: 21.546 mW core on the workload, 50.816 mW in BIST
+   * - second trial layout of 2.0
+     - 4617a55, 262 gates, gate leads, placement and balancing
+     - final database; sign-off's power and timing items
+     - -0.021 (sign-off, func and bist)
+     - -0.021
+     - -0.022 (sign-off, every mode)
+     - 0
+     - 0
+     - not kept
+     - runs/gating.rst: 22.350 mW core on the workload, 51.433 mW in BIST
 
 Placement timing at the frozen outline
 --------------------------------------

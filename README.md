@@ -11,12 +11,11 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is release 1.0's routed layout, which the release 1.1 build
-made again byte for byte: the pad ring, the eight macros in their quadrants,
-the logic in the central cross and its wiring on Metal2 to Metal5. Release
-1.1 differs in the wires of 57 nets near the centre, too few to show at this
-scale. runs/place.png shows an earlier detailed placement of the frozen
-outline.
+The picture is the second trial layout of release 2.0 (commit 4617a55,
+runs/gating.rst), which is not signed off: the pad ring, the eight macros
+in their quadrants, the logic in the central cross and its wiring on
+Metal2 to Metal5. runs/place.png shows an earlier detailed placement of
+the frozen outline.
 
 **Release 2.0, in progress.** Release 2.0 gates the clocks of the
 register groups that load rarely, to bring the core's power on the
@@ -51,15 +50,17 @@ make in the same worktree (runs/power_baseline.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 21.546 mW (47.5%) on a first trial layout of 1cc9d21, whose setup missed by 0.324 ns; not measured on a candidate layout | runs/power_baseline.rst, runs/gating.rst | open |
-| BIST power | at most 75.081 mW, release 1.1's | 50.816 mW on the same trial layout | runs/gating.rst | open |
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 22.350 mW (49.3%) on the second trial layout (4617a55), which misses setup and hold by 0.021 and 0.022 ns at one endpoint each | runs/power_baseline.rst, runs/gating.rst | open |
+| BIST power | at most 75.081 mW, release 1.1's | 51.433 mW on the second trial layout | runs/gating.rst | open |
 | function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | run by `make function-model-cases` in CI | sign-off coverage, mutants on the model's cases | see CI |
 | enable faults | each enable term removed fails a run | 17 of 17 faults caught; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
 | four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 262 gated clocks | `make four-state` | met on RTL |
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
-| no cell that drives nothing | none in the final netlist | the flow removes them after each repair; `make check-loads` lists place11338 to place11342 on release 1.1's layout | `make check-loads` | open until 2.0 is routed |
+| no cell that drives nothing | none in the final netlist | none on the second trial layout; `make check-loads` lists place11338 to place11342 on release 1.1's layout | `make check-loads` | met on the trial |
+| scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 5,770 flops; BIST done with no fail, on the second trial layout | `make scan-sim`, `make bist-sim` | met on the trial |
+| setup and hold, every mode and corner | no negative slack | -0.021 ns setup (slow), -0.022 ns hold (fast), one endpoint each, on the second trial layout | sign-off timing, runs/gating.rst | open |
 | every limit of release 1.1 | as in 1.1 | not run on 2.0 | `make signoff` | open |
 
 The locked testbench cases hold release 1.0's burst, errors and horizons
@@ -173,16 +174,20 @@ from its neighbour, and the power breakdown of its layout.
 
 Open for release 2.0:
 
-- Its layout, the project's own scripts on it and both sign-off
-  configurations; the core power and BIST power goals are not measured on
-  a routed 2.0 layout.
+- Timing closure of 2.0's layout: the second trial layout (4617a55)
+  misses setup by 0.021 ns and hold by 0.022 ns at one endpoint each, and
+  a scripted ECO on the routed database is the next step. Then the whole
+  `make signoff` of both configurations, `signoff run --release`, the
+  views, static IR on the hand-off extraction, runs/signoff.csv and the
+  clock report at both corners.
 - The locked burst case is release 1.0's, and sign-off's burst run fails on
   it, as it does on release 1.1's RTL, with coverage and mutants held open
   behind it (Release 2.0). The lock should hold release 1.1's four files.
 - The refill horizon's `dying` enable term is caught by no bench run
   (runs/gating.rst).
-- The head entry enables keep +0.079 ns after a trial tree, on placement
-  parasitics, against +0.061 ns for core_clk as a whole.
+- The head entry enables kept +0.079 ns after a trial tree, on placement
+  parasitics. The second trial layout's setup miss runs through the merge
+  into `hit_valid`, not into a gate.
 - RTL freeze for 2.0 is not declared.
 
 Open, carried from release 1.1:
