@@ -176,9 +176,33 @@ power item counts activity from a run without cell delays, so glitches
 are left out. This record does not say how that run treats unknown values,
 and 2.0's own activity files have not been checked for X yet.
 
+Clock tree of the second trial
+------------------------------
+
+``make clock-report`` on the second trial's final database (placement
+status of the routed layout, 775 s for the slow corner) gives the
+insertion delay in ns of gated and ungated flops and the largest skew
+between a gated and an ungated flop that share a timing path:
+
+========  ======  =====  =============  =======  =============  =========  ==================================================
+clock     corner  gated  gated range    ungated  ungated range  path skew  pair
+========  ======  =====  =============  =======  =============  =========  ==================================================
+core_clk  slow    3,737  2.471 - 2.858  832      2.450 - 2.743  0.399      ``core_run`` to a rate ``stage2_address``
+xing_clk  slow    320    2.472 - 2.675  491      2.333 - 2.855  -0.350     lane 8 ``pin_sample`` to ``held_status``
+ring_clk  slow    0      none           504      1.351 - 1.609  none       no gated flop
+core_clk  fast    3,737  1.250 - 1.503  832      1.231 - 1.616  0.218      ``core_run`` to a rate ``out_hit``
+xing_clk  fast    320    1.197 - 1.289  491      1.157 - 1.532  -0.333     lane 8 ``pin_sample`` to ``held_status``
+ring_clk  fast    0      none           504      0.652 - 0.789  none       no gated flop
+========  ======  =====  =============  =======  =============  =========  ==================================================
+
+The gated and ungated ranges of core_clk overlap within 0.13 ns at each
+end. The worst pairs start at ``core_run``, the core's run flag, which
+fans out to most of the core. Release 1.1's record gives no
+gated-to-ungated figure to compare with.
+
 Not run yet
 -----------
 
 The ECO that closes the last setup and hold endpoint, the whole sign-off of
-both configurations, the views, the static IR check on the hand-off
-extraction, and the clock report at both corners on a final database.
+both configurations, the views and the static IR check on the hand-off
+extraction.

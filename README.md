@@ -178,8 +178,7 @@ Open for release 2.0:
   misses setup by 0.021 ns and hold by 0.022 ns at one endpoint each, and
   a scripted ECO on the routed database is the next step. Then the whole
   `make signoff` of both configurations, `signoff run --release`, the
-  views, static IR on the hand-off extraction, runs/signoff.csv and the
-  clock report at both corners.
+  views, static IR on the hand-off extraction, and runs/signoff.csv.
 - The locked burst case is release 1.0's, and sign-off's burst run fails on
   it, as it does on release 1.1's RTL, with coverage and mutants held open
   behind it (Release 2.0). The lock should hold release 1.1's four files.
