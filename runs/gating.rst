@@ -179,8 +179,8 @@ and 2.0's own activity files have not been checked for X yet.
 Clock tree of the second trial
 ------------------------------
 
-``make clock-report`` on the second trial's final database (placement
-status of the routed layout, 775 s for the slow corner) gives the
+``make clock-report`` on the second trial's final database (775 s for the
+slow corner) gives the
 insertion delay in ns of gated and ungated flops and the largest skew
 between a gated and an ungated flop that share a timing path:
 
