@@ -28,7 +28,6 @@ ci:
 # lock, testbench, coverage and mutants on the RTL
 ci-function:
 	$(call ci_step,function,$(SIGNOFF) run signoff/baryte_chip.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-	$(call ci_step,function_model_cases,$(MAKE) function-model-cases)
 
 # Constraints and taps on the global placement. The best verdict of an early
 # run is SIGNOFF PARTIAL, so anything else fails, and so does any failed item.

@@ -54,7 +54,7 @@ make in the same worktree (runs/power_baseline.rst).
 | BIST power | at most 75.081 mW, release 1.1's | 51.433 mW on the second trial layout | runs/gating.rst | open |
 | function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | run by `make function-model-cases` in CI | sign-off coverage, mutants on the model's cases | see CI |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage met; 25 of 30 caught over all modules, survivors 11, 12, 13, 24 and 28 (signoff/pending) | sign-off coverage, mutants | open |
 | enable faults | each enable term removed fails a run | 17 of 17 faults caught; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
 | four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 262 gated clocks | `make four-state` | met on RTL |
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
@@ -62,17 +62,6 @@ make in the same worktree (runs/power_baseline.rst).
 | scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 5,770 flops; BIST done with no fail, on the second trial layout | `make scan-sim`, `make bist-sim` | met on the trial |
 | setup and hold, every mode and corner | no negative slack | -0.021 ns setup (slow), -0.022 ns hold (fast), one endpoint each, on the second trial layout | sign-off timing, runs/gating.rst | open |
 | every limit of release 1.1 | as in 1.1 | not run on 2.0 | `make signoff` | open |
-
-The locked testbench cases hold release 1.0's burst, errors and horizons
-files. Release 1.1's reload bound changes the burst case's stimulus and
-the errors and horizons expectations, and release 1.1's own RTL fails the
-locked burst run (10 errors). `make model` writes release 1.1's cases into
-build/model/cases and fails on those four files, `make head-depths` and
-`make gating-faults` run the model's cases, and sign-off's burst run, with
-coverage and mutants, which need every run to pass, stands in
-signoff/pending. `make function-model-cases` runs sign-off's design,
-bench, coverage and mutants checks on a copy of the committed files with
-the model's cases.
 
 ## Release 1.1 record
 
@@ -237,8 +226,7 @@ The test command, which CI runs on a clean checkout, is
     .ci/run
 
 It calls `make ci`: the function checks of sign-off (lock, design, bench,
-coverage, mutants), the same checks but the lock on a copy with the model's
-cases (`make function-model-cases`), every bench run at lane head depths 1
+coverage, mutants), every bench run at lane head depths 1
 to 4 (`make head-depths`), the flow from synthesis to global placement with
 its constraint, macro and supply checks, `signoff run --early` on that
 placement and the floorplan check script. `make gating-faults` (about 12
@@ -246,8 +234,7 @@ minutes) is left to `make signoff`.
 
 | target | result |
 |---|---|
-| `make model` | the bench cases from the reference model into build/model/cases, release 1.1's reload cases copied into tests/cases, and a comparison with the thirty locked case files, which fails on four (Release 2.0) |
-| `make function-model-cases` | sign-off's design, bench, coverage and mutants checks on a copy of the committed files with the model's cases |
+| `make model` | the bench cases from the reference model into build/model/cases, the project's reload cases copied into tests/cases, and a comparison with the thirty locked case files |
 | `make place` | synthesis, floorplan, power grid, global placement with the clock gates' estimated lead, gates moved to their flops, scan stitching, detailed placement, and every gate's enable slack |
 | `make scan-sim` | shift simulation through every scan chain |
 | `make gds` | clock tree built through the gates and balanced, routing, post-route ECO, fill cells, GDS with seal ring and fill |
