@@ -284,9 +284,14 @@ sets the schedule again. Edges on ``core_clk`` slower than 0.5 ns delay its fall
 die further against its rising edge (up to about 1.06 ns at 1.2 ns), which
 comes off the hold of slot 1 of the frame.
 
-``rst_n`` is asynchronous and active low. Each clock domain leaves reset a
-few edges of its own clock after ``rst_n`` rises, so the three clocks must
-run when it is released. ``bist_mode`` is asynchronous too.
+``rst_n`` is asynchronous and active low, and the three clocks must run
+when it is released. Each domain's reset synchronizer releases on the
+second rising edge of its own clock after ``rst_n`` rises, or on the third
+when ``rst_n`` rises just before an edge, so the ring takes its first shift
+or load on the third or fourth rising ``ring_clk`` edge. The core and
+crossing logic that a soft reset can hold leaves reset one edge later,
+through the register that applies the soft reset. ``bist_mode`` is
+asynchronous too.
 
 The lanes are sampled by ``xing_clk`` with up to 12 ns of input delay and 2
 ns of hold at the pins. ``ring_din`` and ``ring_load`` are sampled on the
@@ -318,6 +323,12 @@ Bring-up
    Feed ``ring_dout`` back into ``ring_din`` while shifting, because the
    next load copies whatever the configuration fields then hold. On a
    healthy system every ``lane_dead`` bit and ``window_errors`` read 0.
+#. A reset of the front-end chips restarts their crossing count, which the
+   frame schedule does not follow, so such a reset is followed by a core
+   soft reset. The lanes relock on the new count within about 30 word
+   periods (6 us), well inside the 450 shifts (45 us) between the loads that
+   set and clear ``core_soft_reset``, and the first event after the release
+   sets a new schedule.
 
 Test
 ----

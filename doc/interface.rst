@@ -187,7 +187,7 @@ Configuration
      - 13
      - core
      - core cycles from the first word event to the earliest start of its
-       frame group
+       frame group, values under 3 taken as 3
    * - 30:15
      - ``rate_window``
      - 16
@@ -284,7 +284,8 @@ of their domain only.
      - BIST failed on group ``g``'s 512x32 macro
    * - 448
      - ``bist_done``
-     - a BIST run has completed since ``rst_n``
+     - the last BIST run since ``rst_n`` completed (a new run clears it and
+       the fail flags at its start)
    * - 449
      - ``schedule_set``
      - the frame schedule has been set since the last core reset
@@ -306,7 +307,9 @@ Core soft reset
    the core ignores. After the release the rate monitors clear their tables
    for 256 cycles, the first event sets a new schedule, and ``frame_clk``
    restarts at a new phase. The ring and its configuration are unaffected,
-   and a snapshot taken during the reset reads zeros.
+   and a snapshot taken during the reset reads zero counters and
+   ``schedule_set``, ``lane_dead`` set on every lane, and the BIST results as
+   they were.
 
 Crossing soft reset
    Resets the lane sampling, shift registers and alignment state machines.

@@ -26,7 +26,9 @@ outside its expected window.
 
 Tags are compared modulo 128 in a window of 64. Tag ``a`` is older than tag
 ``b`` when bit 6 of ``(a - b) mod 128`` is set. Equal tags are neither older
-nor younger. The period of a tag is its bits 6:3.
+nor younger. Of two tags exactly 64 crossings apart each is older by this
+rule, and the merge takes the higher lane's head as the older one. The
+period of a tag is its bits 6:3.
 
 Word format
 -----------
@@ -142,9 +144,10 @@ Locked
    one each word. A good word whose word period equals the count is accepted.
    A word with bad parity or an illegal type is a parity error, and a good
    word with the wrong period (or a marker with nonzero tag bits 2:0) is a
-   tag error. A run of bad words as long as the ring's ``align_drop`` field
-   (0 is taken as 1) drops the lock and restarts the search at the next bit
-   phase, one crossing later. A good word empties the run.
+   tag error. Every word that is not accepted, a parity or a tag error, adds
+   one to the run of bad words, and an accepted word empties it. A run as
+   long as the ring's ``align_drop`` field (0 is taken as 1) drops the lock
+   and restarts the search at the next bit phase, one crossing later.
 
 Eight words are needed because random hit traffic can pass three parity and
 stepping checks at a wrong bit phase about once in 2,000 tries. With eight
@@ -204,7 +207,10 @@ masked. Every word event, with or without a
 hit, leaves the rate monitor in the order of its read.
 
 The rate window is a ring field in crossings, at least 128 (smaller values
-are taken as 128). At the end of each window a sweep walks all 256 entries.
+are taken as 128). Windows are counted in core cycles, three to a crossing,
+the first from the release of the core reset. A ``rate_window`` at or below
+the crossings already counted in the window ends it at the end of the
+current crossing. At the end of each window a sweep walks all 256 entries.
 It reads an entry through port A in a cycle with no hit read, and writes it
 back three cycles later through port B, with the previous count set to the
 current one, the current count cleared, and the mask set where the current
@@ -279,13 +285,14 @@ core cycle. At zero the lane is dead, and it is dead after a reset until its
 first event. A lane is dead from R+1 cycles after its last word event, where
 R is the reload its counter took then. A lane that loses lock stops making
 events, so at the default reload it is dead 3 to 5 cycles after its missed
-event, and its horizon no longer holds the merge back. A lane's horizon becomes invalid when it dies, so a lane that
-revives holds the merge back until its new event has reached the head
-buffer, and a horizon from before its death can never pass a new tag. Its
-next word event revives it. The counter follows the
-reference document's watchdog counter (Control Flow Monitoring for a
-Time-Triggered Communication Controller, section 3.2.2): a unit that misses
-its expected activity in time is taken out of the schedule.
+event, and its horizon no longer holds the merge back. A lane's horizons
+become invalid when it dies, so a horizon from before its death can never
+pass a new tag. Its next word event revives it. A word event makes its lane
+live in the cycle after its capture, and a lane without a head then holds
+the merge from that cycle until the event reaches its head buffer. The
+counter follows the reference document's watchdog counter (Control Flow
+Monitoring for a Time-Triggered Communication Controller, section 3.2.2): a
+unit that misses its expected activity in time is taken out of the schedule.
 
 Merge
 ~~~~~
@@ -360,18 +367,26 @@ frames with two slots each. The group schedule is a free-running count in
 ``core_clk``, eight frames (24 cycles) to a group. It is set once after each
 core reset from the first word event of any lane: if that event, of word
 period ``m``, is captured in cycle ``t``, group ``m-1`` starts with the first
-``frame_clk`` rising edge at or after cycle ``t + group_offset``.
-``group_offset`` is a ring field, 13 by default. From then on the schedule
-runs without correction, and every later event whose period differs from the
-one the schedule expects at its arrival (the schedule's window is the 24
-cycles centred on the expected arrival) is counted as a window error.
+``frame_clk`` rising edge at or after cycle ``t + group_offset`` and no
+earlier than ``t + 3``. ``group_offset`` is a ring field, 13 by default. If
+first events of several lanes are captured in one cycle, the lowest lane's
+sets the schedule, and the other events of that cycle are not counted as
+window errors. From then on the schedule runs without correction, and every
+later event whose period differs from the one the schedule expects at its
+arrival (the schedule's window is the 24 cycles centred on the expected
+arrival) is counted as a window error.
 
 Group ``k``'s sixteen slots take period ``k``'s hits in merge order: frame 0
 slot 0, frame 0 slot 1, frame 1 slot 0, and so on. A lone hit therefore
 leaves in the group's first slot. A hit that arrives while its group is being
-sent takes the next slot that has not yet been launched. A hit whose group is
-neither the group being sent nor the next one is late, and a hit that finds
-no free slot left in its group is excess. Both are dropped and counted.
+sent takes the next slot that is neither filled nor decided. Slot 0 of a
+frame is decided in the cycle that ends one core cycle before the
+``frame_clk`` rising edge, and slot 1 in the cycle that ends at that edge. A
+hit that reaches the packer in or before a slot's decision cycle can take
+that slot, and a hit of the group being sent that arrives after slot 1 of its
+last frame was decided is late. A hit whose group is neither the group being
+sent nor the next one is late too, and a hit that finds no free slot left in
+its group is excess. Both are dropped and counted.
 
 .. list-table:: Frame slot (13 bits)
    :header-rows: 1
