@@ -278,8 +278,9 @@ marked open is not covered yet, and results are kept with the runs.
        breaks the common reset of the front end. The watchdog does not
        remove a lane that keeps sending words.
      - masked run, two marker lanes eight periods apart hold every head to
-       the end of the run and the queues fill. The merge is not changed, so
-       the hold stays (open)
+       the end of the run and the queues fill. The hold stays while the
+       fault lasts. Once it ends, the held hits leave as stale or behind
+       and are counted late (R25, make recovery)
    * - R10
      - The refill horizon holds only if a refill is in flight from its
        read to its write into the head, a read claims its head entry, the
@@ -427,6 +428,35 @@ marked open is not covered yet, and results are kept with the runs.
      - none
      - None needed.
      - reload_low, reload_high, ring and resets runs
+   * - R25
+     - Held heads of one crossing leave one a cycle once a stopped lane
+       dies, so at a reload of 184 to 190 the last of many lie more than 63
+       crossings behind an in-step horizon. They then read as younger than
+       every new head, leave a tag turn late and uncounted, and their
+       lanes' later hits queue behind them for as long as traffic lasts.
+       The same follows a lane that ran seven periods ahead, and the end
+       of the R9 hold without a core reset.
+     - serious
+     - The merge pops a head that lies one to seven periods behind the
+       group being sent, or that its lane has held for more than ten
+       groups, without waiting for horizons, and a stale hit is counted
+       late whatever its tag. Only a live lane that has stopped or runs off
+       the schedule holds these pops back.
+     - make recovery (case A of fourteen held heads, case B after a lane
+       ran seven periods ahead, and the end of the R9 hold), which fails on
+       the earlier merge
+   * - R26
+     - A core soft reset or BIST entry cleared the frame divider and the
+       output registers asynchronously, so ``frame_clk`` fell 8.3 ns after
+       its rise with slot 1 changing on that edge, or rose as a runt, in
+       about two reset entries in three.
+     - serious
+     - The divider and output registers take ``rst_n`` alone. A pulse that
+       rose by the reset's first edge ends whole, and the divider then
+       waits in phase 0 until the release.
+     - bench runs resets, bist, masked, ring, reload_high and reload_low,
+       whose testbench fails a ``frame_clk`` fall that does not come 1.5
+       core cycles after its rise while ``rst_n`` is high
    * - G1
      - The fallback enable of a head entry read as "a push or any valid
        entry". With a push alone, a lane holding hits A and B that pops A

@@ -213,8 +213,9 @@ Watchdog reload
 
 The core holds the reload that takes effect between 26 and 190 cycles.
 Under 25 a live lane would die between its word events, and 26 keeps one
-cycle of margin. Over 190 a stopped lane could hold a hit so long that it
-leaves a whole tag turn late.
+cycle of margin. Up to 190 every head that a stopped lane holds lies at most
+seven periods behind the group being sent when the lane dies, so the merge
+sends it on at once, counted late, without waiting for the other lanes.
 The bound applies when the core copy takes the shadow, on the update after
 each ``ring_load`` and in every cycle of a core soft reset. The chain keeps
 the field as written. A lane whose chip stops reads 1 in ``lane_dead`` from
@@ -302,8 +303,11 @@ a domain is in reset its outputs show idle values.
 
 Core soft reset
    Resets the rate monitors, queues, head buffers, merge, packer, counters
-   and the frame divider. ``frame_d`` is zero and ``frame_clk`` is low during
-   the reset. The input units keep their lock and go on making words, which
+   and the frame divider. The reset, like BIST entry, begins on a
+   ``core_clk`` rising edge. A ``frame_clk`` pulse that rises at or before
+   that edge still falls 1.5 core cycles after its rise, with both of its
+   slots, and then ``frame_d`` is zero and ``frame_clk`` is low until the
+   release. Only ``rst_n`` cuts a pulse short. The input units keep their lock and go on making words, which
    the core ignores. After the release the rate monitors clear their tables
    for 256 cycles, the first event sets a new schedule, and ``frame_clk``
    restarts at a new phase. The ring and its configuration are unaffected,

@@ -343,20 +343,38 @@ count it took from the old reload. For up to one old reload a head held by
 that lane can then lie before the start. Only a lane running seven or more
 periods ahead, a front-end fault, can then be ranked before it.
 
-Two faults of the front end still defeat the modulo order. A head left more
-than 63 crossings behind the horizons reads as younger than every new head
-and waits until the tags wrap, so it leaves 16 periods late in a group that
-is open again and no counter shows it. And two live lanes without heads
-whose horizons lie 64 crossings apart hold every head for as long as both
-stay so, since one of them is never past any tag. Both need a chip whose
-period count runs seven or more periods away from the others', which the
-common reset of the front end rules out. The first would also follow from a
-stopped lane that stays live for more than about 196 cycles with a hit at
-crossing 0 held behind it (220 for a hit later in its period). The ring
-holds the reload that takes effect to 190 cycles at most, so a stopped lane
-is dead before that, and its held hit leaves in order. A core reset clears
-either. The
-bench still revives a lane seven periods ahead, as a front-end fault, to
+Heads can still fall behind the schedule. A stopped lane holds the heads
+until its watchdog expires, and at the highest reload the heads it held then
+lie up to seven periods behind the group being sent. They leave one a cycle,
+so the last of many held heads of one crossing would lie more than 63
+crossings behind a live horizon, read as younger than every new head and
+wait until the tags wrap. And two live lanes without heads whose horizons
+lie 64 crossings apart (a chip whose count runs eight periods away from the
+others') hold every head for as long as both stay so, since one of them is
+never past any tag, while the queues fill and hold hits for many tag turns.
+
+The merge therefore relates each head to the packer's schedule. A head is
+behind when its tag period lies one to seven periods before the group being
+sent, and stale when its lane has held it for more than ten frame groups.
+Each lane counts the hits it took in each of the last ten groups, and since
+its hits leave in order its head is stale when it holds more hits than
+that, however far the tag has wrapped. Seven periods cover every head held
+by a stopped lane and leave out a lane running eight periods ahead. A behind
+or stale hit is late at the packer, and a stale one is counted late whatever
+its tag, so such a head never waits for horizons. Each cycle the merge
+registers the lowest lane whose head is behind or stale, and in the next
+cycle it pops that lane's head in place of the normal pop if the head is
+still behind or stale. These pops may come every cycle and go before the
+breaker's. They wait only while some live lane without a head and with an
+idle queue has no event horizon or one whose period is not zero to three
+periods after the group being sent. That is a lane that has stopped or
+whose count runs off the schedule, and while it stays live every head waits
+for the horizons as before. A stopped lane dies within 191 cycles, and the
+held heads then drain at up to one a cycle, all counted late, so later hits keep
+their latency. After a hold by two lanes 64 crossings apart, every hit that
+waited more than ten groups leaves as stale once either lane dies or is back
+in step, and the rest within three more groups. A core reset clears either
+hold. The bench revives a lane seven periods ahead, as a front-end fault, to
 show that the breaker drains the backlog it leaves.
 
 Packer
@@ -412,9 +430,17 @@ half core cycles later, so its falling edge comes from a negative-edge stage.
 A frame's slot 0 is launched on the ``core_clk`` rising edge one cycle before
 the ``frame_clk`` rising edge, and slot 1 on the ``core_clk`` falling edge one
 cycle before the ``frame_clk`` falling edge. The receiver samples slot 0 on
-the rising and slot 1 on the falling edge of ``frame_clk``. The divider runs
-from the release of the core reset, so its phase against the word boundary
-is one of three.
+the rising and slot 1 on the falling edge of ``frame_clk``.
+
+The divider, the slot 1 register and the output registers are cleared by
+``rst_n`` alone, which is the only reset that can cut a ``frame_clk`` pulse.
+The core reset of a soft reset or of BIST entry comes from a register, so it
+begins on a ``core_clk`` rising edge. A pulse that rises at or before that
+edge ends whole, falling 1.5 cycles after its rise with both slots on time,
+and no pulse rises after it. The divider then waits in phase 0, where each
+rising edge launches an empty slot, so ``frame_d`` is zero and ``frame_clk``
+low until the release. The divider starts again from phase 0 at the
+release, so its phase against the word boundary is one of three.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -546,8 +572,8 @@ reader of these registers also checks the valid bit that goes with them.
 Gated groups
 ~~~~~~~~~~~~
 
-The counts are at the built ``HEAD_DEPTH`` of 3, which gives 255 gates over
-4,057 of the 5,884 flip-flops. Signal names are those of the RTL.
+The counts are at the built ``HEAD_DEPTH`` of 3, which gives 266 gates over
+4,249 of the 6,126 flip-flops in synthesis. Signal names are those of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -615,6 +641,10 @@ The counts are at the built ``HEAD_DEPTH`` of 3, which gives 255 gates over
      - 8
      - 4
      - ``drop`` with the counter below 255
+   * - queue hit ages (hits taken per frame group, four lanes)
+     - 48
+     - 4
+     - ``group_tick || bypass || enqueue``
    * - head entries
      - 13
      - 16 times ``HEAD_DEPTH``
@@ -635,10 +665,10 @@ The counts are at the built ``HEAD_DEPTH`` of 3, which gives 255 gates over
      - 10
      - 16
      - ``waiting_write[slot]``
-   * - ring snapshot and acknowledge
-     - 403
-     - 1
-     - ``snapshot_request_synced != snapshot_acknowledge``
+   * - ring snapshot and acknowledge, in eight slices
+     - 51 (the first with the acknowledge 52, the last 45)
+     - 8
+     - ``snapshot_take``, ``snapshot_request_synced != snapshot_acknowledge``
    * - ring core configuration copies
      - 43
      - 1
@@ -674,7 +704,8 @@ Groups left ungated
   launch registers and the BIST fan-out registers either load in most
   cycles or have fewer than eight flip-flops with one enable.
 * The queue's pipeline (write address and data, bypass, word event) loads
-  in every cycle and has no stage enable in this release.
+  in every cycle and has no stage enable in this release, and its stale
+  flags follow every pop.
 * The ring shadow and the crossing configuration copy save too little for
   a gate.
 
@@ -755,13 +786,15 @@ their groups by these hierarchical names, below ``u_core``.
      - rate drop counters
    * - ``g_group[*].u_queue.u_gate_drops``
      - queue drop counter
+   * - ``g_group[*].u_queue.u_gate_age``
+     - queue hit ages
    * - ``g_head[*].u_head.g_entry[*].u_gate_entry``
      - head entries
    * - ``g_head[*].u_head.u_gate_event_horizon``, ``u_gate_refill_horizon``
      - head horizons
    * - ``u_packer.g_slot[*].u_gate_active``, ``u_gate_waiting``
      - packer slot addresses
-   * - ``u_ring.u_gate_snapshot``, ``u_ring.u_gate_core_copies``
+   * - ``u_ring.g_snapshot[*].u_gate_snapshot``, ``u_ring.u_gate_core_copies``
      - ring snapshot and core copies
    * - ``u_bist.u_gate_sequencer``
      - BIST sequencer
@@ -935,8 +968,8 @@ bounded time.
        with the reload held to 190
      - 8 word periods
    * - a held head more than 63 crossings behind the live horizons
-     - cannot arise with the front end in step, since a held head is never
-       more than about 8 periods behind (see Merge)
+     - cannot arise, since a head behind the schedule leaves without waiting
+       for horizons once no stopped lane holds it (see Merge)
      - none
    * - a live lane whose count is ``k`` periods behind the others (``k`` up
        to 7)
@@ -951,7 +984,9 @@ The bound fails only when two live lanes without heads show horizons 64
 crossings apart (see Merge). Every other lane then fills at one entry a word
 period, keeps ``HEAD_DEPTH`` hits in its head and 128 in its queue, and its
 next hit is the first dropped and counted in ``queue_drops``, 131 word
-periods (26.1 us) after the hold began at depth 3. The masked run holds two
+periods (26.1 us) after the hold began at depth 3. When the hold ends, the
+hits that waited leave as stale or behind and are counted late (see Merge).
+The masked run holds two
 marker lanes eight periods apart and reads ``queue_drops`` rising by exactly
 57 (three live lanes) and 76 (four) between two snapshots taken once the
 queues are full, and every other run expects no drop.

@@ -19,6 +19,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.log
 	$(MAKE) ci-function
+	$(call ci_step,recovery,$(MAKE) recovery)
 	$(call ci_step,head_depths,$(MAKE) -j4 head-depths)
 	$(call ci_step,flow,$(MAKE) ci-flow)
 	$(MAKE) ci-early

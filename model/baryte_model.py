@@ -859,8 +859,9 @@ class Model:
                 return None
             if group_end + 1 > first:
                 return None
-        # The live lanes' horizons must still pass every held tag, within 63 crossings.
-        # A tag further behind them waits for the tags to wrap, 16 periods on.
+        # The drain is exact only while the live lanes' horizons pass every held tag,
+        # within 63 crossings. Further behind, the merge pops the held heads as behind
+        # the schedule in its own order, and the stall stays loose.
         latest = [event.completion // 8 for other in self.lanes if other is not lane_result
                   for event in other.possible if event.completion + 3 <= dead + 1]
         settled = [event.completion // 8 for other in self.lanes if other is not lane_result

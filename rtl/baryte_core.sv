@@ -143,6 +143,8 @@ module baryte_core #(
     wire [15:0]  queue_event_valid;
     wire [63:0]  queue_event_period;
     wire [15:0]  horizon_hold;
+    wire [15:0]  stale;
+    wire         group_tick;
     wire [31:0]  masked_hits;
     wire [31:0]  clear_drops;
     wire [31:0]  queue_drops;
@@ -204,12 +206,15 @@ module baryte_core #(
                 .in_tag       (rate_tag),
                 .in_period    (rate_period),
                 .head_free    (head_free[12*group +: 12]),
+                .pop          (pop[4*group +: 4]),
+                .group_tick   (group_tick),
                 .push_valid   (push_valid[4*group +: 4]),
                 .push_channel (push_channel[24*group +: 24]),
                 .push_tag     (push_tag[28*group +: 28]),
                 .event_valid  (queue_event_valid[4*group +: 4]),
                 .event_period (queue_event_period[16*group +: 16]),
                 .horizon_hold (horizon_hold[4*group +: 4]),
+                .stale        (stale[4*group +: 4]),
                 .queue_drops  (queue_drops[8*group +: 8]),
                 .bist_en      (bist_en),
                 .bist_read    (bist_read),
@@ -257,6 +262,8 @@ module baryte_core #(
 
     // merge
     wire       hit_valid;
+    wire       hit_stale;
+    wire       schedule_set;
     wire [3:0] hit_lane;
     wire [5:0] hit_channel;
     wire [6:0] hit_tag;
@@ -274,10 +281,13 @@ module baryte_core #(
         .refill_horizon_valid (refill_horizon_valid),
         .refill_horizon_tag   (refill_horizon_tag),
         .live          (live),
+        .stale         (stale),
+        .schedule_set  (schedule_set),
         .send_group    (send_group),
         .watchdog_reload (watchdog_reload),
         .pop           (pop),
         .hit_valid     (hit_valid),
+        .hit_stale     (hit_stale),
         .hit_lane      (hit_lane),
         .hit_channel   (hit_channel),
         .hit_tag       (hit_tag)
@@ -288,16 +298,17 @@ module baryte_core #(
     wire [7:0]  late_hits;
     wire [7:0]  excess_hits;
     wire [7:0]  window_errors;
-    wire        schedule_set;
 
     baryte_packer u_packer (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
+        .frame_rst_n       (core_hard_rst_n),
         .scan_en           (scan_en),
         .group_offset      (group_offset),
         .lane_event_valid  (lane_event_valid),
         .lane_event_period (lane_event_period),
         .hit_valid         (hit_valid),
+        .hit_stale         (hit_stale),
         .hit_lane          (hit_lane),
         .hit_channel       (hit_channel),
         .hit_tag           (hit_tag),
@@ -307,7 +318,8 @@ module baryte_core #(
         .excess_hits       (excess_hits),
         .window_errors     (window_errors),
         .schedule_set      (schedule_set),
-        .send_group        (send_group)
+        .send_group        (send_group),
+        .group_tick        (group_tick)
     );
 
     // Scan chains are stitched between scan_in and scan_out after placement.

@@ -17,12 +17,15 @@ module baryte_lane_queue #(
     input  wire  [6:0]  in_tag,
     input  wire  [3:0]  in_period,
     input  wire  [11:0] head_free,
+    input  wire  [3:0]  pop,
+    input  wire         group_tick,
     output logic [3:0]  push_valid,
     output logic [23:0] push_channel,
     output logic [27:0] push_tag,
     output logic [3:0]  event_valid,
     output logic [15:0] event_period,
     output logic [3:0]  horizon_hold,
+    output logic [3:0]  stale,
     output logic [7:0]  queue_drops,
     input  wire         bist_en,
     input  wire         bist_read,
@@ -237,6 +240,88 @@ module baryte_lane_queue #(
             end
             event_valid[lane] = word_event_valid && (word_event_lane == 2'(lane));
             event_period[4*lane +: 4] = word_event_period;
+        end
+    end
+
+    // Hit ages. A lane's hits leave in the order they came, so its head is older
+    // than AGE_GROUPS frame groups when the lane holds more hits than it took in the
+    // current group and the AGE_GROUPS before it. One group's bit counts one hit, and
+    // the rare second hit of a group, one cycle short of a word period after the
+    // first, is carried into the next group, which only makes that hit look younger.
+    // The lane's hits are its queue, its refills and bypass in flight and its head
+    // entries, and the flag is registered with this cycle's accept and pop.
+    localparam int AGE_GROUPS = 10;
+
+    logic [3:0]            accept;
+    logic [AGE_GROUPS-1:0] taken [4];
+    logic [3:0]            taken_now;
+    logic [3:0]            taken_carry;
+    logic                  age_enable;
+    logic                  age_clk;
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            accept[lane] = (bypass || enqueue) && in_lane == 2'(lane);
+        end
+    end
+
+    assign age_enable = group_tick || bypass || enqueue;
+
+    baryte_clock_gate u_gate_age (
+        .clk       (clk),
+        .enable    (age_enable),
+        .scan_en   (scan_en),
+        .gated_clk (age_clk)
+    );
+
+    logic [AGE_GROUPS-1:0] taken_next [4];
+    logic [3:0]            taken_now_next;
+    logic [3:0]            taken_carry_next;
+    logic [3:0]            stale_next;
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            logic [8:0] held;
+            logic [8:0] young;
+            if (group_tick) begin
+                taken_next[lane] = {taken[lane][AGE_GROUPS-2:0], taken_now[lane]};
+                taken_now_next[lane] = taken_carry[lane] || accept[lane];
+                taken_carry_next[lane] = taken_carry[lane] && accept[lane];
+            end else begin
+                taken_next[lane] = taken[lane];
+                taken_now_next[lane] = taken_now[lane] || accept[lane];
+                taken_carry_next[lane] = taken_carry[lane] || (taken_now[lane] && accept[lane]);
+            end
+            held = 9'(stored[lane]) + 9'(refill1_here[lane]) + 9'(refill2_here[lane])
+                + 9'(bypass_here[lane]) + 9'(3'(HEAD_DEPTH) - head_free[3*lane +: 3])
+                + 9'(accept[lane]);
+            young = 9'($countones(taken_next[lane])) + 9'(taken_now_next[lane])
+                + 9'(taken_carry_next[lane]);
+            stale_next[lane] = pop[lane] ? held > young + 9'd1 : held > young;
+        end
+    end
+
+    always_ff @(posedge age_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                taken[lane] <= '0;
+            end
+            taken_now <= '0;
+            taken_carry <= '0;
+        end else begin
+            for (int lane = 0; lane < 4; lane++) begin
+                taken[lane] <= taken_next[lane];
+            end
+            taken_now <= taken_now_next;
+            taken_carry <= taken_carry_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stale <= '0;
+        end else begin
+            stale <= stale_next;
         end
     end
 

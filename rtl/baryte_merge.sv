@@ -7,7 +7,8 @@
 // checked against every tag period in parallel, so each pop is a shallow AND and the
 // lane heads update in the same cycle. The popped hit is registered for the packer.
 // When the heads spread too far for any to be oldest, the head of the oldest period
-// counted from six periods before the group being sent is popped in the next cycle.
+// counted back from the group being sent is popped in the next cycle, and so is a
+// head that has fallen behind that group or waited more than ten groups.
 module baryte_merge (
     input  wire           clk,
     input  wire           rst_n,
@@ -20,10 +21,13 @@ module baryte_merge (
     input  wire  [15:0]   refill_horizon_valid,
     input  wire  [111:0]  refill_horizon_tag,
     input  wire  [15:0]   live,
+    input  wire  [15:0]   stale,
+    input  wire           schedule_set,
     input  wire  [3:0]    send_group,
     input  wire  [7:0]    watchdog_reload,
     output logic [15:0]   pop,
     output logic          hit_valid,
+    output logic          hit_stale,
     output logic [3:0]    hit_lane,
     output logic [5:0]    hit_channel,
     output logic [6:0]    hit_tag
@@ -200,16 +204,84 @@ module baryte_merge (
 
     assign no_oldest = (head_valid != 16'd0) && ((head_valid & oldest) == 16'd0);
 
-    // The oldest valid head is unique, so it selects the hit data without waiting for
-    // the horizon check, and the late pop drives only the lane heads and hit_valid.
+    // Late heads. A head is behind the schedule when its tag period lies one to seven
+    // periods before the group being sent, or stale when its lane has held it for more
+    // than ten frame groups, however far its tag has wrapped. Seven periods cover a
+    // head held by a stopped lane at the highest reload and leave out a lane running
+    // eight periods ahead. Either one is
+    // late at the packer, so it is popped as soon as it is the lowest such lane,
+    // without waiting for horizons, and a stale hit is counted late whatever its tag.
+    // Only a live lane without a head, with an idle queue and with its event horizon
+    // off the schedule, or none at all, holds these pops back. That is a lane that
+    // has stopped or whose count runs away from the others, and then the merge
+    // waits as it does for any other head.
+    logic [15:0]      behind_period;
+    logic [15:0]      step_period;
+    logic [LANES-1:0] behind;
+    logic [LANES-1:0] drainable;
+    logic [LANES-1:0] drain_choice;
+    logic             drain_hold;
+    logic             drain_next;
+    logic             drain;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            behind_period <= '0;
+            step_period <= '0;
+        end else begin
+            for (int q = 0; q < 16; q++) begin
+                logic [3:0] past;
+                logic [3:0] ahead;
+                past = send_group - 4'(q);
+                ahead = 4'(q) - send_group;
+                behind_period[q] <= schedule_set && past != 4'd0 && past <= 4'd7;
+                step_period[q] <= ahead <= 4'd3;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+            behind[i] = behind_period[tag[i][6:3]];
+        end
+    end
+
+    assign drainable = head_valid & (behind | stale);
+
+    always_comb begin
+        drain_hold = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+            if (live[j] && !head_valid[j] && !horizon_hold[j]
+                    && !(horizon_valid[j] && step_period[horizon_period[j]])) begin
+                drain_hold = 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        drain_choice = '0;
+        for (int i = LANES - 1; i >= 0; i--) begin
+            if (drainable[i]) begin
+                drain_choice = '0;
+                drain_choice[i] = 1'b1;
+            end
+        end
+    end
+
+    assign drain_next = (drainable != 16'd0) && !drain_hold;
+
+    // A registered choice is popped only if that lane's head is still late, since
+    // the lane may have popped in between.
     logic [LANES-1:0] winner;
     logic [LANES-1:0] forced;
+    logic             forcing;
     logic [LANES-1:0] select;
 
     assign winner = head_valid & oldest;
-    assign forced = forced_choice & {LANES{deadlock}};
-    assign pop = (winner & horizon_ok) | forced;
-    assign select = winner | forced;
+    assign forced = forced_choice & ({LANES{deadlock}} | ({LANES{drain && !drain_hold}} & drainable));
+    assign forcing = forced != 16'd0;
+    assign pop = (winner & horizon_ok & {LANES{!forcing}}) | forced;
+    assign select = (winner & {LANES{!forcing}}) | forced;
 
     logic [3:0] winner_lane;
     logic [5:0] winner_channel;
@@ -229,8 +301,10 @@ module baryte_merge (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             deadlock <= 1'b0;
+            drain <= 1'b0;
             forced_choice <= '0;
             hit_valid <= 1'b0;
+            hit_stale <= 1'b0;
             hit_lane <= '0;
             hit_channel <= '0;
             hit_tag <= '0;
@@ -241,9 +315,13 @@ module baryte_merge (
                 else $error("a head is oldest in a forced pop");
             assert ((forced & ~head_valid) == 16'd0)
                 else $error("a forced pop of an empty head");
-            deadlock <= no_oldest && !deadlock;
-            forced_choice <= choice;
+            assert (!(deadlock && drain))
+                else $error("a breaker pop and a late pop in one cycle");
+            deadlock <= no_oldest && !deadlock && !drain_next;
+            drain <= drain_next;
+            forced_choice <= drain_next ? drain_choice : choice;
             hit_valid <= |pop;
+            hit_stale <= (pop & stale) != 16'd0;
             hit_lane <= winner_lane;
             hit_channel <= winner_channel;
             hit_tag <= winner_tag;

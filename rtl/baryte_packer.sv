@@ -10,11 +10,13 @@
 module baryte_packer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         frame_rst_n,
     input  wire         scan_en,
     input  wire  [4:0]  group_offset,
     input  wire  [15:0] lane_event_valid,
     input  wire  [63:0] lane_event_period,
     input  wire         hit_valid,
+    input  wire         hit_stale,
     input  wire  [3:0]  hit_lane,
     input  wire  [5:0]  hit_channel,
     // verilator lint_off UNUSEDSIGNAL
@@ -27,7 +29,8 @@ module baryte_packer (
     output logic [7:0]  excess_hits,
     output logic [7:0]  window_errors,
     output logic        schedule_set,
-    output wire  [3:0]  send_group
+    output wire  [3:0]  send_group,
+    output wire         group_tick
 );
 
     localparam int LANES = 16;
@@ -36,14 +39,20 @@ module baryte_packer (
     // Frame divider. Slot 0 is launched at the end of phase 0, frame_clk rises at the
     // end of phase 1, slot 1 is launched on the falling edge inside phase 2 and
     // frame_clk falls on the falling edge inside phase 0.
+    //
+    // The divider and the output stage are cleared by frame_rst_n alone, so a core
+    // reset, which comes from a register, lets the frame in progress finish. The
+    // divider then waits in phase 0 while the core reset is held, and each rising
+    // edge there launches an empty slot 0. A frame whose slot 1 falls in the reset
+    // is not clocked, so its slot 0 never reaches the receiver.
     logic [1:0] frame_phase;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             frame_phase <= 2'd0;
         end else if (frame_phase == 2'd2) begin
             frame_phase <= 2'd0;
-        end else begin
+        end else if (frame_phase == 2'd1 || rst_n) begin
             frame_phase <= frame_phase + 2'd1;
         end
     end
@@ -82,6 +91,7 @@ module baryte_packer (
     assign group_end = decide_slot1 && frame_index == 3'd7;
     assign next_slot = {frame_index, decide_slot1};
     assign send_group = active_group;
+    assign group_tick = group_end;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -131,8 +141,8 @@ module baryte_packer (
     logic [9:0]       waiting_address [SLOTS];
 
     assign hit_address = {hit_lane, hit_channel};
-    assign hit_active = hit_valid && schedule_set && hit_tag[6:3] == active_group;
-    assign hit_waiting = hit_valid && schedule_set && hit_tag[6:3] == active_group + 4'd1;
+    assign hit_active = hit_valid && !hit_stale && schedule_set && hit_tag[6:3] == active_group;
+    assign hit_waiting = hit_valid && !hit_stale && schedule_set && hit_tag[6:3] == active_group + 4'd1;
     assign hit_late = hit_valid && !hit_active && !hit_waiting;
     assign active_position = (active_fill > {1'b0, next_slot}) ? active_fill : {1'b0, next_slot};
     assign active_excess = hit_active && active_position == 5'd16;
@@ -232,8 +242,8 @@ module baryte_packer (
 
     assign slot0_word = decide_slot0 ? slot_word : 13'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             slot1_word <= '0;
         end else if (frame_phase == 2'd1) begin
             slot1_word <= decide_slot1 ? slot_word : 13'd0;
@@ -248,50 +258,56 @@ module baryte_packer (
     logic        clock_fall;
 
     // The output multicycle paths hold only if each register changes at its own edge
-    // of the frame. The previous values serve the assertions alone, and synthesis
-    // drops them with the assertions. A register that differs from its previous value
-    // changed at the last edge of its clock, which ended or lay inside the previous
-    // frame phase.
+    // of the frame. The previous values and phases serve the assertions alone, and
+    // synthesis drops them with the assertions. A register that differs from its
+    // previous value changed at the last edge of its clock, and the phase recorded
+    // there is the one that edge ended or lay inside.
     logic [12:0] previous_launch_rise;
     logic [12:0] previous_launch_fall;
     logic        previous_clock_rise;
     logic        previous_clock_fall;
+    logic [1:0]  previous_rise_phase;
+    logic [1:0]  previous_fall_phase;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             launch_rise <= '0;
             clock_rise <= 1'b0;
             previous_launch_rise <= '0;
             previous_clock_rise <= 1'b0;
+            previous_rise_phase <= 2'd0;
         end else begin
-            assert (launch_rise == previous_launch_rise || frame_phase == 2'd1)
+            assert (launch_rise == previous_launch_rise || previous_rise_phase == 2'd0)
                 else $error("launch_rise changed at a rising edge that did not end frame phase 0");
-            assert (clock_rise == previous_clock_rise || frame_phase == 2'd2)
+            assert (clock_rise == previous_clock_rise || previous_rise_phase == 2'd1)
                 else $error("clock_rise changed at a rising edge that did not end frame phase 1");
             previous_launch_rise <= launch_rise;
             previous_clock_rise <= clock_rise;
+            previous_rise_phase <= frame_phase;
             if (frame_phase == 2'd0) begin
                 launch_rise <= slot0_word ^ launch_fall;
             end
-            if (frame_phase == 2'd1) begin
+            if (frame_phase == 2'd1 && rst_n) begin
                 clock_rise <= !clock_fall;
             end
         end
     end
 
-    always_ff @(negedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(negedge clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             launch_fall <= '0;
             clock_fall <= 1'b0;
             previous_launch_fall <= '0;
             previous_clock_fall <= 1'b0;
+            previous_fall_phase <= 2'd0;
         end else begin
-            assert (launch_fall == previous_launch_fall || frame_phase == 2'd0)
+            assert (launch_fall == previous_launch_fall || previous_fall_phase == 2'd2)
                 else $error("launch_fall changed at a falling edge outside frame phase 2");
-            assert (clock_fall == previous_clock_fall || frame_phase == 2'd1)
+            assert (clock_fall == previous_clock_fall || previous_fall_phase == 2'd0)
                 else $error("clock_fall changed at a falling edge outside frame phase 0");
             previous_launch_fall <= launch_fall;
             previous_clock_fall <= clock_fall;
+            previous_fall_phase <= frame_phase;
             if (frame_phase == 2'd2) begin
                 launch_fall <= slot1_word ^ launch_rise;
             end
