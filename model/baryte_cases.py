@@ -504,10 +504,9 @@ def backlog_episode(case, start, lane, stop_lane):
     it blocks tags from that period on. With the reload at its highest, 190
     cycles, the lane's hits of periods start + 5 to start + 9 are late when the
     watchdog expires and still within 63 crossings of the other horizons, so the
-    merge pops them on consecutive cycles. Older ones, or these after a stall of
-    255 cycles, would wait for the tags to wrap. The other lanes send markers
-    meanwhile and their first hits after the stall reach their heads just after
-    that drain.
+    merge pops them on consecutive cycles, all counted late. The other lanes send
+    markers meanwhile and their first hits after the stall reach their heads just
+    after that drain.
     """
     quiet = [other for other in range(LANES) if other not in (lane, stop_lane)]
     for period in range(start, start + 40):
@@ -898,18 +897,28 @@ def case_reload_high(rng):
     backlog(last - 3, EXPIRY_HIGH[1])
     case.checks.append(lambda model, time=time: check_expiry(model, case.name, EXPIRY_HIGH[1][1], time, 0))
 
-    # at the bound
+    # At the bound, with the read's first load inside a stall. Its snapshot comes
+    # after two held hits have fallen behind the group being sent and before the
+    # stopped lane dies, so the balance ends at the first held group. The next
+    # backlog waits until the stopped lane has locked again.
     third = period + RING_SHIFT_PERIODS + 1
+    held = held_snapshot(case, third)
     period = reload_read(case, third, 190)
-    balance(case, third, second, third)
-    backlog(third + 40)
+    case.op(third, OP_BALANCE, 0, (second - 1) << 16 | held)
+    backlog(third + 60)
 
     # A core soft reset whose load also writes 255, so the update reaches the core
-    # while it enters the reset. The release keeps 255 and traffic goes on.
-    period = write_config(case, period, Config(watchdog_reload=255, core_soft_reset=1))
+    # while it enters the reset. The release keeps 255 and traffic goes on. The
+    # entry is a double load, so the update toggle falls at the align_drop load.
+    case.op(period, OP_SHIFT, Config(watchdog_reload=255, core_soft_reset=1).pack())
+    case.op(period + RING_SHIFT_PERIODS + 1, OP_LOAD2)
+    period += RING_SHIFT_PERIODS + 4
     hold = period
     period = write_config(case, period, Config(watchdog_reload=255), PLACE_CORE << 8 | 1)
     backlog(period + 30)
+
+    # align_drop of 1 written just before a lane's lone bad word
+    period = drop_update(case, period, Config(watchdog_reload=255))
 
     # back in range for the last read
     last = period + RING_SHIFT_PERIODS + 1
@@ -917,6 +926,64 @@ def case_reload_high(rng):
     balance(case, last, hold, last, True)
     case.op(period, OP_END)
     return case
+
+
+HELD_SNAPSHOT = (6, 0)
+
+
+def held_snapshot(case, load):
+    """A lane backs up behind a stopped lane across the snapshot of a load
+
+    The stopped lane's last event falls in period load - 5, so at 190 cycles its
+    watchdog expires 21 crossings after the snapshot. The groups of the lane's
+    first two held hits have ended by the snapshot, and the merge must still hold
+    them. Returns the first held group.
+    """
+    start = load - 8
+    lane, stop_lane = HELD_SNAPSHOT
+    backlog_episode(case, start, lane, stop_lane)
+    case.checks.append(lambda model: check_backlog(model, case.name, lane, start))
+    case.checks.append(lambda model: check_held(model, case.name, lane, load_time(load)))
+    return start + BACKLOG_END - BACKLOG_HITS - 1
+
+
+# The model takes a hit counted later than this many crossings after a snapshot
+# to be surely outside it.
+SNAPSHOT_MARGIN = 17.0
+
+
+def check_held(model, name, lane, time):
+    """The snapshot at time counts none of the lane's held hits"""
+    held = [hit for hit in model.hits if hit.late and hit.lane == lane and abs(hit.arrival - time) < 64]
+    if len(held) != BACKLOG_HITS or any(hit.late_from < time + SNAPSHOT_MARGIN for hit in held):
+        raise SystemExit("%s: lane %d's held hits may count before the snapshot at %.1f" % (name, lane, time))
+
+
+# The crossing copy of align_drop takes the shadow at the third xing_clk edge
+# after the load. After a load in core cycle 24 L + 44 that is the edge that
+# judges the lanes' words of period L + 1, so they still see the old value.
+UPDATE_RESIDUE = 8
+UPDATE_LANE = 8
+
+
+def drop_update(case, period, config):
+    """Write config with an align_drop of 1 and one bad word right after the load
+
+    The bad word is the lane's first in a row and comes under the old value of
+    4, so the lane keeps its lock. Returns the first free period.
+    """
+    load = period + RING_SHIFT_PERIODS + 1
+    case.words[load + 1][UPDATE_LANE] ^= 1
+    case.checks.append(lambda model: check_kept_lock(model, case.name, UPDATE_LANE, load + 1))
+    return write_config(case, period, config.copy(align_drop=1), PLACE_CORE << 8 | UPDATE_RESIDUE)
+
+
+def check_kept_lock(model, name, lane, period):
+    """The lane's bad word in period is a certain event and the lane stays locked"""
+    events = [event for event in model.lanes[lane].certain if period <= event.completion // 8 < period + 9]
+    periods = [event.completion // 8 for event in events]
+    if periods != list(range(period, period + 9)) or word_good(events[0].word) or any(event.lock for event in events):
+        raise SystemExit("%s: lane %d does not keep its lock over its bad word in period %d" % (name, lane, period))
 
 
 def check_expiry(model, name, lane, time, dead):

@@ -285,6 +285,55 @@ number  change                                                        note
 28      lane 3's ``popped_seen`` not reset                            a survivor of release 1.1's draw too
 ======  ============================================================  ==========================================
 
-No better test has been written for them yet, so the miss stands in the
-copy's pending list (signoff/model_cases.pending). Number 12 changes
-power alone, so only a power or gate-level check could see it.
+That run was made on a copy whose cases came from the model, because the
+locked burst case was release 1.0's at the time.
+
+Locked cases and the merge repair
+---------------------------------
+
+With release 1.1's cases in the lock, the main configuration judges the
+draw on the locked cases. On the merge and frame repair (b19afbd) the draw
+is the one above, with two changes: the lane 14 free count mutant is now 25
+and the latency run catches it, since the lane queue's stale count reads
+``head_free``, and a new mutant 22 sits in the merge's hold of the late
+pops (``drain_hold``, lane 0's term stuck at 0). It caught 25 of 30 with
+survivors 11, 12, 13, 22 and 29.
+
+reload_high, one of the project's own cases, gained two episodes:
+
+* Lane 6 backs up behind stopped lane 0 across the snapshot of the read at
+  the reload of 190. Two of its held hits belong to groups that have ended
+  by the snapshot, and lane 0's watchdog expires 21 crossings after it. The
+  merge must hold them until then, so the snapshot's ``late_hits`` leaves
+  them out. Mutant 22 drains them early: "10 hits lost but 12 counted as
+  dropped".
+* A load writes ``align_drop`` 1 in core cycle 24 L + 44, and lane 8 sends
+  one bad word in period L + 1, which the crossing copy still judges with
+  the old value of 4. The soft reset before it is a double load, so the
+  update toggle falls at this load. Mutant 11 takes the new value two
+  ``xing_clk`` edges early, lane 8 drops its lock and groups lose mandatory
+  hits.
+
+Both episodes have generation checks (``check_held``, ``check_kept_lock``),
+each seen to fail on a wrongly placed episode. The whole function run then
+caught 27 of 30 over all modules and 16 of 20 in control, with coverage at
+98.7% of lines and 97.7% of branches, and the bench's twelve runs took
+21.2 s. Three survivors have no test that the bench can reach:
+
+======  ============================================================  ==========================================
+number  change                                                        reason
+======  ============================================================  ==========================================
+12      SCE of queue group 3's read capture gate stuck at 1           the macro model changes its output only on
+                                                                      a read, and every read opens the gate, so
+                                                                      the captures load the same values
+13      crossing soft reset synchronizer's first stage not reset      ``rst_n`` holds the shadow at 0 for two
+                                                                      ``xing_clk`` edges, which the flop samples;
+                                                                      only a pulse shorter than a crossing in
+                                                                      test mode could show it
+29      lane 3's ``popped_seen`` not reset                            the refill horizon is read only with a busy
+                                                                      queue and an empty head, which after a
+                                                                      reset takes a pop that sets the bit
+======  ============================================================  ==========================================
+
+Control survivors 90, 92, 103 and 108 were not worked on, as that bar is
+met.

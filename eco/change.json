@@ -1,0 +1,4 @@
+{
+  "block": "baryte_reload_bound",
+  "replaces": {"bounded": "written"}
+}

@@ -1,0 +1,111 @@
+Merge recovery and the frame at a core reset
+============================================
+
+Two faults of the 2.0 RTL (commit d342fb8) were shown by directed runs, and
+one RTL change at b19afbd mends both (design review R25 and R26).
+
+Held heads a tag turn late
+--------------------------
+
+A stopped lane holds every head from its last period until its watchdog
+expires, 191 cycles at the highest reload. The held heads then leave one a
+cycle, so the last of many heads of one crossing lay more than 63 crossings
+behind an in-step horizon. The modulo compare then read it as younger than
+every new head, it waited until the tags wrapped, left 16 periods late in
+the group with its label, and no counter moved. Each later hit of its lane
+queued behind it for as long as the lane had traffic. A lane that ran seven
+periods ahead while another stopped, and the end of the two-lane hold of
+review R9, left the same backlog.
+
+``make recovery`` (tb/own/recovery_tb.sv, stimulus from
+model/recovery_cases.py) runs the three cases at a reload of 190 with hits
+on about half of the lane-periods. It checks that every hit leaves in the
+group of its own tag period, and that after each fault has cleared, plus a
+drain allowance derived from the backlog at one pop a cycle, every hit
+leaves within 8 crossings of its last pin bit (plus half a crossing a
+slot) or not at all. It also reads the counters once through the ring and
+checks that the hits sent and the drop counters add up to the hits taken.
+Before the mend, from the unmended RTL::
+
+    case_a after the drain, periods 258 to 447: 1572 hits sent, 1548 left, 977 later than the bound, worst 140.57 crossings
+    RECOVERY case_a FAIL: 1099 hits outside their own group (1099 a tag turn late), late hits after the drain allowance
+    RECOVERY case_b FAIL: 1217 hits outside their own group (1217 a tag turn late), late hits after the drain allowance
+    RECOVERY case_hold FAIL: 1194 hits outside their own group (1194 a tag turn late), late hits after the drain allowance
+
+After it::
+
+    case_a after the drain, periods 258 to 447: 1572 hits sent, 1570 left, 0 later than the bound, worst 13.07 crossings
+    case_b after the drain, periods 301 to 447: 1190 hits sent, 1190 left, 0 later than the bound, worst 12.57 crossings
+    case_hold after the drain, periods 282 to 447: 1261 hits sent, 1261 left, 0 later than the bound, worst 12.07 crossings
+    RECOVERY PASS
+
+The fix relates each head to the packer's schedule (specification, Merge).
+Each lane queue counts the hits each lane took in each of the last ten frame
+groups, and since a lane's hits leave in order, its head is stale when the
+lane holds more hits than that count, whatever its tag. A head is behind
+when its tag period lies one to seven periods before the group being sent.
+The merge registers the lowest lane with a stale or behind head and pops it
+in the next cycle, in place of the normal pop and without waiting for
+horizons, and the packer counts a stale hit late whatever its tag. A live
+lane without a head, with an idle queue and with its event horizon missing
+or off the schedule holds these pops back, so the masked run's hold by two
+lanes 64 crossings apart, whose queue drops that run counts exactly, stays
+as it was until the fault ends.
+
+The first version took the breaker's window, up to ten periods back at a
+reload of 190, as the behind window. It failed the horizons run with 296
+errors from group 2106 on: the relocking lane, eight periods ahead at a
+reload of 190, read as ten periods behind, and its hits were popped late
+instead of in their groups. Seven periods cover every head that a stopped
+lane can hold at the highest reload and leave out a lane eight periods
+ahead.
+
+The frame at a core reset
+-------------------------
+
+The packer's divider and output registers took the core reset, so a soft
+reset or BIST entry cut ``frame_clk`` 8.3 ns after its rise, with slot 1
+changing on that edge, or left a runt pulse. The locked testbench now fails
+such a fall::
+
+    BENCH FAIL resets: 2 errors, after: ERROR at 51841.358 ns: frame_clk fell 8.317 ns after its rise, not 1.5 core cycles
+
+and so did the workload, bist, masked, ring, reload_high and reload_low
+runs. The divider, the slot 1 register and the output registers now take
+``rst_n`` alone. The core reset comes from a register, so a pulse that rose
+by its first edge ends whole, and the divider then waits in phase 0 until
+the release. A first version let a frame whose slot 0 had been launched on
+that edge rise as well, with an empty slot 1, and the bist run then lost a
+mandatory hit (group 38, lane 8). Such a frame is no longer clocked.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - d342fb8
+     - b19afbd
+   * - bench items (locked testbench and cases)
+     - 10 of 18
+     - 17 of 17
+   * - ``make head-depths``
+     - not run with the locked cases
+     - 48 of 48
+   * - ``make recovery``
+     - 3 runs fail
+     - 3 runs pass
+   * - synthesis cells
+     - 27,584
+     - 29,960
+   * - flip-flops and gates
+     - 5,884 and 262
+     - 6,126 and 266
+   * - core_clk slack after placement repair
+     - not rerun
+     - +0.010 ns (stale flag and breaker choice paths)
+
+Not checked: the recovery runs use one clock phase, head depth 3 and
+Verilator only. The new logic adds 2,376 synthesized cells, mostly
+the sixteen lanes' hit counts and compares.

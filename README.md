@@ -54,7 +54,7 @@ make in the same worktree (runs/power_baseline.rst).
 | BIST power | at most 75.081 mW, release 1.1's | 51.433 mW on the second trial layout | runs/gating.rst | open |
 | function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage met; 25 of 30 caught over all modules, survivors 11, 12, 13, 24 and 28 (signoff/pending) | sign-off coverage, mutants | open |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 97.7% branches; 27 of 30 and 16 of 20 on the locked cases (b19afbd with reload_high's new episodes) | sign-off coverage, mutants, runs/mutants.rst | met |
 | enable faults | each enable term removed fails a run | 17 of 17 faults caught; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
 | four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 262 gated clocks | `make four-state` | met on RTL |
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
