@@ -358,7 +358,10 @@ behind when its tag period lies one to seven periods before the group being
 sent, and stale when its lane has held it for more than ten frame groups.
 Each lane counts the hits it took in each of the last ten groups, and since
 its hits leave in order its head is stale when it holds more hits than
-that, however far the tag has wrapped. Seven periods cover every head held
+that, however far the tag has wrapped. The queue registers two flags a
+lane, one for a lane that keeps its head and one for a lane that pops it,
+and the merge takes the one that its own last pop selects, so the pop does
+not travel to the queues within its cycle. Seven periods cover every head held
 by a stopped lane and leave out a lane running eight periods ahead. A behind
 or stale hit is late at the packer, and a stale one is counted late whatever
 its tag, so such a head never waits for horizons. Each cycle the merge
@@ -573,7 +576,7 @@ Gated groups
 ~~~~~~~~~~~~
 
 The counts are at the built ``HEAD_DEPTH`` of 3, which gives 266 gates over
-4,249 of the 6,126 flip-flops in synthesis. Signal names are those of the RTL.
+4,249 of the 6,174 flip-flops in synthesis. Signal names are those of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -704,8 +707,8 @@ Groups left ungated
   launch registers and the BIST fan-out registers either load in most
   cycles or have fewer than eight flip-flops with one enable.
 * The queue's pipeline (write address and data, bypass, word event) loads
-  in every cycle and has no stage enable in this release, and its stale
-  flags follow every pop.
+  in every cycle and has no stage enable in this release, and its two
+  stale flags a lane load in every cycle.
 * The ring shadow and the crossing configuration copy save too little for
   a gate.
 

@@ -143,7 +143,8 @@ module baryte_core #(
     wire [15:0]  queue_event_valid;
     wire [63:0]  queue_event_period;
     wire [15:0]  horizon_hold;
-    wire [15:0]  stale;
+    wire [15:0]  stale_held;
+    wire [15:0]  stale_popped;
     wire         group_tick;
     wire [31:0]  masked_hits;
     wire [31:0]  clear_drops;
@@ -206,7 +207,6 @@ module baryte_core #(
                 .in_tag       (rate_tag),
                 .in_period    (rate_period),
                 .head_free    (head_free[12*group +: 12]),
-                .pop          (pop[4*group +: 4]),
                 .group_tick   (group_tick),
                 .push_valid   (push_valid[4*group +: 4]),
                 .push_channel (push_channel[24*group +: 24]),
@@ -214,7 +214,8 @@ module baryte_core #(
                 .event_valid  (queue_event_valid[4*group +: 4]),
                 .event_period (queue_event_period[16*group +: 16]),
                 .horizon_hold (horizon_hold[4*group +: 4]),
-                .stale        (stale[4*group +: 4]),
+                .stale_held   (stale_held[4*group +: 4]),
+                .stale_popped (stale_popped[4*group +: 4]),
                 .queue_drops  (queue_drops[8*group +: 8]),
                 .bist_en      (bist_en),
                 .bist_read    (bist_read),
@@ -281,7 +282,8 @@ module baryte_core #(
         .refill_horizon_valid (refill_horizon_valid),
         .refill_horizon_tag   (refill_horizon_tag),
         .live          (live),
-        .stale         (stale),
+        .stale_held    (stale_held),
+        .stale_popped  (stale_popped),
         .schedule_set  (schedule_set),
         .send_group    (send_group),
         .watchdog_reload (watchdog_reload),

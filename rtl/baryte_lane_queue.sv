@@ -17,7 +17,6 @@ module baryte_lane_queue #(
     input  wire  [6:0]  in_tag,
     input  wire  [3:0]  in_period,
     input  wire  [11:0] head_free,
-    input  wire  [3:0]  pop,
     input  wire         group_tick,
     output logic [3:0]  push_valid,
     output logic [23:0] push_channel,
@@ -25,7 +24,8 @@ module baryte_lane_queue #(
     output logic [3:0]  event_valid,
     output logic [15:0] event_period,
     output logic [3:0]  horizon_hold,
-    output logic [3:0]  stale,
+    output logic [3:0]  stale_held,
+    output logic [3:0]  stale_popped,
     output logic [7:0]  queue_drops,
     input  wire         bist_en,
     input  wire         bist_read,
@@ -249,7 +249,10 @@ module baryte_lane_queue #(
     // the rare second hit of a group, one cycle short of a word period after the
     // first, is carried into the next group, which only makes that hit look younger.
     // The lane's hits are its queue, its refills and bypass in flight and its head
-    // entries, and the flag is registered with this cycle's accept and pop.
+    // entries. Both flags are registered with this cycle's accept, one for a lane
+    // that keeps its head and one for a lane that pops it, and the merge, which
+    // knows its own pop, takes the one that applies. That keeps the late pop off
+    // the long wires to the queues.
     localparam int AGE_GROUPS = 10;
 
     logic [3:0]            accept;
@@ -277,7 +280,8 @@ module baryte_lane_queue #(
     logic [AGE_GROUPS-1:0] taken_next [4];
     logic [3:0]            taken_now_next;
     logic [3:0]            taken_carry_next;
-    logic [3:0]            stale_next;
+    logic [3:0]            stale_held_next;
+    logic [3:0]            stale_popped_next;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -297,7 +301,8 @@ module baryte_lane_queue #(
                 + 9'(accept[lane]);
             young = 9'($countones(taken_next[lane])) + 9'(taken_now_next[lane])
                 + 9'(taken_carry_next[lane]);
-            stale_next[lane] = pop[lane] ? held > young + 9'd1 : held > young;
+            stale_held_next[lane] = held > young;
+            stale_popped_next[lane] = held > young + 9'd1;
         end
     end
 
@@ -319,9 +324,11 @@ module baryte_lane_queue #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stale <= '0;
+            stale_held <= '0;
+            stale_popped <= '0;
         end else begin
-            stale <= stale_next;
+            stale_held <= stale_held_next;
+            stale_popped <= stale_popped_next;
         end
     end
 

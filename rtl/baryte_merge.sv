@@ -21,7 +21,8 @@ module baryte_merge (
     input  wire  [15:0]   refill_horizon_valid,
     input  wire  [111:0]  refill_horizon_tag,
     input  wire  [15:0]   live,
-    input  wire  [15:0]   stale,
+    input  wire  [15:0]   stale_held,
+    input  wire  [15:0]   stale_popped,
     input  wire           schedule_set,
     input  wire  [3:0]    send_group,
     input  wire  [7:0]    watchdog_reload,
@@ -154,6 +155,7 @@ module baryte_merge (
     logic [3:0]       oldest_period;
     logic [LANES-1:0] choice;
     logic [LANES-1:0] forced_choice;
+    logic [LANES-1:0] drain_lane;
     logic             no_oldest;
     logic             deadlock;
 
@@ -215,6 +217,8 @@ module baryte_merge (
     // off the schedule, or none at all, holds these pops back. That is a lane that
     // has stopped or whose count runs away from the others, and then the merge
     // waits as it does for any other head.
+    logic [LANES-1:0] popped;
+    logic [LANES-1:0] stale;
     logic [15:0]      behind_period;
     logic [15:0]      step_period;
     logic [LANES-1:0] behind;
@@ -245,6 +249,8 @@ module baryte_merge (
             behind[i] = behind_period[tag[i][6:3]];
         end
     end
+
+    assign stale = (popped & stale_popped) | (~popped & stale_held);
 
     assign drainable = head_valid & (behind | stale);
 
@@ -278,7 +284,7 @@ module baryte_merge (
     logic [LANES-1:0] select;
 
     assign winner = head_valid & oldest;
-    assign forced = forced_choice & ({LANES{deadlock}} | ({LANES{drain && !drain_hold}} & drainable));
+    assign forced = (forced_choice & {LANES{deadlock}}) | (drain_lane & {LANES{drain && !drain_hold}} & drainable);
     assign forcing = forced != 16'd0;
     assign pop = (winner & horizon_ok & {LANES{!forcing}}) | forced;
     assign select = (winner & {LANES{!forcing}}) | forced;
@@ -302,7 +308,9 @@ module baryte_merge (
         if (!rst_n) begin
             deadlock <= 1'b0;
             drain <= 1'b0;
+            popped <= '0;
             forced_choice <= '0;
+            drain_lane <= '0;
             hit_valid <= 1'b0;
             hit_stale <= 1'b0;
             hit_lane <= '0;
@@ -319,7 +327,9 @@ module baryte_merge (
                 else $error("a breaker pop and a late pop in one cycle");
             deadlock <= no_oldest && !deadlock && !drain_next;
             drain <= drain_next;
-            forced_choice <= drain_next ? drain_choice : choice;
+            popped <= pop;
+            forced_choice <= choice;
+            drain_lane <= drain_choice;
             hit_valid <= |pop;
             hit_stale <= (pop & stale) != 16'd0;
             hit_lane <= winner_lane;

@@ -226,8 +226,8 @@ The test command, which CI runs on a clean checkout, is
     .ci/run
 
 It calls `make ci`: the function checks of sign-off (lock, design, bench,
-coverage, mutants), every bench run at lane head depths 1
-to 4 (`make head-depths`), the flow from synthesis to global placement with
+coverage, mutants), the merge recovery runs (`make recovery`), every bench
+run at lane head depths 1 to 4 (`make head-depths`), the flow from synthesis to global placement with
 its constraint, macro and supply checks, `signoff run --early` on that
 placement and the floorplan check script. `make gating-faults` (about 12
 minutes) is left to `make signoff`.
@@ -235,6 +235,7 @@ minutes) is left to `make signoff`.
 | target | result |
 |---|---|
 | `make model` | the bench cases from the reference model into build/model/cases, the project's reload cases copied into tests/cases, and a comparison with the thirty locked case files |
+| `make recovery` | three own runs in which held heads, a lane running ahead and the two-lane hold of review R9 leave a backlog; every hit must leave in its own group, and within 8 crossings once the fault has drained |
 | `make place` | synthesis, floorplan, power grid, global placement with the clock gates' estimated lead, gates moved to their flops, scan stitching, detailed placement, and every gate's enable slack |
 | `make scan-sim` | shift simulation through every scan chain |
 | `make gds` | clock tree built through the gates and balanced, routing, post-route ECO, fill cells, GDS with seal ring and fill |
