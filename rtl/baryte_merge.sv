@@ -152,7 +152,9 @@ module baryte_merge (
     // the rest of the tag range is left to a lane whose count runs ahead.
     logic [15:0]      period_present;
     logic [3:0]       search_start;
-    logic [3:0]       oldest_period;
+    logic [15:0]      from_start;
+    logic [15:0]      later_present;
+    logic [15:0]      oldest_period;
     logic [LANES-1:0] choice;
     logic [LANES-1:0] forced_choice;
     logic [LANES-1:0] drain_lane;
@@ -185,19 +187,24 @@ module baryte_merge (
 
     assign search_start = send_group - late_periods;
 
+    // The oldest period present is the first one at or after the search start,
+    // else the first one from period 0. Both searches run side by side on a mask,
+    // and the result is one-hot, so each lane only looks up its own period.
     always_comb begin
-        oldest_period = search_start;
-        for (int k = 15; k >= 0; k--) begin
-            if (period_present[search_start + 4'(k)]) begin
-                oldest_period = search_start + 4'(k);
-            end
+        for (int q = 0; q < 16; q++) begin
+            from_start[q] = 4'(q) >= search_start;
         end
     end
+
+    assign later_present = period_present & from_start;
+    assign oldest_period = (later_present != 16'd0)
+        ? later_present & (~later_present + 16'd1)
+        : period_present & (~period_present + 16'd1);
 
     always_comb begin
         choice = '0;
         for (int i = LANES - 1; i >= 0; i--) begin
-            if (head_valid[i] && tag[i][6:3] == oldest_period) begin
+            if (head_valid[i] && oldest_period[tag[i][6:3]]) begin
                 choice = '0;
                 choice[i] = 1'b1;
             end
