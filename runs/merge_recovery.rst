@@ -109,3 +109,49 @@ Results
 Not checked: the recovery runs use one clock phase, head depth 3 and
 Verilator only. The new logic adds 2,376 synthesized cells, mostly
 the sixteen lanes' hit counts and compares.
+
+Layout and sign-off
+-------------------
+
+The first layout of b19afbd ended its post-route setup repair at 0.000 ns
+on the stale flag, whose flag took the merge's pop to the lane queue in one
+cycle, and the clock pin session then left -0.039 ns of fast hold on group
+1's rate stage 2 addresses. e70fe46 registers both stale flags and buffers
+hold behind the clock pin buffers, and its layout closed setup repair at
+-0.206 ns on the breaker's choice, about 7 ns of logic. 2a1e1bc finds the
+oldest period by two parallel masked searches. One ``make signoff`` of
+2a1e1bc from an empty build folder (09:39 to 12:05 UTC) gave::
+
+    FAIL  slack        55 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -0.73229 ns (at least 0), u_core.g_group[0].u_rate.stage2_address[2]$_DFF_PN0_/Q to u_core.g_group[0].u_rate.write_word[5]$_DFF_PN0_/D; 17 of 13261 endpoints miss, by 7.984 ns in all
+    SIGNOFF FAIL baryte_chip (not signed off): 28 passed; failed: slack, faults, record
+    SIGNOFF FAIL baryte_chip-workload (not signed off): 28 passed; failed: slack, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2a1e1bc
+   * - setup, func and bist, slow
+     - -0.732 ns (flow's final report -0.539 ns)
+   * - hold, fast
+     - +0.035 ns
+   * - core power on the workload, BIST power
+     - 23.109 mW, 51.857 mW
+   * - placed cells, cell area
+     - 38,480, 744,073 um2
+   * - DRC, LVS, antenna, IR, electrical, gate-level runs, equivalence
+     - pass
+   * - core_clk insertion, gated and ungated, slow
+     - 2.429 to 3.257 ns and 2.349 to 2.726 ns, path skew 0.698 ns
+
+The ECO's setup session read +0.050 ns. The shift, limits and hold sessions
+after it route their changes again, and the flow's final report then read
+-0.539 ns on the same paths, so the miss was made after setup repair. The
+own checks failed on two counts: ``make gating-faults`` missed the head
+entry wide enable with the push alone (errors run passes), and the
+floorplan check reads 57.2% utilization after placement repair against
+56% plus or minus 1. The record item fails because runs/signoff.csv still
+holds release 1.1's figures. The scan shift simulation did not run inside
+that ``make signoff``, because the failed gating faults stopped the
+own-checks recipe before it.

@@ -11,20 +11,25 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is the second trial layout of release 2.0 (commit 4617a55,
-runs/gating.rst), which is not signed off: the pad ring, the eight macros
-in their quadrants, the logic in the central cross and its wiring on
-Metal2 to Metal5. runs/place.png shows an earlier detailed placement of
-the frozen outline.
+The picture is the layout of commit 2a1e1bc, built by one `make signoff`
+from an empty build folder (2026-12-23, 09:39 to 12:05 UTC): the pad
+ring, the eight macros in their quadrants, the logic in the central cross
+and its wiring on Metal2 to Metal5. runs/place.png shows an earlier
+detailed placement of the frozen outline.
 
-**Release 2.0, in progress.** Release 2.0 gates the clocks of the
-register groups that load rarely, to bring the core's power on the
-full-rate workload to at most 80% of release 1.1's, with release 1.1's
-function bit for bit at every port and ring register, in a new layout of
-the same die, pads, pinout, macro placement and core outline. The RTL of
-main is release 1.1's with 262 clock gates (specification, Clock gating).
-It is not signed off: its layout has been built only as trial runs, and
-the state of each target is under Release 2.0 below.
+**Release 2.0, in progress.** Release 2.0 gates the clocks of the register
+groups that load rarely, with 266 clock gates (specification, Clock
+gating), and main's RTL also carries two repairs: the merge pops a head
+that has fallen behind the schedule or waited more than ten frame groups,
+counted late, so that no head leaves a tag turn late (design review R25,
+`make recovery`), and a core soft reset or BIST entry lets the `frame_clk`
+pulse in progress finish (R26). The layout of 2a1e1bc is not signed off.
+Both configurations of its `signoff run` end SIGNOFF FAIL on setup alone,
+-0.732 ns at the slow corner on 17 endpoints of the rate write-back
+(signoff/pending), with hold +0.035 ns, DRC, LVS, antenna, IR, electrical,
+clocks, gate-level runs, equivalence, coverage and mutants passing. On the
+workload the core draws 23.109 mW (goal 36.290 mW) and BIST 51.857 mW
+(limit 75.081 mW).
 
 **Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
 the range that the specification supports, 26 to 190 cycles, where release
@@ -50,8 +55,8 @@ make in the same worktree (runs/power_baseline.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 22.350 mW (49.3%) on the second trial layout (4617a55), which misses setup and hold by 0.021 and 0.022 ns at one endpoint each | runs/power_baseline.rst, runs/gating.rst | open |
-| BIST power | at most 75.081 mW, release 1.1's | 51.433 mW on the second trial layout | runs/gating.rst | open |
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 23.109 mW (50.9%) on the layout of 2a1e1bc, which misses setup (below) | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
+| BIST power | at most 75.081 mW, release 1.1's | 51.857 mW on the layout of 2a1e1bc | sign-off power | met on an unsigned layout |
 | function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 97.7% branches; 27 of 30 and 16 of 20 on the locked cases (b19afbd with reload_high's new episodes) | sign-off coverage, mutants, runs/mutants.rst | met |
@@ -60,8 +65,8 @@ make in the same worktree (runs/power_baseline.rst).
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
 | no cell that drives nothing | none in the final netlist | none on the second trial layout; `make check-loads` lists place11338 to place11342 on release 1.1's layout | `make check-loads` | met on the trial |
 | scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 5,770 flops; BIST done with no fail, on the second trial layout | `make scan-sim`, `make bist-sim` | met on the trial |
-| setup and hold, every mode and corner | no negative slack | -0.021 ns setup (slow), -0.022 ns hold (fast), one endpoint each, on the second trial layout | sign-off timing, runs/gating.rst | open |
-| every limit of release 1.1 | as in 1.1 | not run on 2.0 | `make signoff` | open |
+| setup and hold, every mode and corner | no negative slack | setup -0.732 ns (func and bist, slow, 17 endpoints of the rate write-back), hold +0.035 ns (fast), on the layout of 2a1e1bc | sign-off slack, runs/merge_recovery.rst | open |
+| every limit of release 1.1 | as in 1.1 | on 2a1e1bc every other sign-off check passes; own checks: gating-faults 16 of 17, placement utilization 57.2% against 56% plus or minus 1, scan-sim run apart (signoff/pending) | `make signoff` | open |
 
 ## Release 1.1 record
 
@@ -161,16 +166,20 @@ its whole `signoff run` from one `make signoff` in an empty folder and its
 `signoff run --release`, both SIGNOFF PASS, bench runs that tell each bound
 from its neighbour, and the power breakdown of its layout.
 
-Open for release 2.0:
+Open for release 2.0 (figures from the `make signoff` of 2a1e1bc):
 
-- Timing closure of 2.0's layout: the second trial layout (4617a55)
-  misses setup by 0.021 ns and hold by 0.022 ns at one endpoint each, and
-  a scripted ECO on the routed database is the next step. Then the whole
-  `make signoff` of both configurations, `signoff run --release`, the
-  views, static IR on the hand-off extraction, and runs/signoff.csv.
-- The locked burst case is release 1.0's, and sign-off's burst run fails on
-  it, as it does on release 1.1's RTL, with coverage and mutants held open
-  behind it (Release 2.0). The lock should hold release 1.1's four files.
+- Setup: -0.732 ns at the slow corner on 17 endpoints of group 0's rate
+  write-back (stage2_address to write_word). The ECO's setup session ended
+  at +0.050 ns, and the shift, limits and hold sessions, which route again,
+  left -0.539 ns by the flow's own extraction. A setup repair after the last
+  routing session, on sign-off's extraction, is the next step. Then
+  `signoff run --release` and runs/signoff.csv.
+- Utilization after placement repair is 57.2% in the frozen outline, over
+  the planned 56% plus or minus 1 point, since the late-head merge added
+  2,376 synthesized cells. The floorplan check and sign-off's fault run of
+  it fail on that.
+- `make gating-faults` catches 16 of 17 enable faults: the head entry's wide
+  enable with the push alone now passes the errors run.
 - The refill horizon's `dying` enable term is caught by no bench run
   (runs/gating.rst).
 - The head entry enables kept +0.079 ns after a trial tree, on placement
