@@ -154,4 +154,5 @@ floorplan check reads 57.2% utilization after placement repair against
 56% plus or minus 1. The record item fails because runs/signoff.csv still
 holds release 1.1's figures. The scan shift simulation did not run inside
 that ``make signoff``, because the failed gating faults stopped the
-own-checks recipe before it.
+own-checks recipe before it. Run afterwards on the same final database,
+it passed: ``SCAN SHIFT PASS: 8 chains, 6060 flops, 888 cycles at 20 MHz``.

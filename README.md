@@ -66,7 +66,7 @@ make in the same worktree (runs/power_baseline.rst).
 | no cell that drives nothing | none in the final netlist | none on the second trial layout; `make check-loads` lists place11338 to place11342 on release 1.1's layout | `make check-loads` | met on the trial |
 | scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 5,770 flops; BIST done with no fail, on the second trial layout | `make scan-sim`, `make bist-sim` | met on the trial |
 | setup and hold, every mode and corner | no negative slack | setup -0.732 ns (func and bist, slow, 17 endpoints of the rate write-back), hold +0.035 ns (fast), on the layout of 2a1e1bc | sign-off slack, runs/merge_recovery.rst | open |
-| every limit of release 1.1 | as in 1.1 | on 2a1e1bc every other sign-off check passes; own checks: gating-faults 16 of 17, placement utilization 57.2% against 56% plus or minus 1, scan-sim run apart (signoff/pending) | `make signoff` | open |
+| every limit of release 1.1 | as in 1.1 | on 2a1e1bc every other sign-off check passes; own checks: gating-faults 16 of 17, placement utilization 57.2% against 56% plus or minus 1 (signoff/pending); scan shift through 8 chains and 6,060 flops passes, run after the make signoff on its database | `make signoff` | open |
 
 ## Release 1.1 record
 
