@@ -1,5 +1,6 @@
 # Timing and electrical repair of the routed database on extracted parasitics
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set step $::env(ECO_STEP)
 
@@ -7,29 +8,15 @@ set step $::env(ECO_STEP)
 # Each repair session reads the extracted SPEF of its input database, one
 # annotation a corner. The extractor runs in a session of its own, since it
 # drops the router's patches from the database it works on.
-# The rules give nominal capacitance. The slow corner takes 12% more and the
-# fast one 12% less, as sign-off's max and min RC corners do: with nominal
-# wires the worst slow path read 0.6 ns better than sign-off.
-set capacitance_spread {slow 1.12 fast 0.88 slow_margin 1.25}
-
+# The rules give nominal capacitance; write_corner_spefs (backend.tcl) writes
+# the scaled copies that each corner reads.
 proc extract_database {name} {
-    global stage_dir rcx_rules capacitance_spread
+    global stage_dir rcx_rules
     read_db $stage_dir/$name.odb
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $stage_dir/$name.spef
-
-    set in [open $stage_dir/$name.spef]
-    set text [read $in]
-    close $in
-    foreach {corner scale} $capacitance_spread {
-        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-            utl::error FLW 94 "$name.spef has no capacitance unit of 1 PF"
-        }
-        set out [open $stage_dir/${name}_$corner.spef w]
-        puts -nonewline $out $scaled
-        close $out
-    }
+    write_corner_spefs $stage_dir/$name
 }
 
 # The resizer keeps the extracted parasitics of the nets it leaves alone and
@@ -414,6 +401,43 @@ if {$step eq "extract"} {
     report_corners eco_hold_repaired
     finish_repair $masters_before $pins_before
     write_db $stage_dir/eco.odb
+} elseif {$step eq "setup"} {
+    # Setup after the last routing session
+    # Every session above routes its changes again, and those routes move
+    # their neighbours' wires. The first make round of the late-head merge
+    # read +0.050 ns after the flow session, yet sign-off found -0.732 ns on
+    # group 0's rate write-back once the later sessions had routed. This
+    # step runs twice (ECO_IN to ECO_OUT), each round on the extraction of
+    # the one before, and repairs to a wider margin, since the nets that it
+    # resizes are routed again too. A round that changes nothing routes
+    # nothing.
+    set late_setup_margin 0.15
+    set in $::env(ECO_IN)
+    set out $::env(ECO_OUT)
+    open_stage $stage_dir/$in.odb
+    read_built_constraints
+    set_frame_ports_aside
+    read_extracted $in
+    set_max_transition $eco_max_slew [current_design]
+    report_corners ${out}_start
+
+    set masters_before [cell_masters]
+    set pins_before [net_pins]
+    start_global_route
+    # On the clock pin session's database, rebuffering, cloning and
+    # repair_design each stopped on a net whose stored global route reached
+    # one of its two pins (RSZ-0074), so this step only sizes and swaps pins.
+    repair_timing -setup -setup_margin $late_setup_margin -repair_tns 100 \
+        -max_passes $setup_passes -sequence sizeup,swap -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    report_corners ${out}_repaired
+    if {[cell_masters] eq $masters_before && [net_pins] eq $pins_before} {
+        global_route -end_incremental
+        utl::info FLW 97 "$out: no cell or net changed, nothing routed"
+    } else {
+        finish_repair $masters_before $pins_before
+    }
+    write_db $stage_dir/$out.odb
 } elseif {$step eq "report"} {
     # one corner and one mode a session, frame ports included
     set corner $::env(CORNER)

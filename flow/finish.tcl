@@ -1,10 +1,11 @@
 # Fill cells, final database and views, extracted timing
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set step $::env(FINISH_STEP)
 
 if {$step eq "fill"} {
-    open_stage $stage_dir/eco_clocks.odb
+    open_stage $stage_dir/eco_setup.odb
     read_built_constraints
     set_frame_ports_aside
 
@@ -24,6 +25,7 @@ if {$step eq "fill"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $stage_dir/final.spef
+    write_corner_spefs $stage_dir/final
     report_design_area
 } elseif {$step eq "report"} {
     # one corner and one mode a session, frame ports included
@@ -35,7 +37,10 @@ if {$step eq "fill"} {
     read_constraints [dict get $mode_sdcs $mode]
     set_propagated_clock [all_clocks]
     source $platform_dir/setRC.tcl
-    read_spef $stage_dir/final.spef
+    # The corner's scaled copy, as sign-off reads it: the nominal SPEF read
+    # the first make round of the late-head merge 0.19 ns better at the slow
+    # corner than sign-off (-0.539 against -0.732 ns).
+    read_spef $stage_dir/final_$corner.spef
     set setup [format %.3f [sta::worst_slack -max]]
     set hold [format %.3f [sta::worst_slack -min]]
     set tns [format %.3f [sta::total_negative_slack -max]]

@@ -23,7 +23,7 @@ $(FLOW)/route.odb: $(FLOW)/cts.odb $(call stamp,flow/route.tcl $(BACKEND_TCL))
 # extraction.
 ECO_REPORTS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW)/reports/eco_$(mode)_$(corner).done))
 
-$(FLOW)/eco.odb: $(FLOW)/route.odb $(call stamp,flow/eco.tcl $(BACKEND_TCL) $(CONSTRAINTS)) $(STAMPS)/sdc.settings
+$(FLOW)/eco.odb: $(FLOW)/route.odb $(call stamp,flow/eco.tcl flow/extraction.tcl $(BACKEND_TCL) $(CONSTRAINTS)) $(STAMPS)/sdc.settings
 	$(call run_stage,eco_extract_route,ECO_STEP=extract ECO_DB=route $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_flow,ECO_STEP=flow $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_flow,ECO_STEP=extract ECO_DB=eco_flow $(OPENROAD) flow/eco.tcl)
@@ -43,7 +43,16 @@ $(FLOW)/eco_clocks.odb: $(FLOW)/eco.odb $(call stamp,flow/eco_clocks.tcl $(BACKE
     $(STAMPS)/sdc.settings
 	$(call run_stage,eco_clocks,$(OPENROAD) flow/eco_clocks.tcl)
 
-$(FLOW)/final.odb: $(FLOW)/eco_clocks.odb $(call stamp,flow/finish.tcl $(BACKEND_TCL))
+# setup on the extraction of the last routed database, in two rounds, each
+# on the extraction of the round before it
+$(FLOW)/eco_setup.odb: $(FLOW)/eco_clocks.odb $(call stamp,flow/eco.tcl flow/extraction.tcl $(BACKEND_TCL) $(CONSTRAINTS)) \
+    $(STAMPS)/sdc.settings
+	$(call run_stage,eco_extract_clocks,ECO_STEP=extract ECO_DB=eco_clocks $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_setup_1,ECO_STEP=setup ECO_IN=eco_clocks ECO_OUT=eco_setup_1 $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract_setup_1,ECO_STEP=extract ECO_DB=eco_setup_1 $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_setup_2,ECO_STEP=setup ECO_IN=eco_setup_1 ECO_OUT=eco_setup $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/final.odb: $(FLOW)/eco_setup.odb $(call stamp,flow/finish.tcl flow/extraction.tcl $(BACKEND_TCL))
 	$(call run_stage,finish,FINISH_STEP=fill $(OPENROAD) flow/finish.tcl)
 
 $(FLOW)/reports/final_%.done: $(FLOW)/final.odb

@@ -57,14 +57,15 @@ Faults on the enables
 
 ``make gating-faults`` applies each deliberate fault of tests/gating to a
 copy of the RTL and requires its named runs to fail there and pass
-without it. All 17 were caught at commit 83c03fa.
+without it. All 17 were caught at commit 83c03fa, and again after the
+late-head merge with the runs in the table below.
 
 =====================================  ========================  ==========================
 fault                                  depth, setting            caught by
 =====================================  ========================  ==========================
 head entry, pop removed                3                         errors, burst
 head entry, push into free removed     3                         latency, workload
-head entry wide, push alone            3, wider                  errors, burst
+head entry wide, push alone            3, wider                  burst, horizons
 head entry wide, valid entries alone   3, wider                  latency, workload
 rate read capture stuck at 0           3                         bist, masked
 queue read capture stuck at 0          3                         bist, masked
@@ -89,6 +90,14 @@ its first new pop, so that the kept period aliases modulo 128. No case
 builds that, and the bench has no room for another run. Also, the refill
 horizon's pop term is caught only at depth 1, and the head entry's pop
 term only at depths of 2 and more.
+
+The errors run no longer catches the wide head entry enable with the push
+alone. That run pops a head of two entries only in the delayed lane's
+groups, and since the merge pops late heads at once, each repeated hit is
+counted late or excess in place of the hit that is lost (152 repeats, 131
+late and 21 excess, none in a slot). Before the merge repair it failed
+only because the extra late hits saturated the late counter at 255. Burst
+(918 errors) and horizons (429 errors) fail on it, so they are named.
 
 ``make four-state`` checks every gated clock from the release of
 ``rst_n`` on and passed with 262 gates. With an undriven term in one

@@ -122,7 +122,7 @@ build = "openroad -no_init -exit tests/cases/faults/scan_chain_cut.tcl"
 command = "make scan-sim SCAN_DB=build/flow/final.odb"
 says = "SCAN SHIFT FAIL"
 release = true
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/eco_setup.odb", "build/flow/final.odb"]
 
 [[fault]]
 patch = "tests/cases/faults/four_state_frame_clock.patch"
@@ -149,14 +149,14 @@ build = "cp build/flow/final_cells.gds build/flow/final.gds"
 command = "make density"
 says = "DENSITY FAIL"
 release = true
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final_cells.gds", "build/flow/final.gds"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/eco_setup.odb", "build/flow/final.odb", "build/flow/final_cells.gds", "build/flow/final.gds"]
 
 [[fault]]
 name = "signal_layer_top"
 build = "python3 tests/cases/faults/signal_layer_top.py && touch build/flow/final.odb"
 command = "make signal-layers"
 says = "signal segments above Metal5"
-needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/final.odb", "build/flow/final.def"]
+needs = ["build/flow/synth.v", "build/flow/floorplan.odb", "build/flow/pdn.odb", "build/flow/global_place.odb", "build/flow/scan.odb", "build/flow/place.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/eco.odb", "build/flow/eco_clocks.odb", "build/flow/eco_setup.odb", "build/flow/final.odb", "build/flow/final.def"]
 
 [[fault]]
 name = "floorplan_pad_swap"
