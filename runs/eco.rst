@@ -321,3 +321,8 @@ first passes. The buffer adds about one cell delay to the two flops' clock.
 The first is a synchronizer's first stage, and the second a lane pin flop
 whose input keeps over 8 ns of setup slack, so neither path is near its
 limit.
+
+Since d6c18ff the clock pin session is followed by ``eco_setup``, two
+rounds of setup repair by sizing and pin swaps on the extraction of the
+last routed database (runs/merge_recovery.rst, Setup after the last
+routing session).

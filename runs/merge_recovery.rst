@@ -156,3 +156,103 @@ holds release 1.1's figures. The scan shift simulation did not run inside
 that ``make signoff``, because the failed gating faults stopped the
 own-checks recipe before it. Run afterwards on the same final database,
 it passed: ``SCAN SHIFT PASS: 8 chains, 6060 flops, 888 cycles at 20 MHz``.
+
+Setup after the last routing session
+------------------------------------
+
+The sessions after the full route each route their own changes, and those
+routes move neighbouring wires. The flow now ends its ECO with
+``eco_setup``: two rounds of setup repair on the clock pin session's
+database, each on the extraction of the round before, resizing cells and
+swapping pins to a 0.15 ns margin, then hold repair under the flow
+constraints. Rebuffering, cloning and ``repair_design`` stopped in the
+first trial on a net whose stored global route reached one of its two
+pins::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_33153_/Y' and net '_11623_' at grid (1141200, 1314000): found route to 1 pins, expected 2
+
+so the step sizes and swaps pins alone. A trial on 2a1e1bc's clock pin
+database, slack at the slow corner from the flow's sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before, extracted
+     - repaired, estimated
+     - changes
+     - time
+   * - 1
+     - -1.001 ns, 56 endpoints, TNS -13.178
+     - +0.152 ns
+     - 42 cells resized, 16 pin swaps, 7 hold buffers
+     - 627 s
+   * - 2
+     - -0.039 ns, TNS -0.052
+     - +0.150 ns
+     - 6 cells resized, 11 pin swaps
+     - 337 s
+
+The detailed routes of both rounds ended with no violation and no antenna
+miss. After round 2 the flow's func report read -0.049 ns at the slow
+corner, on the breaker's choice (``g_head[1]`` entry data to
+``u_merge.forced_choice[15]``). ``signoff run --only slack`` on the trial's
+filled database read::
+
+    figures: period_ns=8.3167 setup_slack_ns=0.13884 hold_slack_ns=0.078068
+
+The flow's sessions read the worst path about 0.27 ns worse than sign-off
+on the same wires (-1.001 against -0.732 ns), and its final report had
+read nominal capacitance, 0.19 ns better than sign-off. The final report
+now reads the 1.12 and 0.88 copies, as the sessions do.
+
+One ``make signoff`` of d6c18ff in the build folder of 2a1e1bc's run
+(16:12 to 18:37 UTC) rebuilt the ECO from the routed database, since its
+scripts had changed, and repeated the trial's figures exactly (rounds from
+-1.001 and -0.039 ns). Both configurations end::
+
+    PASS  slack        57 of 57 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN baryte_chip (not signed off): 29 passed; open: faults, record; not applicable: lock, frozen, levels
+    SIGNOFF OPEN baryte_chip-workload (not signed off): 29 passed; open: faults, record; not applicable: lock, frozen, levels
+
+The faults item is open on the floorplan check, which fails without the
+fault on the utilization after placement repair (57.2% against 56% plus or
+minus 1). The record item then held release 1.1's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2a1e1bc
+     - d6c18ff
+   * - setup, func and bist, slow
+     - -0.732 ns
+     - +0.139 ns (flow's final report -0.049 ns)
+   * - worst setup path
+     - rate write-back, group 0
+     - breaker's choice, ``g_head[1]`` entry data to ``u_merge.forced_choice[14]``
+   * - hold, worst of every mode and corner
+     - +0.035 ns
+     - +0.078 ns (shift, fast)
+   * - core power on the workload, BIST power
+     - 23.109 mW, 51.857 mW
+     - 23.117 mW, 51.870 mW
+   * - placed cells, cell area
+     - 38,480, 744,073 um2
+     - 38,491, 744,385 um2
+   * - wire length, vias
+     - not kept
+     - 2,431,675 um, 291,039
+   * - IR drop, BIST
+     - pass
+     - 0.55% (6.6 mV)
+   * - DRC, LVS, antenna, electrical, gate-level runs, equivalence, coverage, mutants
+     - pass
+     - pass
+
+The own checks all passed in that run: ``make gating-faults`` caught 17 of
+17, and the scan shift simulation ran inside it on the final database
+(``SCAN SHIFT PASS: 8 chains, 6060 flops, 888 cycles at 20 MHz``). The
+clock report is unchanged from 2a1e1bc (core_clk at the slow corner, gated
+2.429 to 3.257 ns, ungated 2.349 to 2.726 ns, path skew 0.698 ns).

@@ -270,6 +270,26 @@ The records named in the last column give the cause and the fix.
      - 0
      - not kept
      - runs/gating.rst: 22.350 mW core on the workload, 51.433 mW in BIST
+   * - late-head merge, first make signoff
+     - 2a1e1bc, merge and packer repairs
+     - sign-off, both configurations
+     - -0.732 (sign-off, func and bist)
+     - -7.984
+     - +0.035 (sign-off)
+     - 0
+     - 0
+     - 744,073
+     - runs/merge_recovery.rst
+   * - late-head merge with setup after the last routing session
+     - d6c18ff, eco_setup
+     - sign-off, both configurations (open on the floorplan fault and the record)
+     - +0.139 (sign-off)
+     - 0
+     - +0.078 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 744,385
+     - runs/merge_recovery.rst
 
 Placement timing at the frozen outline
 --------------------------------------

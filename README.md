@@ -11,8 +11,9 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is the layout of commit 2a1e1bc, built by one `make signoff`
-from an empty build folder (2026-12-23, 09:39 to 12:05 UTC): the pad
+The picture is the layout of commit d6c18ff, built by one `make signoff`
+(2026-12-23, 16:12 to 18:37 UTC) on the routed database of 2a1e1bc's build
+from an empty folder, whose stages up to routing d6c18ff leaves unchanged: the pad
 ring, the eight macros in their quadrants, the logic in the central cross
 and its wiring on Metal2 to Metal5. runs/place.png shows an earlier
 detailed placement of the frozen outline.
@@ -23,13 +24,16 @@ gating), and main's RTL also carries two repairs: the merge pops a head
 that has fallen behind the schedule or waited more than ten frame groups,
 counted late, so that no head leaves a tag turn late (design review R25,
 `make recovery`), and a core soft reset or BIST entry lets the `frame_clk`
-pulse in progress finish (R26). The layout of 2a1e1bc is not signed off.
-Both configurations of its `signoff run` end SIGNOFF FAIL on setup alone,
--0.732 ns at the slow corner on 17 endpoints of the rate write-back
-(signoff/pending), with hold +0.035 ns, DRC, LVS, antenna, IR, electrical,
-clocks, gate-level runs, equivalence, coverage and mutants passing. On the
-workload the core draws 23.109 mW (goal 36.290 mW) and BIST 51.857 mW
-(limit 75.081 mW).
+pulse in progress finish (R26). The layout of d6c18ff is not signed off. Both configurations of
+its `signoff run` end SIGNOFF OPEN, with every timing, layout and function
+check passing (setup +0.139 ns at the slow corner, hold +0.078 ns) and two
+items open in signoff/pending: the floorplan check, which one sign-off
+fault runs, fails on 57.2% utilization after placement repair against the
+planned 56% plus or minus 1 point, and the record then held release 1.1's
+figures. runs/signoff.csv now holds this layout's figures for both
+configurations, written by `signoff run --record` with `--only` on the
+checks that give them. On the workload the core draws 23.117 mW (goal 36.290 mW) and
+BIST 51.870 mW (limit 75.081 mW).
 
 **Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
 the range that the specification supports, 26 to 190 cycles, where release
@@ -55,8 +59,8 @@ make in the same worktree (runs/power_baseline.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 23.109 mW (50.9%) on the layout of 2a1e1bc, which misses setup (below) | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
-| BIST power | at most 75.081 mW, release 1.1's | 51.857 mW on the layout of 2a1e1bc | sign-off power | met on an unsigned layout |
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 23.117 mW (51.0%) on the layout of d6c18ff | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
+| BIST power | at most 75.081 mW, release 1.1's | 51.870 mW on the layout of d6c18ff | sign-off power | met on an unsigned layout |
 | function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 97.7% branches; 27 of 30 and 16 of 20 on the locked cases (b19afbd with reload_high's new episodes) | sign-off coverage, mutants, runs/mutants.rst | met |
@@ -65,8 +69,8 @@ make in the same worktree (runs/power_baseline.rst).
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
 | no cell that drives nothing | none in the final netlist | none on the second trial layout; `make check-loads` lists place11338 to place11342 on release 1.1's layout | `make check-loads` | met on the trial |
 | scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 5,770 flops; BIST done with no fail, on the second trial layout | `make scan-sim`, `make bist-sim` | met on the trial |
-| setup and hold, every mode and corner | no negative slack | setup -0.732 ns (func and bist, slow, 17 endpoints of the rate write-back), hold +0.035 ns (fast), on the layout of 2a1e1bc | sign-off slack, runs/merge_recovery.rst | open |
-| every limit of release 1.1 | as in 1.1 | on 2a1e1bc every other sign-off check passes; own checks: gating-faults 16 of 17, placement utilization 57.2% against 56% plus or minus 1 (signoff/pending); scan shift through 8 chains and 6,060 flops passes, run after the make signoff on its database | `make signoff` | open |
+| setup and hold, every mode and corner | no negative slack | setup +0.139 ns (func and bist, slow, the breaker's choice), hold +0.078 ns (shift, fast), on the layout of d6c18ff | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
+| every limit of release 1.1 | as in 1.1 | on d6c18ff every sign-off check passes but the floorplan fault; own checks all pass in `make signoff` (gating-faults 17 of 17, scan shift through 8 chains and 6,060 flops) except the floorplan check at placement: utilization 57.2% against 56% plus or minus 1 (signoff/pending) | `make signoff` | open |
 
 ## Release 1.1 record
 
@@ -157,7 +161,7 @@ lane head depths 1 to 4, the RTL of every unit at full size, coverage and
 mutants, constraints for the func, bist and shift modes with every crossing
 bounded, the frozen core outline, the floorplan with the lane pin flops at
 their pads and its check script, scan stitching of eight chains, clock
-trees, routing, a post-route ECO in five sessions, fill cells, the GDS with
+trees, routing, a post-route ECO in seven sessions, fill cells, the GDS with
 pad ring, bond pads, seal ring and drawn fill, the project's own checks on
 the final layout, the hand-off views with their read-backs, release 1.0's
 layout rebuilt by make from an empty folder and equal to the released one,
@@ -166,20 +170,23 @@ its whole `signoff run` from one `make signoff` in an empty folder and its
 `signoff run --release`, both SIGNOFF PASS, bench runs that tell each bound
 from its neighbour, and the power breakdown of its layout.
 
-Open for release 2.0 (figures from the `make signoff` of 2a1e1bc):
+Open for release 2.0 (figures from the `make signoff` of d6c18ff):
 
-- Setup: -0.732 ns at the slow corner on 17 endpoints of group 0's rate
-  write-back (stage2_address to write_word). The ECO's setup session ended
-  at +0.050 ns, and the shift, limits and hold sessions, which route again,
-  left -0.539 ns by the flow's own extraction. A setup repair after the last
-  routing session, on sign-off's extraction, is the next step. Then
-  `signoff run --release` and runs/signoff.csv.
 - Utilization after placement repair is 57.2% in the frozen outline, over
   the planned 56% plus or minus 1 point, since the late-head merge added
   2,376 synthesized cells. The floorplan check and sign-off's fault run of
-  it fail on that.
-- `make gating-faults` catches 16 of 17 enable faults: the head entry's wide
-  enable with the push alone now passes the errors run.
+  it fail on that, so `signoff run --release` has not been run. Placement
+  repair inserts 4,184 buffers, mostly for the Liberty fanout limit of 8
+  (1,396 nets before scan, 91 after it), and the scan flops are larger
+  than the plain ones that synthesis gives. No change that lowers the
+  figure without shrinking the design has been tried.
+- The errors run no longer catches the head entry's wide enable with the
+  push alone (each repeated hit is counted late or excess in place of the
+  lost one). Burst and horizons catch it, and `make gating-faults` names
+  them (runs/gating.rst).
+- The flow's sessions read the worst setup path about 0.27 ns worse than
+  sign-off on the same wires, and the final report read -0.049 ns where
+  sign-off read +0.139 ns. The cause of the difference has not been traced.
 - The refill horizon's `dying` enable term is caught by no bench run
   (runs/gating.rst).
 - The head entry enables kept +0.079 ns after a trial tree, on placement
