@@ -256,3 +256,10 @@ The own checks all passed in that run: ``make gating-faults`` caught 17 of
 (``SCAN SHIFT PASS: 8 chains, 6060 flops, 888 cycles at 20 MHz``). The
 clock report is unchanged from 2a1e1bc (core_clk at the slow corner, gated
 2.429 to 3.257 ns, ungated 2.349 to 2.726 ns, path skew 0.698 ns).
+
+The record was then renewed by ``signoff run --record`` with ``--only``
+on the checks that give its figures (bench, size, slack, power, routing,
+exceptions, placement, constrained), once for each configuration, and a
+run of those checks with the record item read ``PASS  record  19 of 19
+items passed``. ``signoff run --release`` has not been run, since the
+floorplan fault stays open.
