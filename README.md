@@ -178,8 +178,12 @@ Open for release 2.0 (figures from the `make signoff` of d6c18ff):
   it fail on that, so `signoff run --release` has not been run. Placement
   repair inserts 4,184 buffers, mostly for the Liberty fanout limit of 8
   (1,396 nets before scan, 91 after it), and the scan flops are larger
-  than the plain ones that synthesis gives. No change that lowers the
-  figure without shrinking the design has been tried.
+  than the plain ones that synthesis gives. The 2,980 buffers of the
+  repair before scan are about the least that a tree of fanout 8 needs
+  (3,094 by the load counts of the 1,592 nets over 8 in the placed
+  netlist of d6c18ff's build), so fanout buffering leaves little to win.
+  No change that lowers the figure without shrinking the design has been
+  found.
 - The errors run no longer catches the head entry's wide enable with the
   push alone (each repeated hit is counted late or excess in place of the
   lost one). Burst and horizons catch it, and `make gating-faults` names
