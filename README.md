@@ -180,7 +180,7 @@ Open for release 2.0 (figures from the `make signoff` of d6c18ff):
   (1,396 nets before scan, 91 after it), and the scan flops are larger
   than the plain ones that synthesis gives. The 2,980 buffers of the
   repair before scan are about the least that a tree of fanout 8 needs
-  (3,094 by the load counts of the 1,592 nets over 8 in the placed
+  (3,094 by the load counts of the 1,592 nets over 8 in the unplaced
   netlist of d6c18ff's build), so fanout buffering leaves little to win.
   No change that lowers the figure without shrinking the design has been
   found.
