@@ -145,6 +145,8 @@ module baryte_core #(
     wire [15:0]  horizon_hold;
     wire [15:0]  stale_held;
     wire [15:0]  stale_popped;
+    wire [15:0]  aged_held;
+    wire [15:0]  aged_popped;
     wire         group_tick;
     wire [31:0]  masked_hits;
     wire [31:0]  clear_drops;
@@ -216,6 +218,8 @@ module baryte_core #(
                 .horizon_hold (horizon_hold[4*group +: 4]),
                 .stale_held   (stale_held[4*group +: 4]),
                 .stale_popped (stale_popped[4*group +: 4]),
+                .aged_held    (aged_held[4*group +: 4]),
+                .aged_popped  (aged_popped[4*group +: 4]),
                 .queue_drops  (queue_drops[8*group +: 8]),
                 .bist_en      (bist_en),
                 .bist_read    (bist_read),
@@ -284,6 +288,8 @@ module baryte_core #(
         .live          (live),
         .stale_held    (stale_held),
         .stale_popped  (stale_popped),
+        .aged_held     (aged_held),
+        .aged_popped   (aged_popped),
         .schedule_set  (schedule_set),
         .send_group    (send_group),
         .watchdog_reload (watchdog_reload),

@@ -26,6 +26,8 @@ module baryte_lane_queue #(
     output logic [3:0]  horizon_hold,
     output logic [3:0]  stale_held,
     output logic [3:0]  stale_popped,
+    output logic [3:0]  aged_held,
+    output logic [3:0]  aged_popped,
     output logic [7:0]  queue_drops,
     input  wire         bist_en,
     input  wire         bist_read,
@@ -248,12 +250,14 @@ module baryte_lane_queue #(
     // current group and the AGE_GROUPS before it. One group's bit counts one hit, and
     // the rare second hit of a group, one cycle short of a word period after the
     // first, is carried into the next group, which only makes that hit look younger.
+    // The merge also takes a head as aged when it is older than AGED_GROUPS groups.
     // The lane's hits are its queue, its refills and bypass in flight and its head
     // entries. Both flags are registered with this cycle's accept, one for a lane
     // that keeps its head and one for a lane that pops it, and the merge, which
     // knows its own pop, takes the one that applies. That keeps the late pop off
     // the long wires to the queues.
     localparam int AGE_GROUPS = 10;
+    localparam int AGED_GROUPS = 6;
 
     logic [3:0]            accept;
     logic [AGE_GROUPS-1:0] taken [4];
@@ -282,11 +286,14 @@ module baryte_lane_queue #(
     logic [3:0]            taken_carry_next;
     logic [3:0]            stale_held_next;
     logic [3:0]            stale_popped_next;
+    logic [3:0]            aged_held_next;
+    logic [3:0]            aged_popped_next;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
             logic [8:0] held;
             logic [8:0] young;
+            logic [8:0] recent;
             if (group_tick) begin
                 taken_next[lane] = {taken[lane][AGE_GROUPS-2:0], taken_now[lane]};
                 taken_now_next[lane] = taken_carry[lane] || accept[lane];
@@ -301,8 +308,12 @@ module baryte_lane_queue #(
                 + 9'(accept[lane]);
             young = 9'($countones(taken_next[lane])) + 9'(taken_now_next[lane])
                 + 9'(taken_carry_next[lane]);
+            recent = 9'($countones(taken_next[lane][AGED_GROUPS-1:0])) + 9'(taken_now_next[lane])
+                + 9'(taken_carry_next[lane]);
             stale_held_next[lane] = held > young;
             stale_popped_next[lane] = held > young + 9'd1;
+            aged_held_next[lane] = held > recent;
+            aged_popped_next[lane] = held > recent + 9'd1;
         end
     end
 
@@ -326,9 +337,13 @@ module baryte_lane_queue #(
         if (!rst_n) begin
             stale_held <= '0;
             stale_popped <= '0;
+            aged_held <= '0;
+            aged_popped <= '0;
         end else begin
             stale_held <= stale_held_next;
             stale_popped <= stale_popped_next;
+            aged_held <= aged_held_next;
+            aged_popped <= aged_popped_next;
         end
     end
 

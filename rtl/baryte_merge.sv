@@ -8,7 +8,7 @@
 // lane heads update in the same cycle. The popped hit is registered for the packer.
 // When the heads spread too far for any to be oldest, the head of the oldest period
 // counted back from the group being sent is popped in the next cycle, and so is a
-// head that has fallen behind that group or waited more than ten groups.
+// head that has fallen behind that group, however far.
 module baryte_merge (
     input  wire           clk,
     input  wire           rst_n,
@@ -23,6 +23,8 @@ module baryte_merge (
     input  wire  [15:0]   live,
     input  wire  [15:0]   stale_held,
     input  wire  [15:0]   stale_popped,
+    input  wire  [15:0]   aged_held,
+    input  wire  [15:0]   aged_popped,
     input  wire           schedule_set,
     input  wire  [3:0]    send_group,
     input  wire  [7:0]    watchdog_reload,
@@ -214,12 +216,17 @@ module baryte_merge (
     assign no_oldest = (head_valid != 16'd0) && ((head_valid & oldest) == 16'd0);
 
     // Late heads. A head is behind the schedule when its tag period lies one to seven
-    // periods before the group being sent, or stale when its lane has held it for more
-    // than ten frame groups, however far its tag has wrapped. Seven periods cover a
-    // head held by a stopped lane at the highest reload and leave out a lane running
-    // eight periods ahead. Either one is
-    // late at the packer, so it is popped as soon as it is the lowest such lane,
-    // without waiting for horizons, and a stale hit is counted late whatever its tag.
+    // periods before the group being sent, or eight to eleven before it and its lane
+    // has held it for more than six frame groups, and stale when its lane has held it
+    // for more than ten, however far its tag has wrapped. A lane in step takes each
+    // hit by the time its group is sent, so a head k periods behind has waited k group
+    // ends, one less counting the carry of the queue's age count, and the three tests
+    // together cover every head behind the group being sent. A head of a lane whose
+    // count runs up to seven periods ahead has waited at most four groups when its
+    // period lies eight to eleven before the group being sent, and at most nine when
+    // its group comes, so it waits for its group. Any late head is late at the packer,
+    // so it is popped in its turn without waiting for horizons, and a stale hit is
+    // counted late whatever its tag.
     // Only a live lane without a head, with an idle queue and with its event horizon
     // off the schedule, or none at all, holds these pops back. That is a lane that
     // has stopped or whose count runs away from the others, and then the merge
@@ -227,6 +234,9 @@ module baryte_merge (
     logic [LANES-1:0] popped;
     logic [LANES-1:0] stale;
     logic [15:0]      behind_period;
+    logic [15:0]      far_period;
+    logic [LANES-1:0] aged;
+    logic [LANES-1:0] far;
     logic [15:0]      step_period;
     logic [LANES-1:0] behind;
     logic [LANES-1:0] drainable;
@@ -238,6 +248,7 @@ module baryte_merge (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             behind_period <= '0;
+            far_period <= '0;
             step_period <= '0;
         end else begin
             for (int q = 0; q < 16; q++) begin
@@ -246,6 +257,7 @@ module baryte_merge (
                 past = send_group - 4'(q);
                 ahead = 4'(q) - send_group;
                 behind_period[q] <= schedule_set && past != 4'd0 && past <= 4'd7;
+                far_period[q] <= schedule_set && past >= 4'd8 && past <= 4'd11;
                 step_period[q] <= ahead <= 4'd3;
             end
         end
@@ -254,12 +266,14 @@ module baryte_merge (
     always_comb begin
         for (int i = 0; i < LANES; i++) begin
             behind[i] = behind_period[tag[i][6:3]];
+            far[i] = far_period[tag[i][6:3]];
         end
     end
 
     assign stale = (popped & stale_popped) | (~popped & stale_held);
+    assign aged = (popped & aged_popped) | (~popped & aged_held);
 
-    assign drainable = head_valid & (behind | stale);
+    assign drainable = head_valid & (behind | (far & aged) | stale);
 
     always_comb begin
         drain_hold = 1'b0;
@@ -271,10 +285,30 @@ module baryte_merge (
         end
     end
 
+    // Drain order. The lane that the registered choice pops in this cycle is left
+    // out of the next choice, since its next head may still be on its way, and the
+    // choice goes round the lanes from there, so one lane's backlog does not keep
+    // the others waiting.
+    logic [LANES-1:0] draining;
+    logic [LANES-1:0] drain_after;
+    logic [LANES-1:0] drain_candidates;
+    logic [LANES-1:0] drain_wrapped;
+
+    assign draining = drain_lane & {LANES{drain && !drain_hold}} & drainable;
+    assign drain_after = ~(drain_lane | (drain_lane - 16'd1));
+    assign drain_candidates = drainable & ~draining;
+
     always_comb begin
-        drain_choice = '0;
+        drain_wrapped = '0;
         for (int i = LANES - 1; i >= 0; i--) begin
-            if (drainable[i]) begin
+            if (drain_candidates[i]) begin
+                drain_wrapped = '0;
+                drain_wrapped[i] = 1'b1;
+            end
+        end
+        drain_choice = drain_wrapped;
+        for (int i = LANES - 1; i >= 0; i--) begin
+            if (drain_candidates[i] && drain_after[i]) begin
                 drain_choice = '0;
                 drain_choice[i] = 1'b1;
             end
@@ -291,7 +325,7 @@ module baryte_merge (
     logic [LANES-1:0] select;
 
     assign winner = head_valid & oldest;
-    assign forced = (forced_choice & {LANES{deadlock}}) | (drain_lane & {LANES{drain && !drain_hold}} & drainable);
+    assign forced = (forced_choice & {LANES{deadlock}}) | draining;
     assign forcing = forced != 16'd0;
     assign pop = (winner & horizon_ok & {LANES{!forcing}}) | forced;
     assign select = (winner & {LANES{!forcing}}) | forced;
