@@ -279,8 +279,8 @@ marked open is not covered yet, and results are kept with the runs.
        remove a lane that keeps sending words.
      - masked run, two marker lanes eight periods apart hold every head to
        the end of the run and the queues fill. The hold stays while the
-       fault lasts. Once it ends, the held hits leave as stale or behind
-       and are counted late (R25, make recovery)
+       fault lasts. Once it ends, the held hits leave as late heads and
+       are counted late (R25, make recovery)
    * - R10
      - The refill horizon holds only if a refill is in flight from its
        read to its write into the head, a read claims its head entry, the
@@ -435,13 +435,22 @@ marked open is not covered yet, and results are kept with the runs.
        every new head, leave a tag turn late and uncounted, and their
        lanes' later hits queue behind them for as long as traffic lasts.
        The same follows a lane that ran seven periods ahead, and the end
-       of the R9 hold without a core reset.
+       of the R9 hold without a core reset. With late pops of heads one to
+       seven periods behind or held more than ten groups, a head eight to
+       ten periods behind was neither, and the late pops ran at half rate
+       at head depth 1 and took one lane's backlog at a time, so after a
+       dead chip at full rate up to half the lanes lost every later hit.
      - serious
-     - The merge pops a head that lies one to seven periods behind the
-       group being sent, or that its lane has held for more than ten
-       groups, without waiting for horizons, and a stale hit is counted
-       late whatever its tag. Only a live lane that has stopped or runs off
-       the schedule holds these pops back.
+     - The merge pops a late head without waiting for horizons: one that
+       lies one to seven periods behind the group being sent, eight to
+       eleven behind and held more than six groups by its lane, or held
+       more than ten groups whatever its tag, which is then counted late.
+       A lane in step takes each hit by the time its group is sent, so the
+       three tests cover every head behind the schedule, queued hits
+       included. The late pops go round the lanes and leave out the lane
+       just popped, so they run at one a cycle at every head depth while
+       three lanes hold late heads, but for a rare cycle at depth 1. Only a
+       live lane that has stopped or runs off the schedule holds them back.
      - make recovery (case A of fourteen held heads, case B after a lane
        ran seven periods ahead, and the end of the R9 hold), which fails on
        the earlier merge

@@ -213,9 +213,12 @@ Watchdog reload
 
 The core holds the reload that takes effect between 26 and 190 cycles.
 Under 25 a live lane would die between its word events, and 26 keeps one
-cycle of margin. Up to 190 every head that a stopped lane holds lies at most
-seven periods behind the group being sent when the lane dies, so the merge
-sends it on at once, counted late, without waiting for the other lanes.
+cycle of margin. Up to 190 a stopped lane holds the merge for at most eight
+word periods, which is the hold that the specification's queue depth bound
+counts, and the breaker's count starts at most ten periods before the group
+being sent, so it still ranks heads up to five periods past that group in
+time order (specification, Merge). The merge takes every head behind the
+schedule as late at any reload.
 The bound applies when the core copy takes the shadow, on the update after
 each ``ring_load`` and in every cycle of a core soft reset. The chain keeps
 the field as written. A lane whose chip stops reads 1 in ``lane_dead`` from

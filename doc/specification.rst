@@ -345,40 +345,70 @@ periods ahead, a front-end fault, can then be ranked before it.
 
 Heads can still fall behind the schedule. A stopped lane holds the heads
 until its watchdog expires, and at the highest reload the heads it held then
-lie up to seven periods behind the group being sent. They leave one a cycle,
-so the last of many held heads of one crossing would lie more than 63
-crossings behind a live horizon, read as younger than every new head and
-wait until the tags wrap. And two live lanes without heads whose horizons
+lie up to seven periods behind the group being sent. Many of them leave one
+a cycle, while the schedule moves on and new hits queue behind them, so with
+horizons alone the last of them would lie more than 63 crossings behind a
+live horizon, read as younger than every new head and wait until the tags
+wrap. And two live lanes without heads whose horizons
 lie 64 crossings apart (a chip whose count runs eight periods away from the
 others') hold every head for as long as both stay so, since one of them is
 never past any tag, while the queues fill and hold hits for many tag turns.
 
 The merge therefore relates each head to the packer's schedule. A head is
-behind when its tag period lies one to seven periods before the group being
-sent, and stale when its lane has held it for more than ten frame groups.
+late when one of three tests holds:
+
+- behind: its tag period lies one to seven periods before the group being
+  sent,
+- aged: its tag period lies eight to eleven periods before the group being
+  sent and its lane has held it for more than six frame groups,
+- stale: its lane has held it for more than ten frame groups, however far
+  the tag has wrapped.
+
 Each lane counts the hits it took in each of the last ten groups, and since
-its hits leave in order its head is stale when it holds more hits than
-that, however far the tag has wrapped. The queue registers two flags a
-lane, one for a lane that keeps its head and one for a lane that pops it,
-and the merge takes the one that its own last pop selects, so the pop does
-not travel to the queues within its cycle. Seven periods cover every head held
-by a stopped lane and leave out a lane running eight periods ahead. A behind
-or stale hit is late at the packer, and a stale one is counted late whatever
-its tag, so such a head never waits for horizons. Each cycle the merge
-registers the lowest lane whose head is behind or stale, and in the next
+its hits leave in order its head is aged or stale when the lane holds more
+hits than it took in the current group and the six or ten before it. A
+second hit taken in one group is counted in the next, which makes it look
+one group younger. The queue registers two flags of each kind a lane, one
+for a lane that keeps its head and one for a lane that pops it, and the
+merge takes the one that its own last pop selects, so the pop does not
+travel to the queues within its cycle.
+
+A lane in step takes each hit by the time the hit's group is being sent, so
+a head that lies k periods behind that group has waited at least k group
+ends, k-1 as the lane counts them. Every head behind the schedule is
+therefore late, however far it has fallen, and so is every hit that waited
+in its queue behind it: a head eight to eleven periods behind has waited at
+least seven groups, and one twelve or more behind at least eleven. A lane
+whose count runs ahead takes its hits early instead. Up to seven periods
+ahead its head has waited at most four groups while its period lies eight to
+eleven before the group being sent, and at most nine when its group comes,
+so it waits for its group and leaves in it. A late hit is late at the packer
+too, and a stale one is counted late whatever its tag, so a late head never
+waits for horizons.
+
+Each cycle the merge registers one lane whose head is late, and in the next
 cycle it pops that lane's head in place of the normal pop if the head is
-still behind or stale. These pops may come every cycle and go before the
-breaker's. They wait only while some live lane without a head and with an
-idle queue has no event horizon or one whose period is not zero to three
-periods after the group being sent. That is a lane that has stopped or
-whose count runs off the schedule, and while it stays live every head waits
-for the horizons as before. A stopped lane dies within 191 cycles, and the
-held heads then drain at up to one a cycle, all counted late, so later hits keep
-their latency. After a hold by two lanes 64 crossings apart, every hit that
-waited more than ten groups leaves as stale once either lane dies or is back
-in step, and the rest within three more groups. A core reset clears either
-hold. The bench revives a lane seven periods ahead, as a front-end fault, to
-show that the breaker drains the backlog it leaves.
+still late. The choice leaves out the lane that such a pop takes in the same
+cycle, whose next head may still be on its way from the queue, and takes the
+next lane after it in lane order that holds a late head, wrapping at lane
+15. The late heads therefore drain at one a cycle while three or more lanes
+hold them, at every head depth, but for a rare cycle at head depth 1 in
+which the chosen lane's next head has not yet arrived. No lane's backlog
+keeps the others waiting. These pops go before the breaker's. They wait only
+while some live lane without a head and with an idle queue has no event
+horizon or one whose period is not zero to three periods after the group
+being sent. That is a lane that has stopped or whose count runs off the
+schedule, and while it stays live every head waits for the horizons as
+before. A stopped lane dies within 191 cycles, and the held heads then drain
+at one a cycle, all counted late. The lanes bring at most 16 new hits a word
+period against 24 pops, so the backlog shrinks by at least eight a period,
+and once it has drained every hit leaves in its own group at its latency.
+After a hold by two lanes 64 crossings apart, every hit that waited more
+than ten groups leaves as stale once either lane dies or is back in step,
+and the rest within three more groups. A core reset clears either hold. The
+recovery runs revive a lane seven periods ahead, as a front-end fault, while
+another stops, and the backlog that this leaves drains within the allowance
+that they derive from it.
 
 Packer
 ~~~~~~
@@ -462,8 +492,10 @@ load them on each update, so a load that also ends a soft reset loses
 nothing. The core copy of ``watchdog_reload`` is held between 26 and 190
 cycles (a written 0 takes effect as 26). Under 25 a live lane would die
 between its word events, which come 23 to 25 cycles apart, and the merge
-could pass its hits early, so 26 keeps one cycle of margin. Over 190 a stopped lane could hold a hit more
-than 63 crossings behind the live lanes' horizons (see Merge).
+could pass its hits early, so 26 keeps one cycle of margin. Up to 190 a
+stopped lane holds the merge for at most eight word periods (see Queue
+depth), and the breaker's count starts at most ten periods before the group
+being sent (see Merge).
 Each bound shows at the ports in ``lane_dead``, since a stopped lane is dead
 from R+1 cycles after its last event (see Head buffers and watchdog). At the
 lower bound the frames do not show it while the front end is in step. A stopped
@@ -988,7 +1020,7 @@ crossings apart (see Merge). Every other lane then fills at one entry a word
 period, keeps ``HEAD_DEPTH`` hits in its head and 128 in its queue, and its
 next hit is the first dropped and counted in ``queue_drops``, 131 word
 periods (26.1 us) after the hold began at depth 3. When the hold ends, the
-hits that waited leave as stale or behind and are counted late (see Merge).
+hits that waited leave as late heads and are counted late (see Merge).
 The masked run holds two
 marker lanes eight periods apart and reads ``queue_drops`` rising by exactly
 57 (three live lanes) and 76 (four) between two snapshots taken once the
