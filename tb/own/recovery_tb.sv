@@ -1,4 +1,4 @@
-// Merge recovery runs: every hit in its own frame group and within the latency bound
+// Merge recovery runs: every hit in its own frame group, in merge order and within the latency bound
 `timescale 1ns / 1ps
 
 module recovery_tb;
@@ -141,12 +141,15 @@ module recovery_tb;
     // before the word's own, so a chip that runs ahead keeps its own period.
     logic sent [0:PERIODS-1][LANES];
     logic [5:0] sent_channel [0:PERIODS-1][LANES];
+    logic [6:0] sent_tag [0:PERIODS-1][LANES];
     int sent_tag_period [0:PERIODS-1][LANES];
     logic taken [0:PERIODS-1][LANES];
     real taken_latency [0:PERIODS-1][LANES];
     real taken_bound [0:PERIODS-1][LANES];
+    int first_off_schedule;
 
     task automatic read_hits();
+        first_off_schedule = PERIODS;
         for (int period = 0; period < PERIODS; period++) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 logic [15:0] word;
@@ -154,6 +157,7 @@ module recovery_tb;
                 word = stimulus[period][16*lane +: 16];
                 sent[period][lane] = word[15:14] == 2'b01 && ^word == 1'b1;
                 sent_channel[period][lane] = word[13:8];
+                sent_tag[period][lane] = word[7:1];
                 offset = (int'(word[7:4]) - (period - 1)) % 16;
                 if (offset < 0) begin
                     offset += 16;
@@ -163,6 +167,9 @@ module recovery_tb;
                 end
                 sent_tag_period[period][lane] = period - 1 + offset;
                 taken[period][lane] = 0;
+                if (sent[period][lane] && offset != 0 && period < first_off_schedule) begin
+                    first_off_schedule = period;
+                end
             end
         end
     endtask
@@ -184,6 +191,9 @@ module recovery_tb;
     logic [LANES-1:0] wrong_lanes;
     int notes;
     real worst_wrong;
+    int order_faults [0:PERIODS-1];
+    string order_notes [$];
+    int order_note_groups [$];
 
     always @(posedge frame_clk) begin
         slot0 = frame_d;
@@ -243,7 +253,16 @@ module recovery_tb;
     endtask
 
     // Channels step with the period, so lane and channel name one hit over 64 periods.
+    // The hits that leave in their own group must leave in merge order, oldest tag
+    // first and the lower lane first on equal tags, since a hit that arrives while
+    // its group is being sent takes a slot after every slot already filled.
     task automatic close_group();
+        int previous_slot;
+        int previous_lane;
+        logic [6:0] previous_tag;
+        previous_slot = -1;
+        previous_lane = 0;
+        previous_tag = '0;
         for (int slot = 0; slot < 16; slot++) begin
             logic [12:0] value;
             int lane;
@@ -284,6 +303,21 @@ module recovery_tb;
                         $display("note: lane %0d channel %0d of tag period %0d left in group %0d, %0.1f crossings after its last pin bit",
                                  lane, value[7:2], tag_period, group_label, latency);
                     end
+                end else begin
+                    logic [6:0] tag;
+                    tag = sent_tag[found][lane];
+                    if (previous_slot >= 0 && (tag[2:0] < previous_tag[2:0]
+                            || (tag[2:0] == previous_tag[2:0] && lane < previous_lane))) begin
+                        string note;
+                        note = $sformatf("note: group %0d slot %0d holds lane %0d tag %0d after lane %0d tag %0d in slot %0d",
+                                         group_label, slot, lane, tag, previous_lane, previous_tag, previous_slot);
+                        order_faults[group_label]++;
+                        order_notes.push_back(note);
+                        order_note_groups.push_back(group_label);
+                    end
+                    previous_slot = slot;
+                    previous_lane = lane;
+                    previous_tag = tag;
                 end
             end
         end
@@ -299,15 +333,17 @@ module recovery_tb;
     logic read_done;
 
     // Returns the verdict of one window and prints its figures.
-    function automatic logic judge_window(int which, logic all_needed);
+    function automatic logic judge_window(int which);
         int count;
         int delivered;
         int late;
         real worst;
+        logic [LANES-1:0] missing_lanes;
         count = 0;
         delivered = 0;
         late = 0;
         worst = 0.0;
+        missing_lanes = '0;
         for (int period = window_first[which]; period < window_last[which]; period++) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 if (!sent[period][lane]) begin
@@ -315,6 +351,11 @@ module recovery_tb;
                 end
                 count++;
                 if (!taken[period][lane]) begin
+                    if (count - delivered <= notes) begin
+                        $display("note: lane %0d channel %0d of period %0d never left",
+                                 lane, sent_channel[period][lane], period);
+                    end
+                    missing_lanes[lane] = 1;
                     continue;
                 end
                 delivered++;
@@ -326,9 +367,10 @@ module recovery_tb;
                 end
             end
         end
-        $display("%s %s, periods %0d to %0d: %0d hits sent, %0d left, %0d later than the bound, worst %0.2f crossings",
-                 episode, window_names[which], window_first[which], window_last[which] - 1, count, delivered, late, worst);
-        return late == 0 && delivered > 0 && (!all_needed || delivered == count);
+        $display("%s %s, periods %0d to %0d: %0d hits sent, %0d left, %0d later than the bound, worst %0.2f crossings, %0d lanes lost hits",
+                 episode, window_names[which], window_first[which], window_last[which] - 1, count, delivered, late, worst,
+                 $countones(missing_lanes));
+        return late == 0 && delivered > 0 && delivered == count;
     endfunction
 
     // register ring
@@ -405,6 +447,45 @@ module recovery_tb;
         return delivered + dropped >= hits_low && delivered + dropped <= hits_high;
     endfunction
 
+    // The breaker pops without waiting for horizons and takes the lowest lane of the
+    // oldest period, so while it may act a group promises no order. We allow that
+    // from the first hit sent off its chip's schedule up to the checked window.
+    function automatic int judge_order();
+        int faults;
+        int groups;
+        int free_faults;
+        int free_first;
+        int free_last;
+        int shown;
+        free_first = first_off_schedule - 1;
+        free_last = window_first[1] - 2;
+        faults = 0;
+        groups = 0;
+        free_faults = 0;
+        for (int group = 0; group < PERIODS; group++) begin
+            if (group >= free_first && group <= free_last) begin
+                free_faults += order_faults[group];
+            end else begin
+                faults += order_faults[group];
+                groups += int'(order_faults[group] > 0);
+            end
+        end
+        shown = 0;
+        foreach (order_notes[index]) begin
+            if ((order_note_groups[index] < free_first || order_note_groups[index] > free_last) && shown < notes) begin
+                $display("%s", order_notes[index]);
+                shown++;
+            end
+        end
+        $display("%s %0d hits left after a younger hit, or a higher lane's of equal tag, of their group, in %0d groups",
+                 episode, faults, groups);
+        if (free_first <= free_last) begin
+            $display("%s groups %0d to %0d, where the breaker may act, not judged: %0d hits out of merge order",
+                     episode, free_first, free_last, free_faults);
+        end
+        return faults;
+    endfunction
+
     // script
     task automatic run_script();
         for (int index = 0; index < OPS; index++) begin
@@ -477,23 +558,26 @@ module recovery_tb;
         logic fault_free;
         logic recovered;
         logic balanced;
+        int out_of_order;
         if (windows != 2) begin
             fail($sformatf("%0d check windows in the script, not 2", windows));
         end
-        fault_free = judge_window(0, 1);
-        recovered = judge_window(1, 0);
+        fault_free = judge_window(0);
+        recovered = judge_window(1);
         balanced = read_done && judge_balance();
         $display("%s fault from period %0d, cleared in period %0d, %0d frame groups seen",
                  episode, window_reference[0], window_reference[1], groups_seen);
         $display("%s %0d hits left outside their own group on %0d lanes, %0d of them a whole number of tag turns late, worst %0.1f crossings",
                  episode, wrong_group, $countones(wrong_lanes), turns_late, worst_wrong);
-        if (fault_free && recovered && balanced && wrong_group == 0 && errors == 0) begin
+        out_of_order = judge_order();
+        if (fault_free && recovered && balanced && wrong_group == 0 && out_of_order == 0 && errors == 0) begin
             $display("RECOVERY %s PASS", episode);
         end else begin
             string causes;
-            causes = $sformatf("%0d hits outside their own group (%0d a tag turn late)", wrong_group, turns_late);
+            causes = $sformatf("%0d hits outside their own group (%0d a tag turn late), %0d out of merge order",
+                               wrong_group, turns_late, out_of_order);
             if (!recovered) begin
-                causes = {causes, ", late hits after the drain allowance"};
+                causes = {causes, ", late or lost hits after the drain allowance"};
             end
             if (!fault_free) begin
                 causes = {causes, ", late or lost hits before the fault"};
@@ -530,6 +614,9 @@ module recovery_tb;
         turns_late = 0;
         wrong_lanes = '0;
         worst_wrong = 0.0;
+        for (int period = 0; period < PERIODS; period++) begin
+            order_faults[period] = 0;
+        end
         group_open = 0;
         config_shifted = '0;
         for (int period = 0; period < PERIODS; period++) begin
