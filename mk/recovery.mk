@@ -6,7 +6,7 @@
 RECOVERY := build/recovery
 VERILATOR ?= verilator
 RECOVERY_RTL ?= rtl
-RECOVERY_EPISODES := case_a case_b case_hold case_order case_crowd case_crowd_few case_full
+RECOVERY_EPISODES := case_a case_b case_hold case_order case_crowd case_crowd_few case_full case_aged
 RECOVERY_CASES := $(RECOVERY)/cases
 RECOVERY_FILES := $(patsubst rtl/%,$(RECOVERY_RTL)/%,$(SRC_RTL_FILES))
 

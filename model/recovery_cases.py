@@ -95,12 +95,12 @@ def taken_from(case, events, first, last):
     return start
 
 
-def start(name, title, seed, share=SHARE):
+def start(name, title, seed, share=SHARE, config=CONFIG):
     rng = random.Random(seed)
     case = Case(name, PERIODS, title)
     traffic(case, rng, 0, PERIODS, share=share)
     reset_pin(case, 1)
-    write_config(case, 3, CONFIG)
+    write_config(case, 3, config)
     return case, rng
 
 
@@ -290,10 +290,53 @@ def case_hold(directory):
     finish(case, jump, back_lock + 1, directory)
 
 
+# a hold of about ten periods by two marker lanes 64 crossings apart
+AGED_CONFIG = CONFIG.copy(watchdog_reload=27)
+AGED_LEAD = 9
+AGED_SHARE = 0.9
+
+
+def case_aged(directory):
+    """Lane B runs eight periods ahead of lane A for nine periods after its relock
+
+    At the default reload B dies a few cycles after its jump, relocks with its
+    horizon 64 crossings past A's and holds every head until its count comes back
+    in step, when it drops its lock and dies again. That hold of about ten periods
+    leaves heads of the lanes in step eight to nine periods behind the group being
+    sent, held for fewer than eleven groups, so they leave as aged heads. At the
+    reload of 190 that the other runs use, B would relock as its first watchdog
+    expires, and the stop and the hold together would last about 17 periods, long
+    enough for the oldest heads to turn stale. From the relock on, lanes 3, 6, 9
+    and 12 send a hit in 90% of the periods, so a head that waited for horizons
+    would keep the hits queued behind it waiting in turn. The other lanes send hits
+    in a quarter of the periods, which keeps the late hits below the 255 at which
+    late_hits saturates. The fault has cleared once B is locked in step again.
+    """
+    case, rng = start("case_aged", "a hold of about ten periods by two marker lanes, then hits in 90% of the periods",
+                      31, config=AGED_CONFIG)
+    jump = FAULT
+    others = [lane for lane in range(LANES) if lane not in (STEADY_LANE, AHEAD_MARKER_LANE)]
+    for period in range(jump - 20, PERIODS):
+        case.words[period][STEADY_LANE] = marker_word(period)
+    for period in range(jump, jump + HOLD_SPAN):
+        case.words[period][AHEAD_MARKER_LANE] = marker_word(period + HOLD_AHEAD)
+    relock = lock_period(case, AHEAD_MARKER_LANE, jump)
+    back = relock + AGED_LEAD
+    for period in range(back, back + 20):
+        case.words[period][AHEAD_MARKER_LANE] = marker_word(period)
+    back_lock = lock_period(case, AHEAD_MARKER_LANE, back)
+    traffic(case, rng, jump, QUIET, others, share=HOLD_SHARE)
+    traffic(case, rng, relock, QUIET, CROWD_FEW, share=AGED_SHARE)
+    if (back > jump + HOLD_SPAN or lock_period(case, AHEAD_MARKER_LANE, jump) != relock
+            or lock_period(case, AHEAD_MARKER_LANE, back) != back_lock or not back_lock < back + 16):
+        raise SystemExit("case_aged: lane %d relocks in periods %d and %d" % (AHEAD_MARKER_LANE, relock, back_lock))
+    finish(case, jump, back_lock + 1, directory)
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else "."
     os.makedirs(directory, exist_ok=True)
-    for builder in (case_a, case_b, case_hold, case_order, case_crowd, case_crowd_few, case_full):
+    for builder in (case_a, case_b, case_hold, case_order, case_crowd, case_crowd_few, case_full, case_aged):
         builder(directory)
 
 
