@@ -263,3 +263,106 @@ exceptions, placement, constrained), once for each configuration, and a
 run of those checks with the record item read ``PASS  record  19 of 19
 items passed``. ``signoff run --release`` has not been run, since the
 floorplan fault stays open.
+
+Late heads eight to eleven periods behind, and the drain order
+--------------------------------------------------------------
+
+The repair above left two faults, both shown on b19afbd's merge by directed
+runs at a reload of 190 with every chip in step. A head eight to ten
+periods behind the group being sent was neither behind (one to seven) nor
+stale (held more than ten groups), so it read as younger than every new
+head, waited for horizons that it could never pass, and left stale and
+counted late at the next group end. The next hit in its lane's queue had by
+then fallen as far in its turn, so the lane lost its hits for as long as it
+got one every period or two. The late pop also registered its choice from
+the heads of the cycle in which that same lane popped. At head depth 1, and
+at every change of lane at depth 3, that lane's next head was still being
+refilled, so the registered pop did nothing, and the lowest-lane order took
+one lane's whole backlog before the next lane's older heads.
+
+The mend has two parts (specification, Merge). The lane queues add a second
+age flag, for a head held more than six groups, and the merge takes a head
+eight to eleven periods behind as late when that flag is set. The late
+pop's choice leaves out the lane being drained in that cycle and takes the
+next lane after it that holds a late head, wrapping at lane 15.
+
+``make recovery`` gained five runs and now runs every episode at head depth
+3 and at depth 1 with both enable forms. It also fails a hit sent after the
+drain allowance that never leaves, which the earlier bench did not check,
+and checks merge order inside every group. On the RTL of 11f67a4::
+
+    depth_3 RECOVERY case_order FAIL: 0 hits outside their own group (0 a tag turn late), 2 out of merge order
+    case_crowd after the drain, periods 265 to 447: 2525 hits sent, 1938 left, 0 later than the bound, worst 14.07 crossings, 16 lanes lost hits
+    case_full after the drain, periods 307 to 447: 2256 hits sent, 1269 left, 0 later than the bound, worst 10.57 crossings, 7 lanes lost hits
+    case_crowd after the drain, periods 265 to 447: 2525 hits sent, 348 left, 0 later than the bound, worst 14.07 crossings, 16 lanes lost hits
+    RECOVERY FAIL: case_order at depth_3, case_crowd at depth_3, case_crowd_few at depth_3, case_full at depth_3, case_order at depth_1_wide, case_crowd at depth_1_wide, case_crowd_few at depth_1_wide, case_order at depth_1, case_crowd at depth_1, case_crowd_few at depth_1
+
+(the fourth line from depth 1 with ``WIDE_POP_ENABLES`` 1). On the mended
+RTL all 24 runs pass, and ``case_full`` leaves 2,256 of 2,256 hits after
+the drain at every build.
+
+The four runs above pass on the mended RTL also without the aged flag,
+since a drain at one a cycle keeps those heads within seven periods. The
+fifth run, ``case_aged``, holds every head for about ten periods at the
+default reload: a marker lane relocks eight periods ahead of another and
+comes back in step nine periods later, and four lanes send hits in 90% of
+the periods. Heads of lanes in step then lie eight and nine periods behind
+the group being sent, held fewer than eleven groups. A copy of the mended
+merge without the aged term (``drainable`` from behind and stale alone)
+fails it at every build, and a probe counted 272 such heads there against
+18 with the term, all of which left as aged or, during the hold, stale::
+
+    case_aged after the drain, periods 280 to 447: 1099 hits sent, 900 left, 0 later than the bound, worst 12.57 crossings, 2 lanes lost hits
+
+With a lead of ten or eleven periods in place of eight (80 or 88
+crossings, past half the tag range), trial runs of the mended RTL put one
+hit out of merge order inside its group during the hold in 3 of 20 seeds
+(for example lane 14's tag 19 after lane 1's tag 20 in group 2), which the
+bench's order check fails. That front-end fault is in no committed run, and
+its cause was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, hits left in their groups after the drain allowance
+     - 11f67a4, depth 3
+     - 11f67a4, depth 1
+     - mended, every build
+   * - case_full (every chip a hit every period, one stops)
+     - 1,269 of 2,256
+     - 2,256 of 2,256
+     - 2,256 of 2,256
+   * - case_crowd (fourteen held heads, then 90% traffic)
+     - 1,938 of 2,525
+     - 348 of 2,525
+     - 2,525 of 2,525
+   * - case_crowd_few (four held heads, then 90% traffic)
+     - 2,387 of 2,518
+     - 205 of 2,518
+     - 2,518 of 2,518
+   * - case_order, hits out of merge order
+     - 2
+     - 1
+     - 0
+   * - case_aged (a hold of about ten periods, then 90% traffic)
+     - not run
+     - not run
+     - 1,099 of 1,099
+
+A probe bound to the merge, in three trial runs kept outside the tree (a
+full-rate stop like case_full, case A with 90% traffic, and case A), counted
+the cycles in which three or more lanes had held late heads for three
+cycles with no hold on the late pops. At depth 3 a late head popped in
+every one of them (228 of 228, 144 of 144 and 56 of 56), and at depth 1 in
+all but one (234 of 235, 144 of 144 and 56 of 56). A first trial of the age test
+lowered the stale limit from ten groups to six instead of adding a flag.
+It failed the locked burst and horizons runs, whose lanes run four and seven
+periods ahead and must keep their hits for their groups (horizons: 28
+errors from group 2109, lane 13). The aged flag applies only eight to eleven
+periods behind, where such a lane's head has waited at most four groups.
+
+Sign-off's bench passes 12 of 12 runs on the mended RTL, the locked burst
+run included, which failed on b19afbd's merge. ``make head-depths`` passes
+48 of 48, and sign-off's mutants item passes with the survivors of
+runs/mutants.rst (12, 13 and lane 3's ``popped_seen``, now numbered 30, and
+control mutants 90, 92, 103 and 108), 27 of 30 and 16 of 20.

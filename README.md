@@ -255,7 +255,7 @@ minutes) is left to `make signoff`.
 | target | result |
 |---|---|
 | `make model` | the bench cases from the reference model into build/model/cases, the project's reload cases copied into tests/cases, and a comparison with the thirty locked case files |
-| `make recovery` | three own runs in which held heads, a lane running ahead and the two-lane hold of review R9 leave a backlog; every hit must leave in its own group, and within 8 crossings once the fault has drained |
+| `make recovery` | seven own runs, each at lane head depth 3 and at depth 1 with both enable forms, in which held heads behind a stopped chip (at half, 90% and full traffic), a lane running ahead and the two-lane hold of review R9 leave a backlog; once the fault has drained every hit sent must leave in its own group, in merge order and within 8 crossings |
 | `make place` | synthesis, floorplan, power grid, global placement with the clock gates' estimated lead, gates moved to their flops, scan stitching, detailed placement, and every gate's enable slack |
 | `make scan-sim` | shift simulation through every scan chain |
 | `make gds` | clock tree built through the gates and balanced, routing, post-route ECO, fill cells, GDS with seal ring and fill |
