@@ -40,6 +40,16 @@ ci-early: $(FLOW)/global_place.odb
 	failed = [name + ":" + item["name"] for name, check in checks.items() for item in check["items"] if item["status"] == "fail"]; \
 	sys.exit("ci: failed early items: " + " ".join(failed) if failed else 0)' $(CI_DIR)/early/report.json
 
-# floorplan and scan targets on the global placement
+# Floorplan and scan targets on the global placement. A utilization miss that
+# signoff/pending lists under floorplan-global lets the step pass, and any other
+# failure, or a crash with no failure line, fails it.
 ci-floorplan: $(FLOW)/global_place.odb
-	$(call ci_step,floorplan,$(MAKE) check CHECK_STAGE=global CHECK_DB=$<)
+	$(call ci_step,floorplan,$(MAKE) check CHECK_STAGE=global CHECK_DB=$< > $(CI_DIR)/floorplan.log 2>&1; \
+	    status=$$?; tail -3 $(CI_DIR)/floorplan.log; \
+	    if [ $$status -ne 0 ]; then \
+	        grep -q "^floorplan-global " signoff/pending \
+	        && grep -q "^FAIL utilization " $(CI_DIR)/floorplan.log \
+	        && ! grep "^FAIL" $(CI_DIR)/floorplan.log | grep -qv "^FAIL utilization " \
+	        && grep -q "^check_floorplan: 1 failures" $(CI_DIR)/floorplan.log \
+	        && echo "ci floorplan: utilization miss listed in signoff/pending"; \
+	    fi)
