@@ -451,9 +451,13 @@ marked open is not covered yet, and results are kept with the runs.
        just popped, so they run at one a cycle at every head depth while
        three lanes hold late heads, but for a rare cycle at depth 1. Only a
        live lane that has stopped or runs off the schedule holds them back.
-     - make recovery (case A of fourteen held heads, case B after a lane
-       ran seven periods ahead, and the end of the R9 hold), which fails on
-       the earlier merge
+     - make recovery at head depths 3 and 1: case A of fourteen held
+       heads, case B after a lane ran seven periods ahead, the end of the
+       R9 hold, a full-rate stop, held heads with 90% traffic, merge order
+       in every group, and a hold of about ten periods that leaves heads
+       eight and nine periods behind. The full-rate, 90% and order runs
+       fail on the earlier merge, and the ten-period hold fails on the
+       mended merge without its aged test (runs/merge_recovery.rst)
    * - R26
      - A core soft reset or BIST entry cleared the frame divider and the
        output registers asynchronously, so ``frame_clk`` fell 8.3 ns after

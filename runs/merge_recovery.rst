@@ -366,3 +366,117 @@ run included, which failed on b19afbd's merge. ``make head-depths`` passes
 48 of 48, and sign-off's mutants item passes with the survivors of
 runs/mutants.rst (12, 13 and lane 3's ``popped_seen``, now numbered 30, and
 control mutants 90, 92, 103 and 108), 27 of 30 and 16 of 20.
+
+Layout and sign-off of c344848
+------------------------------
+
+The mended RTL was laid out once, from an empty build folder, by one
+``make signoff`` of c344848 (flow stages 21:49 to 00:29 UTC, own checks to
+about 01:45). Synthesis gave 31,189 cells against 30,001 for the RTL of
+11f67a4, 13,540 um2 more. The flow's sessions at the slow corner, func
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS (ns)
+     - hold WNS (ns)
+     - note
+   * - after placement repair
+     - +0.011
+     - not kept
+     - utilization 57.7% (cells 680,209 um2, macros 987,667 um2)
+   * - after the clock tree and its repair
+     - +0.003
+     - +0.082
+     - 915 hold buffers
+   * - global route, repaired
+     - -0.096, -0.139
+     - +0.209
+     - no overflow
+   * - detailed route
+     - not reported
+     - not reported
+     - 0 violations, 299,624 vias, 2,547 s
+   * - ECO setup session, start and repaired
+     - -0.677 and +0.052
+     - +0.085
+     - 1,102 s
+   * - clock pin session, then ``eco_setup`` round 1
+     - -0.527, -2.727 to +0.152
+     - +0.132
+     - 73 cells resized, 34 pin swaps, 633 s
+   * - ``eco_setup`` round 2
+     - -0.176, -0.602 to +0.151
+     - +0.132
+     - 21 cells resized, 22 pin swaps, 529 s
+   * - final report
+     - -0.136, -0.356
+     - +0.050 (fast)
+     - every mode
+
+``signoff run --only slack`` on the final database then read::
+
+    PASS  slack        57 of 57 items passed, 173 s
+    figures: period_ns=8.3167 setup_slack_ns=0.041857 hold_slack_ns=0.074134
+
+with the worst setup path again the breaker's choice
+(``g_head[8]`` entry data to ``u_merge.forced_choice[15]``). The own checks
+of that run passed: density, signal layers, the floorplan check on the
+final database, four-state (``FOUR STATE PASS: 34715 checks, 266 gated
+clocks``), BIST on the final netlist (done, no fail, 3,500 core cycles),
+head depths 48 of 48, the recovery runs of that commit, gating faults 17 of
+17, the views and their read-backs, the load check and the scan shift
+simulation (``SCAN SHIFT PASS: 8 chains, 6108 flops, 888 cycles at 20
+MHz``). The clock report gives core_clk at the slow corner gated 2.571 to
+3.224 ns over 3,929 flops and ungated 2.532 to 2.923 ns over 978, path
+skew 0.540 ns.
+
+``signoff run`` of both configurations ran by hand on that build (01:40 to
+03:11 UTC), and the runs that ``make signoff`` started after its own checks
+were stopped, as they would have repeated them. Both end::
+
+    PASS  slack        57 of 57 items passed
+    PASS  lvs          23 of 23 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  faults       9 of 10 items passed
+    FAIL  record       16 of 20 items passed
+    SIGNOFF FAIL baryte_chip (not signed off): 29 passed; failed: record; open: faults; not applicable: lock, frozen, levels
+
+The faults item is open on the floorplan check, as before. The record item
+fails because runs/signoff.csv holds d6c18ff's figures (synthesized cells
+29,977 against 31,165, cell area, wire length and excepted endpoints), and
+in the workload configuration also lacks ``core_power_mw``. ``signoff run
+--record`` was not run on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d6c18ff
+     - c344848
+   * - setup, func and bist, slow
+     - +0.139 ns
+     - +0.042 ns (flow's final report -0.136 ns)
+   * - worst setup path
+     - breaker's choice, ``g_head[1]`` to ``forced_choice[14]``
+     - breaker's choice, ``g_head[8]`` to ``forced_choice[15]``
+   * - hold, worst of every mode and corner
+     - +0.078 ns (shift, fast)
+     - +0.074 ns (shift, fast)
+   * - core power on the workload, BIST power
+     - 23.117 mW, 51.870 mW
+     - 24.118 mW, 52.712 mW
+   * - synthesized cells, placed cells, cell area
+     - 29,977, 38,491, 744,385 um2
+     - 31,165, 40,072, 764,340 um2
+   * - wire length
+     - 2,431,675 um
+     - 2,510,671 um
+   * - IR drop, BIST
+     - 0.55% (6.6 mV)
+     - 0.56% VDD (6.75 mV), 0.40% VSS
+   * - DRC, LVS, antenna, electrical, gate-level runs, equivalence, coverage, mutants
+     - pass
+     - pass

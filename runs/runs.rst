@@ -290,6 +290,16 @@ The records named in the last column give the cause and the fix.
      - 0
      - 744,385
      - runs/merge_recovery.rst
+   * - late-head merge with aged flags and drain order
+     - c344848
+     - ``make signoff`` from an empty folder, sign-off of both configurations (open on the floorplan fault, record not renewed)
+     - +0.042 (sign-off)
+     - 0
+     - +0.074 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 764,340
+     - runs/merge_recovery.rst
 
 Placement timing at the frozen outline
 --------------------------------------

@@ -11,29 +11,31 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is the layout of commit d6c18ff, built by one `make signoff`
-(2026-12-23, 16:12 to 18:37 UTC) on the routed database of 2a1e1bc's build
-from an empty folder, whose stages up to routing d6c18ff leaves unchanged: the pad
-ring, the eight macros in their quadrants, the logic in the central cross
-and its wiring on Metal2 to Metal5. runs/place.png shows an earlier
+The picture is the layout of commit c344848, built by one `make signoff`
+from an empty folder (2026-12-23 21:49 to 2026-12-24 02:35 UTC): the pad ring, the
+eight macros in their quadrants, the logic in the central cross and its
+wiring on Metal2 to Metal5. runs/place.png shows an earlier
 detailed placement of the frozen outline.
 
 **Release 2.0, in progress.** Release 2.0 gates the clocks of the register
 groups that load rarely, with 266 clock gates (specification, Clock
-gating), and main's RTL also carries two repairs: the merge pops a head
-that has fallen behind the schedule or waited more than ten frame groups,
-counted late, so that no head leaves a tag turn late (design review R25,
-`make recovery`), and a core soft reset or BIST entry lets the `frame_clk`
-pulse in progress finish (R26). The layout of d6c18ff is not signed off. Both configurations of
-its `signoff run` end SIGNOFF OPEN, with every timing, layout and function
-check passing (setup +0.139 ns at the slow corner, hold +0.078 ns) and two
-items open in signoff/pending: the floorplan check, which one sign-off
-fault runs, fails on 57.2% utilization after placement repair against the
-planned 56% plus or minus 1 point, and the record then held release 1.1's
-figures. runs/signoff.csv now holds this layout's figures for both
-configurations, written by `signoff run --record` with `--only` on the
-checks that give them. On the workload the core draws 23.117 mW (goal 36.290 mW) and
-BIST 51.870 mW (limit 75.081 mW).
+gating), and main's RTL also carries two repairs. The merge takes every
+head that lies behind the packer's schedule as late, however far it has
+fallen, and pops such heads at one a cycle in turn, counted late, so that
+no head leaves a tag turn late and later hits keep their groups (design
+review R25, `make recovery`). A core soft reset or BIST entry lets the
+`frame_clk` pulse in progress finish (R26). The layout of c344848 is not
+signed off. Its `signoff run` in both configurations (on that build, 01:40 to
+03:11 UTC) passes every timing, layout and function check (setup +0.042 ns
+at the slow corner, hold +0.074 ns, DRC, LVS, IR, gate-level runs,
+equivalence, coverage and mutants) and ends SIGNOFF FAIL on two items. The
+floorplan fault stays open because the floorplan check fails on 57.7%
+utilization after placement repair against the planned 56% plus or minus 1
+point (signoff/pending), and the record fails because runs/signoff.csv
+still holds d6c18ff's figures (synthesized cells, cell area, wire length,
+excepted endpoints) and lacks the workload's core power. `signoff run
+--record` has not been run on this layout. On the workload the core draws
+24.118 mW (goal 36.290 mW) and BIST 52.712 mW (limit 75.081 mW).
 
 **Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
 the range that the specification supports, 26 to 190 cycles, where release
@@ -59,18 +61,19 @@ make in the same worktree (runs/power_baseline.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 23.117 mW (51.0%) on the layout of d6c18ff | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
-| BIST power | at most 75.081 mW, release 1.1's | 51.870 mW on the layout of d6c18ff | sign-off power | met on an unsigned layout |
-| function of release 1.1 | every port and ring register as in 1.1 | all twelve model cases traced identical at ports and ring registers; sign-off's bench passes all but the locked burst case | bench, head depths | met on RTL, see the locked burst case below |
-| bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases, both enable forms | `make head-depths` | met on RTL |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 97.7% branches; 27 of 30 and 16 of 20 on the locked cases (b19afbd with reload_high's new episodes) | sign-off coverage, mutants, runs/mutants.rst | met |
-| enable faults | each enable term removed fails a run | 17 of 17 faults caught; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
-| four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 262 gated clocks | `make four-state` | met on RTL |
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 24.118 mW (53.2% of 1.1's) on the layout of c344848 | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
+| BIST power | at most 75.081 mW, release 1.1's | 52.712 mW on the layout of c344848 | sign-off power | met on an unsigned layout |
+| function of release 1.1 | every port and ring register as in 1.1, but for the repairs of design review R25 and R26 | sign-off's bench passes 12 of 12 runs on the locked cases, burst included; the repairs change the frames only after a stopped chip, a chip off its schedule, the two-lane hold of R9 (`make recovery`) or a core reset in mid-frame | bench, `make recovery` | met on RTL |
+| merge recovery at lane head depths 3 and 1 | every hit sent after the drain allowance leaves in its own group, in merge order, within 8 crossings | 24 of 24 runs (eight episodes, three builds) on c344848's RTL; on 11f67a4, 10 of the 21 runs of the first seven episodes fail | `make recovery`, runs/merge_recovery.rst | met on RTL |
+| bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases | `make head-depths` | met on RTL |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 97.7% branches; 27 of 30 and 16 of 20 on the locked cases (c344848's RTL, survivors as in runs/mutants.rst) | sign-off coverage, mutants, runs/mutants.rst | met |
+| enable faults | each enable term removed fails a run | 17 of 17 faults caught in `make signoff` of c344848; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
+| four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 266 gated clocks, on c344848's RTL | `make four-state` | met on RTL |
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
-| no cell that drives nothing | none in the final netlist | none on the second trial layout; `make check-loads` lists place11338 to place11342 on release 1.1's layout | `make check-loads` | met on the trial |
-| scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 5,770 flops; BIST done with no fail, on the second trial layout | `make scan-sim`, `make bist-sim` | met on the trial |
-| setup and hold, every mode and corner | no negative slack | setup +0.139 ns (func and bist, slow, the breaker's choice), hold +0.078 ns (shift, fast), on the layout of d6c18ff | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
-| every limit of release 1.1 | as in 1.1 | on d6c18ff every sign-off check passes but the floorplan fault; own checks all pass in `make signoff` (gating-faults 17 of 17, scan shift through 8 chains and 6,060 flops) except the floorplan check at placement: utilization 57.2% against 56% plus or minus 1 (signoff/pending) | `make signoff` | open |
+| no cell that drives nothing | none in the final netlist | none on the final database of c344848 (810 spares and fill, decap, tie and antenna cells apart) | `make check-loads` | met |
+| scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 6,108 flops, 888 shift cycles at 20 MHz, every bit out intact; BIST done with no fail in 3,500 core cycles, on the final netlist of c344848 | `make scan-sim`, `make bist-sim` | met |
+| setup and hold, every mode and corner | no negative slack | setup +0.042 ns (func and bist, slow, the breaker's choice), hold +0.074 ns (shift and func, fast), on the layout of c344848 | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
+| every limit of release 1.1 | as in 1.1 | on c344848 every sign-off check passes but the floorplan fault and the record; own checks all pass in `make signoff` (gating faults 17 of 17, scan shift through 8 chains and 6,108 flops, four-state, BIST, loads, views) except the floorplan check at placement: utilization 57.7% against 56% plus or minus 1 (signoff/pending) | `make signoff` | open |
 
 ## Release 1.1 record
 
@@ -170,32 +173,41 @@ its whole `signoff run` from one `make signoff` in an empty folder and its
 `signoff run --release`, both SIGNOFF PASS, bench runs that tell each bound
 from its neighbour, and the power breakdown of its layout.
 
-Open for release 2.0 (figures from the `make signoff` of d6c18ff):
+Open for release 2.0 (figures from the `make signoff` of c344848):
 
-- Utilization after placement repair is 57.2% in the frozen outline, over
-  the planned 56% plus or minus 1 point, since the late-head merge added
-  2,376 synthesized cells. The floorplan check and sign-off's fault run of
-  it fail on that, so `signoff run --release` has not been run. Placement
-  repair inserts 4,184 buffers, mostly for the Liberty fanout limit of 8
-  (1,396 nets before scan, 91 after it), and the scan flops are larger
-  than the plain ones that synthesis gives. The 2,980 buffers of the
-  repair before scan are about the least that a tree of fanout 8 needs
-  (3,094 by the load counts of the 1,592 nets over 8 in the unplaced
-  netlist of d6c18ff's build), so fanout buffering leaves little to win.
-  No change that lowers the figure without shrinking the design has been
-  found.
+- Utilization after placement repair is 57.7% in the frozen outline (57.4%
+  at global placement), over the planned 56% plus or minus 1 point, since
+  the late-head merge added 2,376 synthesized cells and its aged flags and
+  drain order 1,188 more (31,189 cells at synthesis). The floorplan check
+  and sign-off's fault run of it fail on that, so `signoff run --release`
+  has not been run. CI's floorplan step passes this one miss while
+  signoff/pending lists it, and fails on any other. Placement repair
+  inserts about 4,200 buffers, mostly for the Liberty fanout limit of 8,
+  and the buffers before scan are about the least that a tree of fanout 8
+  needs (runs/merge_recovery.rst of d6c18ff's build), so fanout buffering
+  leaves little to win. No change that lowers the figure without shrinking
+  the design has been found.
+- The flow's sessions read the worst setup path about 0.18 ns worse than
+  sign-off on the same wires (final report -0.136 ns where sign-off read
+  +0.042 ns). The cause of the difference has not been traced.
+- In trial runs kept outside the tree, a marker lane relocked ten or eleven
+  periods ahead (80 or 88 crossings, past half the tag range) put one hit
+  out of merge order inside its group during the fault in 3 of 20 seeds.
+  The cause was not traced, and no committed run makes that fault.
+- The recovery runs' balance of hits taken against hits left and counted
+  checks only an upper bound once `late_hits` saturates at 255, as it does
+  in case_full and case_crowd, and the order check leaves out case_b's
+  groups from the first word off its chip's schedule to the checked window,
+  a range taken from the stimulus. Hits sent in the last two periods before
+  the readout are not checked.
 - The errors run no longer catches the head entry's wide enable with the
   push alone (each repeated hit is counted late or excess in place of the
   lost one). Burst and horizons catch it, and `make gating-faults` names
   them (runs/gating.rst).
-- The flow's sessions read the worst setup path about 0.27 ns worse than
-  sign-off on the same wires, and the final report read -0.049 ns where
-  sign-off read +0.139 ns. The cause of the difference has not been traced.
 - The refill horizon's `dying` enable term is caught by no bench run
   (runs/gating.rst).
 - The head entry enables kept +0.079 ns after a trial tree, on placement
-  parasitics. The second trial layout's setup miss runs through the merge
-  into `hit_valid`, not into a gate.
+  parasitics.
 - RTL freeze for 2.0 is not declared.
 
 Open, carried from release 1.1:
@@ -249,13 +261,14 @@ It calls `make ci`: the function checks of sign-off (lock, design, bench,
 coverage, mutants), the merge recovery runs (`make recovery`), every bench
 run at lane head depths 1 to 4 (`make head-depths`), the flow from synthesis to global placement with
 its constraint, macro and supply checks, `signoff run --early` on that
-placement and the floorplan check script. `make gating-faults` (about 12
+placement and the floorplan check script, which passes a utilization miss
+only while signoff/pending lists it. `make gating-faults` (about 12
 minutes) is left to `make signoff`.
 
 | target | result |
 |---|---|
 | `make model` | the bench cases from the reference model into build/model/cases, the project's reload cases copied into tests/cases, and a comparison with the thirty locked case files |
-| `make recovery` | seven own runs, each at lane head depth 3 and at depth 1 with both enable forms, in which held heads behind a stopped chip (at half, 90% and full traffic), a lane running ahead and the two-lane hold of review R9 leave a backlog; once the fault has drained every hit sent must leave in its own group, in merge order and within 8 crossings |
+| `make recovery` | eight own runs, each at lane head depth 3 and at depth 1 with both enable forms, in which held heads behind a stopped chip (at half, 90% and full traffic), a lane running ahead and the two-lane hold of review R9, long and short, leave a backlog; once the fault has drained every hit sent must leave in its own group, in merge order and within 8 crossings |
 | `make place` | synthesis, floorplan, power grid, global placement with the clock gates' estimated lead, gates moved to their flops, scan stitching, detailed placement, and every gate's enable slack |
 | `make scan-sim` | shift simulation through every scan chain |
 | `make gds` | clock tree built through the gates and balanced, routing, post-route ECO, fill cells, GDS with seal ring and fill |
