@@ -11,8 +11,9 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is the layout of commit c344848, built by one `make signoff`
-from an empty folder (2026-12-23 21:49 to 2026-12-24 02:35 UTC): the pad ring, the
+The picture is the layout of commit c344848, whose RTL, constraints and
+flow main leaves unchanged, built by one `make signoff` from an empty
+folder (2026-12-23 21:49 to 2026-12-24 02:35 UTC): the pad ring, the
 eight macros in their quadrants, the logic in the central cross and its
 wiring on Metal2 to Metal5. runs/place.png shows an earlier
 detailed placement of the frozen outline.
