@@ -446,9 +446,23 @@ were stopped, as they would have repeated them. Both end::
 
 The faults item is open on the floorplan check, as before. The record item
 fails because runs/signoff.csv holds d6c18ff's figures (synthesized cells
-29,977 against 31,165, cell area, wire length and excepted endpoints), and
-in the workload configuration also lacks ``core_power_mw``. ``signoff run
---record`` was not run on this layout.
+29,977 against 31,165, cell area, wire length and excepted endpoints).
+
+The record was renewed on the same build the next morning (04:46 to 04:57
+UTC) by ``signoff run --record --only
+bench,size,placement,routing,slack,power,exceptions,constrained`` in each
+configuration. Those checks passed again with the same figures, and each
+run wrote its 18 figures to runs/signoff.csv::
+
+    PASS  slack        57 of 57 items passed, 214 s
+    PASS  power        5 of 5 items passed, 367 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row baryte_chip*:record: remove the row
+            note: 18 figures were written to runs/signoff.csv, not compared
+
+The pending row of the record was then removed, which leaves the floorplan
+fault as the one open item of the whole run. The whole run has not been
+repeated with the new record.
 
 .. list-table::
    :header-rows: 1

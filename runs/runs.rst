@@ -292,7 +292,7 @@ The records named in the last column give the cause and the fix.
      - runs/merge_recovery.rst
    * - late-head merge with aged flags and drain order
      - c344848
-     - ``make signoff`` from an empty folder, sign-off of both configurations (open on the floorplan fault, record not renewed)
+     - ``make signoff`` from an empty folder, sign-off of both configurations (open on the floorplan fault; record renewed afterwards with ``--record --only``)
      - +0.042 (sign-off)
      - 0
      - +0.074 (sign-off, shift, fast)

@@ -29,13 +29,15 @@ review R25, `make recovery`). A core soft reset or BIST entry lets the
 signed off. Its `signoff run` in both configurations (on that build, 01:40 to
 03:11 UTC) passes every timing, layout and function check (setup +0.042 ns
 at the slow corner, hold +0.074 ns, DRC, LVS, IR, gate-level runs,
-equivalence, coverage and mutants) and ends SIGNOFF FAIL on two items. The
+equivalence, coverage and mutants) and ended SIGNOFF FAIL on two items. The
 floorplan fault stays open because the floorplan check fails on 57.7%
 utilization after placement repair against the planned 56% plus or minus 1
-point (signoff/pending), and the record fails because runs/signoff.csv
-still holds d6c18ff's figures (synthesized cells, cell area, wire length,
-excepted endpoints) and lacks the workload's core power. `signoff run
---record` has not been run on this layout. On the workload the core draws
+point (signoff/pending). The record failed because runs/signoff.csv still
+held d6c18ff's figures. `signoff run --record --only
+bench,size,placement,routing,slack,power,exceptions,constrained` on the
+same build (2026-12-24, 04:46 to 04:57 UTC, both configurations) wrote
+c344848's figures, so the floorplan fault is the one item left open. The
+whole run has not been repeated since. On the workload the core draws
 24.118 mW (goal 36.290 mW) and BIST 52.712 mW (limit 75.081 mW).
 
 **Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
@@ -74,7 +76,7 @@ make in the same worktree (runs/power_baseline.rst).
 | no cell that drives nothing | none in the final netlist | none on the final database of c344848 (810 spares and fill, decap, tie and antenna cells apart) | `make check-loads` | met |
 | scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 6,108 flops, 888 shift cycles at 20 MHz, every bit out intact; BIST done with no fail in 3,500 core cycles, on the final netlist of c344848 | `make scan-sim`, `make bist-sim` | met |
 | setup and hold, every mode and corner | no negative slack | setup +0.042 ns (func and bist, slow, the breaker's choice), hold +0.074 ns (shift and func, fast), on the layout of c344848 | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
-| every limit of release 1.1 | as in 1.1 | on c344848 every sign-off check passes but the floorplan fault and the record; own checks all pass in `make signoff` (gating faults 17 of 17, scan shift through 8 chains and 6,108 flops, four-state, BIST, loads, views) except the floorplan check at placement: utilization 57.7% against 56% plus or minus 1 (signoff/pending) | `make signoff` | open |
+| every limit of release 1.1 | as in 1.1 | on c344848 every sign-off check passes but the floorplan fault (the record renewed after the run); own checks all pass in `make signoff` (gating faults 17 of 17, scan shift through 8 chains and 6,108 flops, four-state, BIST, loads, views) except the floorplan check at placement: utilization 57.7% against 56% plus or minus 1 (signoff/pending) | `make signoff` | open |
 
 ## Release 1.1 record
 
