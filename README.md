@@ -297,10 +297,11 @@ inputs changed.
 
 | folder | content |
 |---|---|
-| rtl/ | SystemVerilog of main (release 1.1 with clock gating), one module per file |
+| rtl/ | SystemVerilog of main (release 1.1 with clock gating and the repairs of R25 and R26), one module per file |
 | tb/, model/, tests/cases/, tests/gating/ | testbench and own simulations, reference model, generated cases, enable faults |
 | constraints/ | SDC by mode (func, bist, shift) and the flow's constraints |
 | flow/, scripts/, mk/ | Yosys and OpenROAD stages, checks, make fragments |
 | signoff/ | the two sign-off configurations and what they share, locked limits and the pending list |
+| eco/ | release 1.1's metal-only ECO on release 1.0's layout: its scripts, RTL and bench patches and sign-off configuration. Main's layout does not use them, and neither the build nor CI reads them. They run at commit 5f7429f (`make release-1.1`) |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run records and the table of runs |
