@@ -192,7 +192,11 @@ Open for release 2.0 (figures from the `make signoff` of c344848):
   the design has been found.
 - The flow's sessions read the worst setup path about 0.18 ns worse than
   sign-off on the same wires (final report -0.136 ns where sign-off read
-  +0.042 ns). The cause of the difference has not been traced.
+  +0.042 ns on c344848), and hold 0.024 ns worse. The flow times with the
+  kit's standard-cell Liberty and sign-off with the older copy in the flow
+  platform. With that copy, our own session reads sign-off's figures
+  exactly (runs/liberty.rst). The flow keeps the kit's views and closes
+  with that margin.
 - In trial runs kept outside the tree, a marker lane relocked ten or eleven
   periods ahead (80 or 88 crossings, past half the tag range) put one hit
   out of merge order inside its group during the fault in 3 of 20 seeds.
