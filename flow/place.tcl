@@ -207,6 +207,51 @@ proc place_clock_gates {} {
     }
 }
 
+# Tie cells at the macros
+# repair_tie_fanout gives each tied pin a cell of its own, and the SRAMs have
+# about 1,700 tied pins. Along each macro, neighbouring pins of one level
+# share a cell, up to the fanout limit, and the middle cell of each group
+# stays.
+proc share_tie_cells {masters fanout} {
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $masters} {
+            continue
+        }
+        set net [[$inst getFirstOutput] getNet]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst getFirstOutput]]
+        if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set load [lindex $loads 0]
+        lassign [$load getAvgXY] found x y
+        dict lappend groups "$master [[$load getInst] getName]" [list $x $y $inst $net $load]
+    }
+
+    set kept 0
+    set merged 0
+    dict for {key ties} $groups {
+        set ties [lsort -integer -index 0 [lsort -integer -index 1 $ties]]
+        for {set first 0} {$first < [llength $ties]} {incr first $fanout} {
+            set group [lrange $ties $first [expr {$first + $fanout - 1}]]
+            set keeper [lindex $group [expr {[llength $group] / 2}]]
+            foreach tie $group {
+                lassign $tie x y inst net load
+                if {$inst ne [lindex $keeper 2]} {
+                    $load disconnect
+                    $load connect [lindex $keeper 3]
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $net
+                    incr merged
+                }
+            }
+            incr kept
+        }
+    }
+    utl::info FLW 57 "tie cells at the macros: $kept kept, $merged merged into them"
+}
+
 # The pads drive the board and are placed, so the nets between pads and
 # ports stay as they are.
 proc hold_port_nets {value} {
@@ -226,6 +271,11 @@ if {$step eq "global"} {
     set_dont_use $dont_use_cells
     check_constraints floorplan
     set_clock_gate_lead
+
+    # ABC buffers for its own load model, and the RTL instantiates no buffer,
+    # so every buffer goes here. Placement and repair then buffer for the
+    # real wires and the fanout limit.
+    remove_buffers
 
     # Timing-driven mode needs the slew and load of the unbuffered netlist, so
     # routability is the fallback if it fails on this kit.
@@ -249,6 +299,7 @@ if {$step eq "global"} {
     repair_design
     repair_tie_fanout -separation 10 [lindex $tie_low 0]/[lindex $tie_low 1]
     repair_tie_fanout -separation 10 [lindex $tie_high 0]/[lindex $tie_high 1]
+    share_tie_cells [list [lindex $tie_low 0] [lindex $tie_high 0]] 8
     hold_port_nets 0
     remove_unloaded_cells global_place
     check_kept_cells $kept
