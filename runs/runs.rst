@@ -300,6 +300,26 @@ The records named in the last column give the cause and the fix.
      - 0
      - 764,340
      - runs/merge_recovery.rst
+   * - utilization trials: shared tie cells, ABC buffers removed, area mapping, least fanout trees
+     - c344848's netlist, five placement trials
+     - placement
+     - +0.046 (best that kept timing), -0.355 (least trees)
+     - 0
+     - not kept
+     - 
+     - 
+     - 668,557 to 670,782 after placement repair (57.21% to 57.33%)
+     - runs/utilization.rst
+   * - shared tie cells and ABC buffers removed before placement
+     - ba62104
+     - ``make gds finish`` from an empty folder, sign-off of both configurations (open on the floorplan fault; rebuilt and the record run with ``--only`` after the views were built)
+     - +0.162 (sign-off), +0.005 (flow)
+     - 0
+     - +0.057 (sign-off, fast)
+     - 0
+     - 0
+     - 752,726
+     - runs/utilization.rst
 
 Placement timing at the frozen outline
 --------------------------------------

@@ -11,12 +11,11 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is the layout of commit c344848, whose RTL, constraints and
-flow main leaves unchanged, built by one `make signoff` from an empty
-folder (2026-12-23 21:49 to 2026-12-24 02:35 UTC): the pad ring, the
-eight macros in their quadrants, the logic in the central cross and its
-wiring on Metal2 to Metal5. runs/place.png shows an earlier
-detailed placement of the frozen outline.
+The picture is the layout of commit ba62104, whose RTL, constraints and
+flow main leaves unchanged, built by one `make gds finish` from an empty
+folder (2026-12-24 05:19 to 08:19 UTC): the pad ring, the eight macros in
+their quadrants, the logic in the central cross and its wiring on Metal2 to
+Metal5. runs/place.png shows its detailed placement.
 
 **Release 2.0, in progress.** Release 2.0 gates the clocks of the register
 groups that load rarely, with 266 clock gates (specification, Clock
@@ -25,20 +24,29 @@ head that lies behind the packer's schedule as late, however far it has
 fallen, and pops such heads at one a cycle in turn, counted late, so that
 no head leaves a tag turn late and later hits keep their groups (design
 review R25, `make recovery`). A core soft reset or BIST entry lets the
-`frame_clk` pulse in progress finish (R26). The layout of c344848 is not
-signed off. Its `signoff run` in both configurations (on that build, 01:40 to
-03:11 UTC) passes every timing, layout and function check (setup +0.042 ns
-at the slow corner, hold +0.074 ns, DRC, LVS, IR, gate-level runs,
-equivalence, coverage and mutants) and ended SIGNOFF FAIL on two items. The
-floorplan fault stays open because the floorplan check fails on 57.7%
-utilization after placement repair against the planned 56% plus or minus 1
-point (signoff/pending). The record failed because runs/signoff.csv still
-held d6c18ff's figures. `signoff run --record --only
-bench,size,placement,routing,slack,power,exceptions,constrained` on the
-same build (2026-12-24, 04:46 to 04:57 UTC, both configurations) wrote
-c344848's figures, so the floorplan fault is the one item left open. The
-whole run has not been repeated since. On the workload the core draws
-24.118 mW (goal 36.290 mW) and BIST 52.712 mW (limit 75.081 mW).
+`frame_clk` pulse in progress finish (R26). The layout of ba62104 is not
+signed off. Its `signoff run` in both configurations (on that build, 08:21
+to 09:53 UTC) passes every timing, layout and function check (setup +0.162
+ns at the slow corner, hold +0.057 ns, DRC, LVS, IR, gate-level runs,
+equivalence, coverage and mutants) and ended SIGNOFF FAIL, with the rebuilt
+and record items failed and the floorplan fault open. The rebuilt item
+failed because the hand-off views were still being built when it ran, and
+`signoff run --only rebuilt` then passed in both configurations. The record
+item failed on excepted endpoints (4,790 against c344848's 4,808), and
+`signoff run --record --only
+bench,size,placement,routing,slack,power,exceptions,constrained` (09:54 to
+10:06 UTC) wrote ba62104's figures to runs/signoff.csv. The whole run has
+not been repeated since. The floorplan fault stays open because the
+floorplan check fails on 57.3% utilization after placement repair against
+the planned 56% plus or minus 1 point (signoff/pending,
+runs/utilization.rst). On the workload the core draws 24.441 mW (goal
+36.290 mW) and BIST 53.135 mW (limit 75.081 mW). The own checks ran with
+`make -k own-checks` on the same build: density, signal layers, the
+floorplan check on the final database, four-state, BIST on the final
+netlist, IR loads, head depths 48 of 48, recovery 24 of 24, gating faults
+17 of 17, the views and their read-backs, the load check and the clock
+report at the slow corner passed. The clock report at the fast corner and
+the scan shift simulation had not finished when this was written.
 
 **Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
 the range that the specification supports, 26 to 190 cycles, where release
@@ -64,19 +72,19 @@ make in the same worktree (runs/power_baseline.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 24.118 mW (53.2% of 1.1's) on the layout of c344848 | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
-| BIST power | at most 75.081 mW, release 1.1's | 52.712 mW on the layout of c344848 | sign-off power | met on an unsigned layout |
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 24.441 mW (53.9% of 1.1's) on the layout of ba62104 | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
+| BIST power | at most 75.081 mW, release 1.1's | 53.135 mW on the layout of ba62104 | sign-off power | met on an unsigned layout |
 | function of release 1.1 | every port and ring register as in 1.1, but for the repairs of design review R25 and R26 | sign-off's bench passes 12 of 12 runs on the locked cases, burst included; the repairs change the frames only after a stopped chip, a chip off its schedule, the two-lane hold of R9 (`make recovery`) or a core reset in mid-frame | bench, `make recovery` | met on RTL |
 | merge recovery at lane head depths 3 and 1 | every hit sent after the drain allowance leaves in its own group, in merge order, within 8 crossings | 24 of 24 runs (eight episodes, three builds) on c344848's RTL; on 11f67a4, 10 of the 21 runs of the first seven episodes fail | `make recovery`, runs/merge_recovery.rst | met on RTL |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases | `make head-depths` | met on RTL |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 97.7% branches; 27 of 30 and 16 of 20 on the locked cases (c344848's RTL, survivors as in runs/mutants.rst) | sign-off coverage, mutants, runs/mutants.rst | met |
-| enable faults | each enable term removed fails a run | 17 of 17 faults caught in `make signoff` of c344848; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
+| enable faults | each enable term removed fails a run | 17 of 17 faults caught in the own checks of ba62104's build; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
 | four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 266 gated clocks, on c344848's RTL | `make four-state` | met on RTL |
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
-| no cell that drives nothing | none in the final netlist | none on the final database of c344848 (810 spares and fill, decap, tie and antenna cells apart) | `make check-loads` | met |
-| scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 6,108 flops, 888 shift cycles at 20 MHz, every bit out intact; BIST done with no fail in 3,500 core cycles, on the final netlist of c344848 | `make scan-sim`, `make bist-sim` | met |
-| setup and hold, every mode and corner | no negative slack | setup +0.042 ns (func and bist, slow, the breaker's choice), hold +0.074 ns (shift and func, fast), on the layout of c344848 | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
-| every limit of release 1.1 | as in 1.1 | on c344848 every sign-off check passes but the floorplan fault (the record renewed after the run); own checks all pass in `make signoff` (gating faults 17 of 17, scan shift through 8 chains and 6,108 flops, four-state, BIST, loads, views) except the floorplan check at placement: utilization 57.7% against 56% plus or minus 1 (signoff/pending) | `make signoff` | open |
+| no cell that drives nothing | none in the final netlist | none on the final database of ba62104 (810 spares and fill, decap, tie and antenna cells apart) | `make check-loads` | met |
+| scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 6,108 flops, 888 shift cycles at 20 MHz, every bit out intact, on the final netlist of c344848 (ba62104's not yet run to the end); BIST done with no fail in 3,500 core cycles on the final netlist of ba62104, and on the final netlist of c344848 | `make scan-sim`, `make bist-sim` | met on c344848, scan shift running on ba62104 |
+| setup and hold, every mode and corner | no negative slack | setup +0.162 ns (func and bist, slow, `g_head[6]` latest period to `u_merge.hit_channel[5]`), hold +0.057 ns (func, bist and shift, fast), on the layout of ba62104 (c344848: +0.042 and +0.074 ns) | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
+| every limit of release 1.1 | as in 1.1 | on ba62104 every sign-off check passes but the floorplan fault (rebuilt and the record passed in runs of their own after the whole run); the own checks listed above pass, the fast-corner clock report and scan shift simulation not yet run to the end; the floorplan check at placement fails at 57.3% against 56% plus or minus 1 (signoff/pending) | `signoff run`, own checks | open |
 
 ## Release 1.1 record
 
@@ -176,20 +184,18 @@ its whole `signoff run` from one `make signoff` in an empty folder and its
 `signoff run --release`, both SIGNOFF PASS, bench runs that tell each bound
 from its neighbour, and the power breakdown of its layout.
 
-Open for release 2.0 (figures from the `make signoff` of c344848):
+Open for release 2.0 (figures from the layout of ba62104 unless a commit is named):
 
-- Utilization after placement repair is 57.7% in the frozen outline (57.4%
-  at global placement), over the planned 56% plus or minus 1 point, since
-  the late-head merge added 2,376 synthesized cells and its aged flags and
-  drain order 1,188 more (31,189 cells at synthesis). The floorplan check
-  and sign-off's fault run of it fail on that, so `signoff run --release`
-  has not been run. CI's floorplan step passes this one miss while
-  signoff/pending lists it, and fails on any other. Placement repair
-  inserts about 4,200 buffers, mostly for the Liberty fanout limit of 8,
-  and the buffers before scan are about the least that a tree of fanout 8
-  needs (runs/merge_recovery.rst of d6c18ff's build), so fanout buffering
-  leaves little to win. No change that lowers the figure without shrinking
-  the design has been found.
+- Utilization after placement repair is 57.3% (57.25%) in the frozen
+  outline, over the planned 56% plus or minus 1 point, since the late-head
+  merge added 2,376 synthesized cells and its aged flags and drain order
+  1,188 more. At global placement it is 56.96%, within the plan. Sharing
+  the SRAMs' tie cells and removing ABC's buffers before placement took it
+  from 57.7% on c344848. Five trials, three of them not taken (area
+  mapping, least fanout trees by hand), reached 57.21% at best, and that one
+  lost setup (runs/utilization.rst). The floorplan check and sign-off's
+  fault run of it fail on that, so `signoff run --release` has not been
+  run. CI's floorplan step, at global placement, passes.
 - The flow's sessions read the worst setup path about 0.18 ns worse than
   sign-off on the same wires (final report -0.136 ns where sign-off read
   +0.042 ns on c344848), and hold 0.024 ns worse. The flow times with the
