@@ -146,6 +146,9 @@ to 08:19 UTC). The floorplan check on its placement reads::
    * - cell area at sign-off (um2)
      - 764,340
      - 752,726
+   * - own checks on the build
+     - all pass but the floorplan check at placement
+     - all pass but the floorplan check at placement
    * - core power on the workload, BIST power (mW)
      - 24.118, 52.712
      - 24.441, 53.135
