@@ -84,7 +84,7 @@ $(FLOW)/pdn.odb: $(FLOW)/floorplan.odb $(call stamp,flow/pdn.tcl flow/config.tcl
 $(FLOW)/global_place.odb: $(FLOW)/pdn.odb $(call stamp,flow/place.tcl flow/pin_flops.tcl flow/config.tcl $(CONSTRAINTS)) $(STAMPS)/sdc.settings
 	$(call run_stage,global_place,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 
-$(FLOW)/place.odb: $(FLOW)/scan.odb
+$(FLOW)/place.odb: $(FLOW)/scan.odb $(call stamp,flow/diodes.tcl)
 	$(call run_stage,place,PLACE_STEP=detail $(OPENROAD) flow/place.tcl)
 
 $(FLOW)/reports/place_%.done: $(FLOW)/place.odb

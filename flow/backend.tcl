@@ -1,5 +1,6 @@
 # Session setup and reports shared by the clock tree, routing and finishing stages
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # STAGE_DIR moves a stage's databases and reports out of build/flow for trials.
 set stage_dir $build_dir
@@ -44,7 +45,7 @@ set spare_group {
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_threads 8
-set antenna_cell sg13g2_antennanp
+set antenna_cell $diode_cell
 set antenna_iterations 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules

@@ -271,6 +271,7 @@ proc route_details {} {
 proc finish_repair {masters_before pins_before} {
     global antenna_cell antenna_iterations route_threads thread_count report_dir step
     remove_unloaded_cells eco_$step
+    place_macro_diodes eco_$step 1
     legalize_changes $masters_before
     unroute_changed_nets $pins_before
     global_route -end_incremental -congestion_report_file $report_dir/eco_${step}_congestion.rpt

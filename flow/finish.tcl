@@ -14,6 +14,7 @@ if {$step eq "fill"} {
     filler_placement $fill_cells
     global_connect
     check_unloaded_cells final
+    report_macro_diodes final $report_dir/final_diodes.rpt
     check_placement -verbose -report_file_name $report_dir/final_check_placement.rpt
     write_db $stage_dir/final.odb
     write_def $stage_dir/final.def

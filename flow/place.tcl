@@ -1,5 +1,6 @@
 # Placement in steps: global, detail, and timing reports per mode
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 set step $::env(PLACE_STEP)
 
@@ -316,6 +317,10 @@ if {$step eq "global"} {
     set_parasitics
     set_dont_use $dont_use_cells
 
+    # Diodes at the SRAM pins take their sites before the first legalization
+    # (flow/diodes.tcl), so that repair sees their load.
+    place_macro_diodes place_scan 0
+
     # The stitched chains add the scan enable's fanout and the long scan-in
     # and scan-out wires, so the electrical repair runs again.
     set kept [kept_cells]
@@ -342,6 +347,7 @@ if {$step eq "global"} {
     hold_port_nets 0
     remove_unloaded_cells place_repair_timing
     check_kept_cells $kept
+    place_macro_diodes place 1
 
     detailed_placement
     check_placement -verbose -report_file_name $report_dir/check_placement.rpt
@@ -349,6 +355,7 @@ if {$step eq "global"} {
     report_timing_summary place
     report_clock_gate_enables place
     report_cell_count place
+    report_macro_diodes place $report_dir/place_diodes.rpt
     report_design_area
     write_db $build_dir/place.odb
     write_def $build_dir/place.def

@@ -275,6 +275,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -max_passes $setup_passes -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 remove_unloaded_cells global_route_repair_timing
+place_macro_diodes global_route 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -305,4 +306,5 @@ for {set round 1} {$round < 3 && [check_antennas -report_file $report_dir/route_
 set_thread_count $thread_count
 check_antennas -report_file $report_dir/route_antennas.rpt
 global_connect
+report_macro_diodes route $report_dir/route_diodes.rpt
 write_db $stage_dir/route.odb

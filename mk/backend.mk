@@ -1,6 +1,6 @@
 # clock tree, routing, fill and GDS from the placed database
 
-BACKEND_TCL := flow/backend.tcl flow/config.tcl
+BACKEND_TCL := flow/backend.tcl flow/config.tcl flow/diodes.tcl
 KLAYOUT ?= klayout
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_LEFS := $(IMAGE_LEFS)

@@ -21,6 +21,7 @@ ci:
 	$(MAKE) ci-function
 	$(call ci_step,recovery,$(MAKE) recovery)
 	$(call ci_step,head_depths,$(MAKE) -j4 head-depths)
+	$(call ci_step,antenna_probe,$(MAKE) antenna-probe)
 	$(call ci_step,flow,$(MAKE) ci-flow)
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan

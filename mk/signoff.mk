@@ -21,7 +21,7 @@ floorplan-final: $(LAYOUT)/reports/floorplan_final.txt
 # The netlist, scan and view targets read the final database as it stands and
 # never start a flow stage, so signoff builds the layout first.
 own-checks: $(LAYOUT_TARGETS) density density-report signal-layers floorplan-final four-state bist-sim ir-loads \
-    head-depths recovery gating-faults views views-check check-loads clock-report
+    head-depths recovery gating-faults views views-check check-loads clock-report antenna
 	$(MAKE) scan-sim SCAN_DB=$(LAYOUT)/final.odb
 
 # The two configurations differ only in their power workload, and run side
