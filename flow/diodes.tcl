@@ -38,6 +38,24 @@ proc nearest_diode {net x y} {
     return $nearest
 }
 
+# the nearest diode on a net within reach, or {}
+proc near_diode {net x y reach} {
+    global diode_cell
+    set best {}
+    set best_distance $reach
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $diode_cell} {
+            set distance [diode_distance $inst $x $y]
+            if {$distance <= $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
 proc has_near_diode {net x y reach} {
     set nearest [nearest_diode $net $x $y]
     return [expr {$nearest ne {} && $nearest <= $reach}]
@@ -163,7 +181,28 @@ proc diode_site {gaps x y width} {
     return $best
 }
 
-# Adds a diode at each pin that lacks one. A macro pin's diode goes on the
+# Our diodes that serve no pin any more, since repair put a buffer between
+# them and their pin.
+proc spare_diodes {pins} {
+    set needed [dict create]
+    foreach pin $pins {
+        lassign $pin iterm net x y reach
+        set diode [near_diode $net $x $y $reach]
+        if {$diode ne {}} {
+            dict set needed [$diode getName] 1
+        }
+    }
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match macro_diode_* [$inst getName]] && ![dict exists $needed [$inst getName]]} {
+            lappend spares $inst
+        }
+    }
+    return $spares
+}
+
+# Adds a diode at each pin that lacks one. A spare diode within reach is
+# moved onto the pin's net first. A macro pin's new diode goes on the
 # free site nearest to the pin and stays fixed (FIRM) there, since the rows next to
 # a macro edge fill up and legalization would carry it off. A cell's diode
 # lies on the cell's pin, for the caller's detailed_placement to legalize.
@@ -176,14 +215,34 @@ proc place_macro_diodes {tag all} {
     set width [$master getWidth]
     set gaps [diode_gaps $all]
     set added 0
+    set moved 0
     set unsited 0
     set pins [diode_pins]
+    set spares [spare_diodes $pins]
     foreach pin $pins {
         lassign $pin iterm net x y reach
         if {[has_near_diode $net $x $y $reach]} {
             continue
         }
+        set nearest {}
+        foreach spare $spares {
+            set distance [diode_distance $spare $x $y]
+            if {$distance <= $reach && ($nearest eq {} || $distance < [lindex $nearest 1])} {
+                set nearest [list $spare $distance]
+            }
+        }
+        if {$nearest ne {}} {
+            set spare [lindex $nearest 0]
+            [$spare findITerm A] disconnect
+            [$spare findITerm A] connect $net
+            set spares [lsearch -all -inline -not -exact $spares $spare]
+            incr moved
+            continue
+        }
         set name "macro_diode_${tag}_$added"
+        for {set suffix 1} {[$block findInst $name] ne "NULL"} {incr suffix} {
+            set name "macro_diode_${tag}_${added}_$suffix"
+        }
         set diode [odb::dbInst_create $block $master $name]
         [$diode findITerm A] connect $net
         set site {}
@@ -219,7 +278,7 @@ proc place_macro_diodes {tag all} {
     if {$added > 0} {
         global_connect
     }
-    utl::info FLW 180 "$tag: [llength $pins] SRAM pins and cells on SRAM outputs, $added diodes added beside them"
+    utl::info FLW 180 "$tag: [llength $pins] SRAM pins and cells on SRAM outputs, $added diodes added beside them, $moved moved from nets that repair split"
     if {$unsited > 0} {
         utl::warn FLW 182 "$tag: $unsited SRAM pins found no free site within 60 um, their diodes are left to legalization"
     }
