@@ -21,10 +21,11 @@ $(OWN)/antenna_deck/strict.drc: $(KIT_DECKS)/antenna.drc mk/antenna.mk
 	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "strict deck: the kit's antenna deck changed"; exit 1; }
 	@mv $@.new $@
 
-# the probe: a bare wire on one inverter, a guarded one on another
+# the probe: bare and guarded wires on an inverter and an SRAM input
 $(OWN)/antenna_probe/probe.gds: scripts/antenna_probe_gds.py
 	@mkdir -p $(dir $@)
-	$(PYTHON_EXE) $< --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --out $@
+	$(PYTHON_EXE) $< --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --sram $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds --out $@
 
 $(OWN)/antenna_probe/passed: $(OWN)/antenna_probe/probe.gds $(OWN)/antenna_deck/strict.drc scripts/antenna_report.py
 	@rm -f $@
@@ -47,6 +48,25 @@ $(ANTENNA)/report.txt: $(ANTENNA)/antenna.lyrdb scripts/antenna_report.py
 	    --lef $(GDS_LEFS)
 	@cp $(ANTENNA)/report_last.txt $@
 
-.PHONY: antenna antenna-probe
+# The die without any diode must fail.
+$(OWN)/antenna_stripped/passed: $(ANTENNA_GDS) $(OWN)/antenna_deck/strict.drc scripts/antenna_strip_gds.py \
+    scripts/antenna_report.py
+	@rm -f $@ $(OWN)/antenna_stripped/report.txt
+	@mkdir -p $(OWN)/antenna_stripped
+	$(PYTHON_EXE) scripts/antenna_strip_gds.py --in $< --top baryte_chip --out $(OWN)/antenna_stripped/stripped.gds
+	$(call own_stage,antenna_stripped,$(KLAYOUT) -b -r $(OWN)/antenna_deck/strict.drc \
+	    -rd input=$(abspath $(OWN)/antenna_stripped/stripped.gds) -rd topcell=baryte_chip \
+	    -rd report=$(abspath $(OWN)/antenna_stripped/antenna.lyrdb) -rd threads=$(ANTENNA_THREADS))
+	! $(PYTHON) scripts/antenna_report.py --lyrdb $(OWN)/antenna_stripped/antenna.lyrdb \
+	    --out $(OWN)/antenna_stripped/report.txt --def $(LAYOUT)/final.def --lef $(GDS_LEFS) > /dev/null
+	@grep -q "^FAIL " $(OWN)/antenna_stripped/report.txt || \
+	    { echo "antenna-stripped: no fault without the diodes"; exit 1; }
+	@echo "$$(grep -c '^FAIL .*RM_IHPSG13' $(OWN)/antenna_stripped/report.txt) of the faults inside SRAMs"
+	@tail -2 $(OWN)/antenna_stripped/report.txt | head -1
+	@echo "ANTENNA STRIPPED PASS: the check fails the die without its diodes"
+	@touch $@
+
+.PHONY: antenna antenna-probe antenna-stripped
 antenna-probe: $(OWN)/antenna_probe/passed
 antenna: $(ANTENNA)/report.txt
+antenna-stripped: $(OWN)/antenna_stripped/passed

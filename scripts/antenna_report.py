@@ -32,8 +32,10 @@ VIA_LEVELS = {
     "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2",
 }
 LEVEL_ORDER = list(METAL_LEVELS) + list(VIA_LEVELS)
-# the probe's bare inverter lies left of this x (um), the guarded one right of it
-PROBE_SPLIT_X = 20.0
+# the probe's bare nets lie left of this x (um), the guarded ones right of it
+PROBE_SPLIT_X = 1000.0
+PROBE_INVERTER_X = 20.0
+PROBE_SRAM_BOX = (100.0, 400.0, 802.83, 536.97)
 
 
 def read_items(path):
@@ -214,11 +216,17 @@ def main():
 
     status = 0 if fault_count == 0 else 1
     if args.expect_probe:
+        inverter = [row for row in failed if row[3] < PROBE_INVERTER_X]
+        x0, y0, x1, y1 = PROBE_SRAM_BOX
+        sram = [row for row in failed if x0 <= row[3] <= x1 and y0 <= row[4] <= y1]
         bare = [row for row in failed if row[3] < PROBE_SPLIT_X]
         guarded = [row for row in failed + standing if row[3] >= PROBE_SPLIT_X]
-        ok = bare and not guarded and not others and not unread
-        lines.append(f"probe: {len(bare)} faults on the bare inverter, {len(guarded)} on the guarded one")
-        lines.append("ANTENNA PROBE PASS: the check fails the bare wire and passes the guarded one" if ok
+        ok = inverter and sram and len(bare) == len(inverter) + len(sram) and not guarded \
+            and not others and not unread
+        lines.append(f"probe: {len(inverter)} faults on the bare inverter, {len(sram)} inside the bare SRAM, "
+                     f"{len(bare) - len(inverter) - len(sram)} elsewhere on the bare side, "
+                     f"{len(guarded)} on the guarded side")
+        lines.append("ANTENNA PROBE PASS: the check fails both bare wires and passes both guarded ones" if ok
                      else "ANTENNA PROBE FAIL")
         status = 0 if ok else 1
     else:
