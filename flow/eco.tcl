@@ -125,7 +125,12 @@ proc strengthen_drivers {{skip_clocks 0}} {
             incr resized
             continue
         }
-        lassign [$inst getLocation] x y
+        # a macro's origin is a corner, far from its output pin
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$driver getAvgXY] found x y
+        } else {
+            lassign [$inst getLocation] x y
+        }
         insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell $strong_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
