@@ -181,7 +181,7 @@ proc diode_site {gaps x y width} {
     return $best
 }
 
-# Our diodes that serve no pin any more, since repair put a buffer between
+# The flow's diodes (macro_diode_*) that serve no pin any more, since repair put a buffer between
 # them and their pin.
 proc spare_diodes {pins} {
     set needed [dict create]
