@@ -320,6 +320,16 @@ The records named in the last column give the cause and the fix.
      - 0
      - 752,726
      - runs/utilization.rst
+   * - antenna diodes at every driven SRAM input and every cell on an SRAM output
+     - 71e5c52
+     - ``make gds finish`` from an empty folder, own checks with the strict antenna check of the final GDS, sign-off of both configurations (open on the floorplan fault; the workload configuration's record renewed with ``--record --only``)
+     - +0.192 (sign-off), +0.006 (flow)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 759,340
+     - runs/antenna.rst
 
 Placement timing at the frozen outline
 --------------------------------------
