@@ -328,7 +328,7 @@ The records named in the last column give the cause and the fix.
      - +0.066 (sign-off, fast)
      - 0
      - 0
-     - 759,340
+     - 759,343
      - runs/antenna.rst
 
 Placement timing at the frozen outline

@@ -11,9 +11,9 @@ at 120.24 MHz.
 
 ![routed die](runs/route.png)
 
-The picture is the layout of commit ba62104, whose RTL, constraints and
+The picture is the layout of commit 71e5c52, whose RTL, constraints and
 flow main leaves unchanged, built by one `make gds finish` from an empty
-folder (2026-12-24 05:19 to 08:19 UTC): the pad ring, the eight macros in
+folder (2026-12-25 13:25 to 15:11 UTC): the pad ring, the eight macros in
 their quadrants, the logic in the central cross and its wiring on Metal2 to
 Metal5. runs/place.png shows its detailed placement.
 
@@ -24,30 +24,36 @@ head that lies behind the packer's schedule as late, however far it has
 fallen, and pops such heads at one a cycle in turn, counted late, so that
 no head leaves a tag turn late and later hits keep their groups (design
 review R25, `make recovery`). A core soft reset or BIST entry lets the
-`frame_clk` pulse in progress finish (R26). The layout of ba62104 is not
-signed off. Its `signoff run` in both configurations (on that build, 08:21
-to 09:53 UTC) passes every timing, layout and function check (setup +0.162
-ns at the slow corner, hold +0.057 ns, DRC, LVS, IR, gate-level runs,
-equivalence, coverage and mutants) and ended SIGNOFF FAIL, with the rebuilt
-and record items failed and the floorplan fault open. The rebuilt item
-failed because the hand-off views were still being built when it ran, and
-`signoff run --only rebuilt` then passed in both configurations. The record
-item failed on excepted endpoints (4,790 against c344848's 4,808), and
+`frame_clk` pulse in progress finish (R26). Every SRAM input that a cell
+drives and every cell input on an SRAM output has an antenna diode beside
+it, since the flow's antenna check reads each SRAM as its LEF abstract and
+sees neither the gates nor the wire inside it (runs/antenna.rst). The
+layout of 71e5c52 is not signed off. Its `signoff run` in both
+configurations (on that build, 15:14 to 16:20 UTC) passes every timing,
+layout and function check (setup +0.192 ns at the slow corner, hold +0.066
+ns, DRC, LVS, antenna, IR, gate-level runs, equivalence, coverage and
+mutants) with the floorplan fault open. It ended SIGNOFF OPEN in the BIST
+configuration and SIGNOFF FAIL in the workload configuration, whose record
+item failed because runs/signoff.csv held no core power figure for it.
 `signoff run --record --only
-bench,size,placement,routing,slack,power,exceptions,constrained` (09:54 to
-10:06 UTC) wrote ba62104's figures to runs/signoff.csv. The whole run has
-not been repeated since. The floorplan fault stays open because the
-floorplan check fails on 57.3% utilization after placement repair against
-the planned 56% plus or minus 1 point (signoff/pending,
-runs/utilization.rst). On the workload the core draws 24.441 mW (goal
-36.290 mW) and BIST 53.135 mW (limit 75.081 mW). The own checks ran with
-`make -k own-checks` on the same build: density, signal layers, the
-floorplan check on the final database, four-state, BIST on the final
-netlist, IR loads, head depths 48 of 48, recovery 24 of 24, gating faults
-17 of 17, the views and their read-backs, the load check, the clock report
-(core_clk gated 2.456 to 3.216 ns and ungated 2.432 to 2.848 ns at the slow
-corner, path skew 0.581 ns) and the scan shift simulation through 8 chains
-and 6,108 flops all passed.
+bench,size,placement,routing,slack,power,exceptions,constrained` in each
+configuration, with goals added in the workload configuration for its core
+power (16:26 to 16:42 UTC), wrote the build's figures to runs/signoff.csv,
+and the same items with record then passed in the workload configuration,
+record 20 of 20. The whole run has not been repeated since. The floorplan
+fault stays open because the floorplan check fails on 57.5% utilization
+after placement repair against the planned 56% plus or minus 1 point
+(signoff/pending, runs/utilization.rst). On the workload the core draws
+24.387 mW (goal 36.290 mW) and BIST 53.092 mW (limit 75.081 mW). The own
+checks ran on the same build and checkout, `make -k own-checks` beside
+sign-off and the RTL runs before it: density, signal layers, the floorplan
+check on the final database, four-state, BIST on the final netlist, IR
+loads, head depths 48 of 48, recovery 24 of 24, gating faults 17 of 17,
+the views and their read-backs, the load check, the clock report (core_clk
+gated 2.471 to 3.201 ns and ungated 2.433 to 2.859 ns at the slow corner,
+path skew 0.565 ns), the strict antenna check of the final GDS (no gate
+over the kit's ratio of 200, SRAM gates included) and the scan shift
+simulation through 8 chains and 6,108 flops all passed.
 
 **Release 1.1.** Release 1.1 holds the ring field `watchdog_reload` to
 the range that the specification supports, 26 to 190 cycles, where release
@@ -73,19 +79,20 @@ make in the same worktree (runs/power_baseline.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 24.441 mW (53.9% of 1.1's) on the layout of ba62104 | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
-| BIST power | at most 75.081 mW, release 1.1's | 53.135 mW on the layout of ba62104 | sign-off power | met on an unsigned layout |
+| core power on the full-rate workload | at most 36.290 mW, 80% of release 1.1's 45.363 mW (sign-off's workload configuration on 1.1's final database) | 24.387 mW (53.8% of 1.1's) on the layout of 71e5c52 | sign-off power in the workload configuration, runs/merge_recovery.rst | met on an unsigned layout |
+| BIST power | at most 75.081 mW, release 1.1's | 53.092 mW on the layout of 71e5c52 | sign-off power | met on an unsigned layout |
 | function of release 1.1 | every port and ring register as in 1.1, but for the repairs of design review R25 and R26 | sign-off's bench passes 12 of 12 runs on the locked cases, burst included; the repairs change the frames only after a stopped chip, a chip off its schedule, the two-lane hold of R9 (`make recovery`) or a core reset in mid-frame | bench, `make recovery` | met on RTL |
 | merge recovery at lane head depths 3 and 1 | every hit sent after the drain allowance leaves in its own group, in merge order, within 8 crossings | 24 of 24 runs (eight episodes, three builds) on c344848's RTL; on 11f67a4, 10 of the 21 runs of the first seven episodes fail | `make recovery`, runs/merge_recovery.rst | met on RTL |
 | bench runs at lane head depths 1 to 4 | all pass | 48 of 48 on the model's cases | `make head-depths` | met on RTL |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 97.7% branches; 27 of 30 and 16 of 20 on the locked cases (c344848's RTL, survivors as in runs/mutants.rst) | sign-off coverage, mutants, runs/mutants.rst | met |
-| enable faults | each enable term removed fails a run | 17 of 17 faults caught in the own checks of ba62104's build; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
+| enable faults | each enable term removed fails a run | 17 of 17 faults caught in the own checks of 71e5c52's checkout; the refill horizon's `dying` term is caught by no run | `make gating-faults`, runs/gating.rst | open for one term |
 | four-state, no unknown control output or gated clock after reset | none | none in 34,715 checks, 266 gated clocks, on c344848's RTL | `make four-state` | met on RTL |
 | enables that wait for pop timed before freeze | no negative slack | exact enables +0.079 ns (head entries) and +0.435 ns (refill horizons) after a trial tree; the wider form ends at -0.478 ns on core_clk | runs/gating.rst | met at the trial tree |
-| no cell that drives nothing | none in the final netlist | none on the final database of ba62104 (810 spares and fill, decap, tie and antenna cells apart) | `make check-loads` | met |
-| scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 6,108 flops, 888 shift cycles at 20 MHz, every bit out intact; BIST done with no fail in 3,500 core cycles, on the final netlist of ba62104 | `make scan-sim`, `make bist-sim` | met |
-| setup and hold, every mode and corner | no negative slack | setup +0.162 ns (func and bist, slow, `g_head[6]` latest period to `u_merge.hit_channel[5]`), hold +0.057 ns (func, bist and shift, fast), on the layout of ba62104 (c344848: +0.042 and +0.074 ns) | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
-| every limit of release 1.1 | as in 1.1 | on ba62104 every sign-off check passes but the floorplan fault (rebuilt and the record passed in runs of their own after the whole run); every own check listed above passes; the floorplan check at placement fails at 57.3% against 56% plus or minus 1 (signoff/pending) | `signoff run`, own checks | open |
+| no cell that drives nothing | none in the final netlist | none on the final database of 71e5c52 (810 spares and fill, decap, tie and antenna cells apart) | `make check-loads` | met |
+| scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 6,108 flops, 888 shift cycles at 20 MHz, every bit out intact; BIST done with no fail in 3,500 core cycles, on the final netlist of 71e5c52 | `make scan-sim`, `make bist-sim` | met |
+| setup and hold, every mode and corner | no negative slack | setup +0.192 ns (func and bist, slow, `g_head[3]` latest period to `u_merge.hit_channel[5]`), hold +0.066 ns (func, bist and shift, fast), on the layout of 71e5c52 (ba62104, without the SRAM diodes: +0.162 and +0.057 ns) | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
+| antenna on the GDS, the SRAMs' gates and wire included | no gate over the kit's metal ratio of 200 (sign-off's closing guide lets a ratio up to 220 stand) | no gate over 200 on the final GDS of 71e5c52; 1,090 diodes at 1,064 SRAM inputs and cell inputs on SRAM outputs, seven of them 30 to 46 um from their pin; without its diode cells the same GDS fails on 93 gates, none inside an SRAM | `make antenna`, `make antenna-stripped`, sign-off antenna, runs/antenna.rst | met on an unsigned layout |
+| every limit of release 1.1 | as in 1.1 | on 71e5c52 every sign-off check passes but the floorplan fault (the workload configuration's record passed in a run of its own after the whole run); every own check listed above passes; the floorplan check at placement fails at 57.5% against 56% plus or minus 1 (signoff/pending) | `signoff run`, own checks | open |
 
 ## Release 1.1 record
 
@@ -130,7 +137,7 @@ release 1.0's, since the ECO moves no cell.
 | scan shift through every chain on the final netlist | all eight chains | 8 chains, 5,762 flops, 888 shift cycles, every bit out intact | `make scan-sim` | met |
 | gate-level runs of the bench, synthesized and final netlists | all pass | 24 of 24 items (all twelve runs on both netlists) | sign-off gatesim | met |
 | equivalence of RTL and netlists | proven | equiv 6 of 6 and rtl 7 of 7 items, with the 1.1 synthesized netlist as files.synth, compared with `scan_en` and `test_mode` at 0; 2 of 21,073 compare points (`u_packer.window_errors[1]` and `[2]`) rest on 20,000 random cycles, not a proof | sign-off equiv, rtl | met by the command, with that note |
-| antenna | clean | clean | sign-off antenna | met |
+| antenna | clean | clean by sign-off's item; the strict check of `make antenna`, with the SRAMs' gates and wire, has not been run on 1.1's GDS | sign-off antenna | met |
 | LVS | clean | clean, 23 of 23 items; the kit's pad, SRAM and bond pad cells are black boxes | sign-off lvs | met |
 | DRC | clean | clean: the kit's deck (591 rules) and its density rules, with the kit's extra rules in the `make signoff` run (863 rules) and without them in the release run; the kit's pad and SRAM cells are read as black boxes, and 866 markers inside them are not counted, all of the kit's recommended rule Pad.fR (minimum recommended metal exit length of 7.0 um from a pad, on Metal2 to TopMetal2) where a bond pad meets its I/O cell | sign-off drc | met |
 | density in every rule window | clean | no marker of the kit's density deck; per layer in runs/handoff.rst | `make density`, `make density-report` | met |
@@ -143,9 +150,9 @@ bond pads on TopMetal2, as signal wiring above Metal5.
 ## Hand-off
 
 `make views` writes the hand-off views of main's layout into build/views,
-and `make views-check` reads each view back once. Release 2.0's views have
-not been written from a routed layout yet; release 1.1's come from its own
-`make views` in its release worktree (build/releases/1.1/build/eco/views).
+and `make views-check` reads each view back once; both ran on 71e5c52's
+build, and release 2.0 has no released views yet. Release 1.1's come from
+its own `make views` in its release worktree (build/releases/1.1/build/eco/views).
 doc/integration.rst gives the die, pads, clocks, sequences and loads that
 packaging, test and the board need, and what each release changed for
 them.
@@ -176,7 +183,9 @@ lane head depths 1 to 4, the RTL of every unit at full size, coverage and
 mutants, constraints for the func, bist and shift modes with every crossing
 bounded, the frozen core outline, the floorplan with the lane pin flops at
 their pads and its check script, scan stitching of eight chains, clock
-trees, routing, a post-route ECO in seven sessions, fill cells, the GDS with
+trees, routing, a post-route ECO in seven sessions, antenna diodes at every
+SRAM input and every cell on an SRAM output with a strict antenna check of
+the GDS that counts the SRAMs' gates, fill cells, the GDS with
 pad ring, bond pads, seal ring and drawn fill, the project's own checks on
 the final layout, the hand-off views with their read-backs, release 1.0's
 layout rebuilt by make from an empty folder and equal to the released one,
@@ -185,12 +194,14 @@ its whole `signoff run` from one `make signoff` in an empty folder and its
 `signoff run --release`, both SIGNOFF PASS, bench runs that tell each bound
 from its neighbour, and the power breakdown of its layout.
 
-Open for release 2.0 (figures from the layout of ba62104 unless a commit is named):
+Open for release 2.0 (figures from the layout of 71e5c52 unless a commit is named):
 
-- Utilization after placement repair is 57.3% (57.25%) in the frozen
-  outline, over the planned 56% plus or minus 1 point, since the late-head
-  merge added 2,376 synthesized cells and its aged flags and drain order
-  1,188 more. At global placement it is 56.96%, within the plan. Sharing
+- Utilization after placement repair is 57.5% (674,788 um2 of cells) in
+  the frozen outline, over the planned 56% plus or minus 1 point, since the
+  late-head merge added 2,376 synthesized cells, its aged flags and drain
+  order 1,188 more, and the SRAM pins' 1,034 diodes go in before placement
+  repair (57.25% on ba62104 without them). At global placement it is
+  56.96%, within the plan. Sharing
   the SRAMs' tie cells and removing ABC's buffers before placement took it
   from 57.7% on c344848. Five trials, three of them not taken (area
   mapping, least fanout trees by hand), reached 57.21% at best, and that one
@@ -222,6 +233,12 @@ Open for release 2.0 (figures from the layout of ba62104 unless a commit is name
   (runs/gating.rst).
 - The head entry enables kept +0.079 ns after a trial tree, on placement
   parasitics.
+- Seven SRAM inputs find no free site within the diodes' 30 um reach after
+  global routing, since hold buffers, decap and spare cells fill the rows
+  under the macros; their diodes lie 30 to 46 um away, and each ECO session
+  adds one more diode for each of them that also lands beyond reach. Diodes
+  that a new buffer cut off from every pin stay on the buffer's input net
+  (runs/antenna.rst). The strict check passes the final GDS with them.
 - RTL freeze for 2.0 is not declared.
 
 Open, carried from release 1.1:
@@ -273,11 +290,13 @@ The test command, which CI runs on a clean checkout, is
 
 It calls `make ci`: the function checks of sign-off (lock, design, bench,
 coverage, mutants), the merge recovery runs (`make recovery`), every bench
-run at lane head depths 1 to 4 (`make head-depths`), the flow from synthesis to global placement with
-its constraint, macro and supply checks, `signoff run --early` on that
-placement and the floorplan check script, which passes a utilization miss
-only while signoff/pending lists it. `make gating-faults` (about 12
-minutes) is left to `make signoff`.
+run at lane head depths 1 to 4 (`make head-depths`), the strict antenna
+check on its probe (`make antenna-probe`), the flow from synthesis to
+global placement with its constraint, macro and supply checks, `signoff
+run --early` on that placement and the floorplan check script, which passes
+a utilization miss only while signoff/pending lists it. `make
+gating-faults` (about 12 minutes) is left to `make signoff`. .ci/run took
+1,028 s with an empty HOME on a clean clone of 6016ead.
 
 | target | result |
 |---|---|
@@ -288,6 +307,9 @@ minutes) is left to `make signoff`.
 | `make gds` | clock tree built through the gates and balanced, routing, post-route ECO, fill cells, GDS with seal ring and fill |
 | `make clock-report` | insertion delay of gated and ungated flops per clock at the slow and fast corners, and the largest gated to ungated skew on one path |
 | `make check-loads` | fails on any cell but a spare whose outputs drive nothing |
+| `make antenna` | the strict antenna check of the final GDS, SRAM gates and wire included (runs/antenna.rst): fails on a gate whose metal ratio exceeds 220 or on any other marker, and lists every gate over the kit's 200 |
+| `make antenna-probe` | the strict antenna check on a drawn probe, which must fail a bare 300 um wire on an inverter and on an SRAM input and pass the same wires with a diode |
+| `make antenna-stripped` | the strict antenna check on a copy of the final GDS without its diode cells, which must fail; not part of `make signoff` |
 | `make views` | the hand-off views of the final layout in build/views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pinout |
 | `make views-check` | reads each view back once with a tool that uses it |
 | `make density-report` | each layer's global density and its lowest and highest rule window on the final GDS |
@@ -298,7 +320,7 @@ minutes) is left to `make signoff`.
 | `make power-breakdown` | power by unit and register group on both IR loads at the typical corner, load cycles from the activity files and a clock gating estimate (runs/power.rst); reads the final database, the nominal SPEF view and the activity files of `make ir-loads` as they stand, and is not part of `make signoff` |
 | `make merge-probe` | merge throughput by 100 word periods in the burst and errors runs at one depth (`PROBE_DEPTH`) |
 | `make release-1.0`, `make release-1.1` | an earlier release from its release commit, in a worktree under build/releases, by its own `make signoff` or `RELEASE_GOALS` |
-| `make signoff` | the layout from a clean checkout, the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density and its report, signal layers, floorplan check on the final database, head depths, gating faults, unloaded cells, clock report), the hand-off views and the whole `signoff run` of both configurations, signoff/baryte_chip.toml (BIST power) and signoff/baryte_chip_workload.toml (workload power), side by side |
+| `make signoff` | the layout from a clean checkout, the project's own scripts (shift, BIST and four-state simulations, IR at both loads, density and its report, signal layers, floorplan check on the final database, head depths, gating faults, unloaded cells, clock report, strict antenna check), the hand-off views and the whole `signoff run` of both configurations, signoff/baryte_chip.toml (BIST power) and signoff/baryte_chip_workload.toml (workload power), side by side |
 | `make ci` | the CI checks above |
 
 Each stage saves a database in build/flow and restarts from the stage whose
