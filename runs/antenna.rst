@@ -60,12 +60,26 @@ rows stop at the 20 um macro halo, and for a cell within 10 um.
      - 7 on the final database
 
 The 1,064 pins are 808 SRAM inputs and 256 cell inputs on SRAM outputs.
-On the final database the farthest diode of an SRAM input lies 45.8 um from
-its pin and that of a cell 19.3 um. Seven SRAM inputs found no free site
-within reach after global routing, because hold buffers, decap and spare
-cells fill the rows under the macros, and each ECO session adds another
-diode for them that legalization also puts beyond reach. That makes 1,090
-diodes in all, beside the 211 that ``repair_antennas`` placed.
+From detailed routing on, seven of them have no diode within the flow's
+reach (30 um for an SRAM pin, 10 um for a cell). The final database's diode
+report lists them, and the distance to each one's nearest diode was read
+from that database:
+
+- ``B_DIN[19]`` of ``u_core.g_group[1].u_rate.u_sram.u_macro``, 31.1 um;
+- ``B_DIN[5]`` and ``B_DIN[2]`` of ``u_core.g_group[2].u_queue.u_sram.u_macro``,
+  45.8 and 36.6 um;
+- the D input of ``read_data[10]`` in ``u_core.g_group[2].u_rate.u_sram``,
+  10.6 um;
+- the D inputs of ``read_data[15]``, ``[12]`` and ``[3]`` in
+  ``u_core.g_group[3].u_rate.u_sram``, 19.3, 11.3 and 10.5 um.
+
+The three SRAM inputs' diodes stand fixed on the nearest free site that the
+flow found, and from global routing on that site lay beyond reach. The four
+flop inputs had a diode within reach after placement (farthest 9.7 um), and
+legalization put each diode added for them later beyond reach. Each ECO
+session adds one more diode for each of the seven, which again lands beyond
+reach. That makes 1,090 diodes in all, beside the 211 that
+``repair_antennas`` placed.
 
 The diodes cost utilization. Detailed placement ends at 57.5% (674,788 um2
 of cells), against 57.25% on ba62104 without them, and the floorplan check
@@ -109,9 +123,9 @@ Not checked
 -----------
 
 - The GDS of release 1.1 has not been run through the strict check.
-- Seven SRAM inputs of the final database have their nearest diode 30 to
-  46 um away, beyond the reach that the flow asks for. The strict check
-  passes them.
+- Three SRAM inputs and four flop inputs on SRAM outputs of the final
+  database have no diode within the flow's reach: their nearest diodes lie
+  31 to 46 um and 10.5 to 19.3 um away. The strict check passes them.
 - Diodes that a new buffer cut off from their pin and that no other pin
   could take stay on the buffers' input nets, where they protect only the
   buffer's gate.

@@ -91,7 +91,7 @@ make in the same worktree (runs/power_baseline.rst).
 | no cell that drives nothing | none in the final netlist | none on the final database of 71e5c52 (810 spares and fill, decap, tie and antenna cells apart) | `make check-loads` | met |
 | scan shift and BIST on the final netlist | every chain, all eight macros | 8 chains, 6,108 flops, 888 shift cycles at 20 MHz, every bit out intact; BIST done with no fail in 3,500 core cycles, on the final netlist of 71e5c52 | `make scan-sim`, `make bist-sim` | met |
 | setup and hold, every mode and corner | no negative slack | setup +0.192 ns (func and bist, slow, `g_head[3]` latest period to `u_merge.hit_channel[5]`), hold +0.066 ns (func, bist and shift, fast), on the layout of 71e5c52 (ba62104, without the SRAM diodes: +0.162 and +0.057 ns) | sign-off slack, runs/merge_recovery.rst | met on an unsigned layout |
-| antenna on the GDS, the SRAMs' gates and wire included | no gate over the kit's metal ratio of 200 (sign-off's closing guide lets a ratio up to 220 stand) | no gate over 200 on the final GDS of 71e5c52; 1,090 diodes at 1,064 SRAM inputs and cell inputs on SRAM outputs, seven of them 30 to 46 um from their pin; without its diode cells the same GDS fails on 93 gates, none inside an SRAM | `make antenna`, `make antenna-stripped`, sign-off antenna, runs/antenna.rst | met on an unsigned layout |
+| antenna on the GDS, the SRAMs' gates and wire included | no gate over the kit's metal ratio of 200 (sign-off's closing guide lets a ratio up to 220 stand) | no gate over 200 on the final GDS of 71e5c52; 1,090 diodes at 1,064 SRAM inputs and cell inputs on SRAM outputs, seven beyond reach: three SRAM inputs 31 to 46 um from their diode, four flop inputs 10.5 to 19.3 um; without its diode cells the same GDS fails on 93 gates, none inside an SRAM | `make antenna`, `make antenna-stripped`, sign-off antenna, runs/antenna.rst | met on an unsigned layout |
 | every limit of release 1.1 | as in 1.1 | on 71e5c52 every sign-off check passes but the floorplan fault (the workload configuration's record passed in a run of its own after the whole run); every own check listed above passes; the floorplan check at placement fails at 57.5% against 56% plus or minus 1 (signoff/pending) | `signoff run`, own checks | open |
 
 ## Release 1.1 record
@@ -233,10 +233,13 @@ Open for release 2.0 (figures from the layout of 71e5c52 unless a commit is name
   (runs/gating.rst).
 - The head entry enables kept +0.079 ns after a trial tree, on placement
   parasitics.
-- Seven SRAM inputs find no free site within the diodes' 30 um reach after
-  global routing, since hold buffers, decap and spare cells fill the rows
-  under the macros; their diodes lie 30 to 46 um away, and each ECO session
-  adds one more diode for each of them that also lands beyond reach. Diodes
+- Three SRAM inputs and four flop inputs on SRAM outputs have no diode
+  within the flow's reach (30 um for an SRAM pin, 10 um for a cell) after
+  detailed routing; their nearest diodes lie 31 to 46 um and 10.5 to
+  19.3 um away. The SRAM inputs' diodes stand on the nearest free site that
+  the flow found, beyond reach; the flop inputs had a diode within reach
+  after placement, and legalization put each later one beyond it. Each ECO
+  session adds one more diode for each of the seven, again beyond reach. Diodes
   that a new buffer cut off from every pin stay on the buffer's input net
   (runs/antenna.rst). The strict check passes the final GDS with them.
 - RTL freeze for 2.0 is not declared.
